@@ -1,0 +1,156 @@
+=============
+Design review
+=============
+
+The plan was checked by working concrete cases through it by hand: ordinary
+operation, limits, errors and mode changes, and the budgets. Every row below
+is a case that failed on the plan as it stood, with the fix now in the
+"Olandbridge-PPC specification" and the test or run that covers it. Rows 13 to
+16 are later cases, checked the same way.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 40 8 26 20
+
+   * - id
+     - failing case
+     - severity
+     - fix
+     - covering test or run
+   * - DR-1
+     - With a 4-beat chunk FIFO only three header beats are resident when the
+       last frame beat of a chunk pops. The rest cross a boundary registered on
+       both sides or wait for their turn in an interleaved stream, so frame 0
+       of the next chunk starts up to 30 cycles late and a partition needs
+       3,008 to 3,117 cycles per 1000 frames.
+     - serious
+     - 8-beat chunk FIFO with credit flow, so the next header and first frame
+       beat are resident in time.
+     - ``test=workload`` (``FIGURE sustained_cycles_per_kframe`` at most 3000)
+       and ``test=slow_beat`` (one beat for a partition every 4 cycles)
+   * - DR-2
+     - With a ready registered on both sides of the partition boundary, a
+       FIFO with three entries free keeps ready high for three more cycles and
+       two beats are lost. On the pulse port the first record of a burst is
+       taken twice and the last one is dropped.
+     - serious
+     - Credit flow on both partition streams and a skid FIFO at the merge as
+       deep as the credit round trip.
+     - ``test=random`` (random upstream gaps and ``pulse_tready``
+       back-pressure, every record checked) and RTL assertions that nothing is
+       sent without a credit
+   * - DR-3
+     - In the segment where the forward of well n + 1 and the backward of well
+       n - 1 share a slot, a per-slot direction bit sends the backward to the
+       wrong frame, at one step to the word just written. The header bank of
+       n - 1 is refilled meanwhile, so the records of frames 0 to 15 and the
+       end-of-chunk record name the wrong well.
+     - serious
+     - Chunk context per role (slot, direction, well, start frame), loaded by
+       the forward at frame 0 and handed on.
+     - ``test=workload`` checks the well and start frame of every record,
+       frames 0 to 15 and end-of-chunk records included, and an RTL assertion
+       that no write hits a word a live role must still read
+   * - DR-4
+     - When chunks arrive with gaps, a forward that starts one step late
+       writes its checkpoint in the cycle of the recompute's checkpoint read.
+       One access is lost and 16 frames are recomputed from a stale vector.
+     - serious
+     - A forward starts only on a global segment boundary. The checkpoint write
+       and read use fixed steps (0 and 8).
+     - ``test=random`` with random gaps between chunks and an RTL assertion of
+       one access per macro per cycle
+   * - DR-5
+     - A core reset during an APB access holds ``apb_pready`` low for the whole
+       reset. A core reset just after ack rises completes a read with zero data
+       and no error. An APB reset just after req rises clears the held address
+       and data while the ``clk`` side still acts on them, so 0 is written to
+       register 0.
+     - serious
+     - Core-in-reset flag in ``pclk`` with an immediate error completion, hold
+       registers without reset, and a minimum length for each reset.
+     - ``test=core_reset``, ``test=apb_reset``, ``test=both_resets`` and
+       ``test=crossing``
+   * - DR-6
+     - After a core reset in mid-chunk the upstream carries on with its chunk.
+       The beats still owed are dropped, the rest are taken as a new chunk, and
+       samples become header parameters for every later chunk of that
+       partition. A short or long chunk or a wrong ``chunk_tdest`` does the
+       same.
+     - serious
+     - Marked header beat 0, unmarked chunks dropped, short ones padded, long
+       ones cut, each flagged and counted. Requests and credits are void after
+       a core reset.
+     - ``test=framing`` and ``test=core_reset``, with the good chunks after
+       each error checked and the counters read back
+   * - DR-7
+     - In scan shift a 0 shifted through a reset synchronizer resets every flop
+       behind it for a cycle, so the chains unload zeros.
+     - serious
+     - Reset synchronizers hold their output deasserted while ``scan_en`` is
+       high, and the shift constraints hold both reset ports inactive.
+     - Scan shift simulation of every chain with an alternating pattern
+   * - DR-8
+     - The SRAM input hold requirement is largest at the slow corner (about
+       1 ns on ``A_DIN``), so a flow that repairs hold only at the fast corner
+       leaves about -0.57 ns of slack.
+     - minor
+     - Hold repaired at both corners, one delay cell budgeted per SRAM input.
+     - Sign-off slack at the slow and fast corners in both modes
+   * - DR-9
+     - With halos budgeted at zero the outline gave 54% utilization, and a
+       40 um default halo closes the 60 um bank channel.
+     - minor
+     - Halos set per edge and counted in the area, outline derived again.
+     - Floorplan check in CI (halos, channel width, utilization)
+   * - DR-10
+     - The two pulse FIFO macros span x = 1,011 to 2,580 um of the band, over
+       the place planned for the APB block and pins.
+     - minor
+     - APB block and pins placed between the chunk router and the FIFO
+       macros.
+     - Top placement picture and the floorplan check (pin edges, band
+       utilization)
+   * - DR-11
+     - With four partitions merged, the last-record mark of one chunk lands
+       between records of another chunk, so a sink splits chunks.
+     - minor
+     - ``pulse_tid`` added, and ``pulse_tlast`` marks a chunk's last record
+       within its partition's stream.
+     - ``test=workload`` and ``test=random`` check records per ``pulse_tid``
+   * - DR-12
+     - A dye held for all 256 frames has width 256, which is 0 in an 8-bit
+       field.
+     - minor
+     - The record holds width minus one.
+     - ``test=dye256``
+   * - DR-13
+     - A frame with every emission saturated (both channels clipped) adds
+       -2048 to every state. Renormalization uses the previous vector, so it
+       lags a frame and the vector is wiped to the floor.
+     - serious
+     - The emission unit subtracts the frame's maximum, so the nearest state
+       gets 0 and the other frames decide.
+     - ``test=saturate``
+   * - DR-14
+     - A chunk that was requested before the partitions were disabled can
+       arrive while the table is being rewritten and be called with a mix of
+       old and new entries.
+     - serious
+     - Disabling stops new requests only. Idle, and so table writes, wait
+       until every issued request is answered and its chunk called.
+     - ``test=disable``
+   * - DR-15
+     - The core-in-reset flag changed asynchronously inside the APB logic when
+       ``rst_n`` was asserted, so a transfer could see it change in mid-cycle.
+     - serious
+     - Two further ``pclk`` flops after the flag's synchronizer, set by
+       ``presetn`` and not reset by ``rst_n``, and a longer minimum ``rst_n``.
+     - ``test=crossing`` (a reset in each cycle of a transfer)
+   * - DR-16
+     - A scan capture reset the partitions, because the reset synchronizers'
+       flops were in the chains and captured a 0.
+     - serious
+     - The flops of the reset synchronizers and synchronizers are left out of
+       the chains.
+     - Scan shift and capture simulation

@@ -1,0 +1,564 @@
+=============================
+Olandbridge-PPC specification
+=============================
+
+Design
+======
+
+Olandbridge-PPC is the pulse caller of the sequencer analysis chip. It serves
+one zero-mode-waveguide sensor of 1.16M wells at 100 frames/s, so 116M
+well-frames arrive each second. The sensor is read out at 232 Mpixel/s with two
+pixels (channels) per well, which is where the 116 MHz core clock comes from.
+Each well's trace is cut into 256-frame chunks, and for every chunk we run a
+five-state forward-backward HMM (background and the four dye pulses A, C, G
+and T), call a state for every frame and merge runs of one dye into 64-bit
+pulse records.
+
+Four identical partitions (``ppc_part``, placed as ``u_part0`` to ``u_part3``)
+do the calling. The top (``ppc_top``) routes chunks to them, merges their
+records into one output stream and holds the APB register file. A partition
+calls one frame every three cycles, so the chip calls 4 x 116M / 3 = 154.7M
+frames/s against the 116M offered. The ports, record format and registers are
+given in the "Olandbridge-PPC interface".
+
+Data flow
+---------
+
+A chunk travels through a partition as follows::
+
+    chunk beats -> chunk FIFO -> header parser / frame unpacker -> emission unit
+         -> forward (writes emission bank and checkpoints)
+         -> recompute (reads checkpoints and emissions, writes a segment half)
+         -> backward (reads emissions and the segment half)
+         -> posterior -> pulse former -> records -> top pulse merge
+
+The forward runs over a new chunk while the recompute and the backward work
+on the previous one, going back from frame 255 to frame 0. Two wells are in
+flight in each partition at any time, one per slot of the emission buffer.
+
+Units
+=====
+
+Partition
+---------
+
+===================== ====================== =====================================================
+unit                  modules                function
+===================== ====================== =====================================================
+chunk input           ``ppc_chunk_input``    8-beat FIFO with credit return, request counter,
+                                             header parser into two parameter banks, frame
+                                             unpacker, framing recovery
+emission unit         ``ppc_emission``       five Gaussian log-likelihoods per frame,
+                                             ``EMIT_LANES`` states per cycle
+log-sum-exp array     ``ppc_lse_array``      one recursion step per cycle, shared by three roles
+sequencer             ``ppc_sequencer``      roles, chunk contexts, segment order, SRAM schedule
+SRAM interface        ``ppc_sram_if``        address, write and read registers of the three macros
+posterior             ``ppc_posterior``      called state and confidence per frame
+pulse former          ``ppc_pulse_former``   runs into records, record credits
+configuration         ``ppc_part_config``    transition table, initial vector, thresholds, enable
+===================== ====================== =====================================================
+
+The emission buffer is two ``ppc_sram_256x64`` banks, one per well slot, and
+the checkpoint store is one ``ppc_sram_64x64``.
+
+Top
+---
+
+===================== =====================================================================
+unit                  function
+===================== =====================================================================
+chunk router          registers the chunk stream, steers beats by ``chunk_tdest``, keeps
+                      eight credits per partition, drops unrequested beats
+request arbiter       turns ``chk_req`` pulses into ``creq`` transfers, round-robin
+pulse merge           skid FIFO of 4 records per partition, round-robin into a 512-entry
+                      FIFO (two ``ppc_sram_256x64``), two-entry output prefetch
+APB register file     APB slave in ``pclk``, registers in ``clk``, four-phase crossing
+===================== =====================================================================
+
+Number formats
+==============
+
+Every log value is signed two's complement in units of 1/16 nat. So 16 is one
+nat, and a probability of 0.9 is 16 ln 0.9 = -1.7, stored as -2.
+
+================================ ======== =========================================
+quantity                         bits     range
+================================ ======== =========================================
+emission e, vectors a and b      12 s     -2048 to 2047
+transition A(m,k), initial pi(k) 12 s     -2048 to 2047
+sum v(m) + W(m,k)                13 s     exact
+log-sum-exp tree                 15 s     exact, no saturation inside
+posterior sum a + b              13 s     exact
+sample x, mean mu                12 u     0 to 4095
+inverse variance iv              8 u      1 to 255, iv = 32768 / sigma^2
+normalization K                  12 s     K of background is 0
+confidence                       8 u      0 to 255
+================================ ======== =========================================
+
+``sat12(x)`` clamps x to -2048..2047. It is applied to every value that is
+stored in 12 bits (W entries and array outputs), and nowhere else. All other
+arithmetic is exact.
+
+Correction table
+----------------
+
+The pairwise log-sum-exp of a and b is::
+
+    a (+) b = max(a, b) + T[min(|a - b|, 63)]
+
+with ``T[d] = round(16 ln(1 + exp(-d/16)))``, rounded half up. T has 64 entries
+of 4 bits: T[0] = 11 and T[d] = 0 from d = 56. The five-input log-sum-exp is a
+fixed tree, and results depend on its order::
+
+    LSE5(x0..x4) = ((x0 (+) x1) (+) (x2 (+) x3)) (+) x4
+
+For example, five equal inputs of 0 give 11, then 22, then 22 + T[22] = 26,
+against the exact 16 ln 5 = 25.75.
+
+Confidence table
+----------------
+
+A frame's confidence is ``C[min(-g, 127)]`` with
+``C[x] = min(255, round(256 exp(-x/16)))``, rounded half up, where g <= 0 is the
+log posterior of the called state. C[0] = 255, C[16] = 94 and C[x] = 0 from
+x = 100.
+
+Emission unit
+=============
+
+For state s (0 is background, 1 to 4 are the dyes A, C, G and T) and the two
+samples x0 and x1 of a frame, the unit computes::
+
+    d_c = x_c - mu_c                  (13 bits signed)
+    S_s = (d_0^2 iv_0 + d_1^2 iv_1) >> 12
+    L_s = K_s - S_s
+    e_s = max(L_s - max_s' L_s', -2048)
+
+With iv = 32768 / sigma^2, the shift by 12 gives 8 d^2 / sigma^2, which is the
+Gaussian exponent d^2 / (2 sigma^2) in 1/16 nat. K_s = 16 ln(sigma0_bg
+sigma1_bg / (sigma0_s sigma1_s)) carries the normalization of each state
+relative to the background. Every e_s lies in -2048..0 and the best state of a
+frame always gets 0.
+
+The subtraction of the frame's maximum matters for bright artifacts. A frame
+clipped at 4095 on both channels is far from every state, and without it every
+L_s would saturate at -2048. The recursion renormalizes by the previous vector
+only, so one such frame would push every state to the floor and wipe the
+vector. With the maximum subtracted, the nearest state gets 0 and the
+neighbouring frames decide the rest. A padded frame of a short chunk has e_s =
+0 for every state.
+
+The unit has ``EMIT_LANES`` lanes, each holding the two subtract, square and
+multiply paths of one state and their sum. At 2 lanes (the plan) a frame takes
+three cycles (states 0 and 1, 2 and 3, then 4), exactly the rate of the
+recursion. At 3 lanes it takes two cycles and has slack. The unit keeps two
+parameter banks, so the header of the next chunk loads into one while the last
+frames of the current chunk are computed from the other. The unit's output
+carries the chunk context (well and start frame) with every frame.
+
+Recursions
+==========
+
+One array step takes a vector v and weights W (5 x 5) and gives::
+
+    n      = max_m v(m)
+    out(k) = sat12( LSE5_m( v(m) + W(m,k) ) - n )       k = 0..4
+
+Subtracting the maximum of the previous vector keeps the vectors in range. It
+only shifts every state by the same amount, so the posteriors are unchanged.
+
+================= ======================================= ===================================
+recursion         weights at frame t                      steps
+================= ======================================= ===================================
+forward           W(m,k) = sat12(A(m,k) + e_t(k))         a_t = step(a_{t-1}, W), t = 0..255,
+                                                          from a_{-1} = pi
+recompute         same as forward                         segment s from checkpoint s,
+                                                          a_{16s+i} for i = 0..15
+backward          W(m,k) = sat12(A(k,m) + e_t(m))         b_{t-1} = step(b_t, W), t = 255..1,
+                                                          from b_255 = 0
+================= ======================================= ===================================
+
+The initial vector pi is the state distribution before frame 0, so frame 0
+uses an ordinary step. Checkpoint k (k = 1..15) is a_{16k-1}, and checkpoint 0
+is pi itself and is not stored. The recompute reproduces the forward bit for
+bit. The hardware may run the backward step at t = 0 as well, but its result
+is not used.
+
+The posterior of frame t is s(k) = a_t(k) + b_t(k), Z = LSE5(s) and g(k) =
+s(k) - Z. The called state is c = argmax s(k), the lowest k on a tie, and the
+frame's confidence is C[min(-g(c), 127)].
+
+Pulse former
+============
+
+A frame is a pulse frame of base c - 1 when c is not 0 and its confidence is
+at least ``conf_min``. Every other frame is background. Frames reach the pulse
+former from t = 255 down to 0. A run is a maximal set of consecutive pulse
+frames of one base, and it gives a record unless its width is below
+``width_min``. The record's start frame is the chunk's start frame plus the
+run's lowest frame, mod 65536, and its mean confidence is the sum of the
+frames' confidences divided by the width, rounded down. Records leave in the
+order their runs end, which is descending start frame, and the last record of
+a chunk carries the end-of-chunk bit. A chunk without a record gives one
+end-of-chunk record (see the "Olandbridge-PPC interface", "Pulse stream and
+record format").
+
+Shared array
+============
+
+The array is one datapath shared round-robin by three roles: the forward over
+the new well, the recompute and the backward over the old one. Each role's
+loop runs v -> +W -> tree -> -n -> v and must close in exactly three pipeline
+stages. No register may be added to it, because every role must get its next
+vector back three cycles later.
+
+======= ================================================================== ==================
+stage   work                                                               budget (slow)
+======= ================================================================== ==================
+1       25 sums v(m) + W(m,k), tree level 1 (x0 (+) x1 and x2 (+) x3 for    about 5 ns
+        every k), n = max v computed beside
+2       tree levels 2 and 3                                                about 7 ns
+3       subtract n, sat12, write the role's vector register                about 3 ns
+======= ================================================================== ==================
+
+The cycle phase p = (cycle mod 3) is the role that enters stage 1: phase 0 is
+the forward, phase 1 the recompute and phase 2 the backward. The three roles
+move through the stages together, one stage apart:
+
+======= ============ ============ ============
+phase   stage 1      stage 2      stage 3
+======= ============ ============ ============
+0       forward      backward     recompute
+1       recompute    forward      backward
+2       backward     recompute    forward
+======= ============ ============ ============
+
+A step is three cycles, and in every step each role advances one frame. The
+weights W (25 saturating adds), the emission reads and the registers of n sit
+outside the loop. Stage 2 holds two pairwise levels in series and has the
+least margin, so it is the first path to look at after synthesis.
+
+Chunk sequencer
+===============
+
+Time is counted in segments of 16 steps (48 cycles). Well n uses slot n mod 2,
+and its three roles run as follows:
+
+================= ========================== ========================== ===================
+role              segments                   reads                      writes
+================= ========================== ========================== ===================
+forward of n      16n to 16n + 15            frames from the input      emission bank,
+                                                                        checkpoints
+recompute of n    16n + 16 to 16n + 31       checkpoint, emission bank  segment half
+                  (segment 15 down to 0)
+backward of n     16n + 17 to 16n + 32       emission bank, segment     records
+                  (segment 15 down to 0)     half
+================= ========================== ========================== ===================
+
+The backward runs one segment behind the recompute. In segment 16n + 16, for
+example, the forward of well n + 1 writes frames 0 to 15 into slot (n + 1) mod 2
+while the backward of well n - 1 still reads frames 16 down to 1 of the same
+slot. The chunk's address direction keeps the two apart: frame f of a chunk is
+stored at address f or at 255 - f, and each chunk uses the opposite direction
+of the previous chunk in its slot. In steady state all three roles are busy
+and a partition takes exactly 768 cycles a chunk.
+
+Each access uses its role's phase, so no single-port macro sees two accesses
+in one cycle. Each role reads and writes the emission bank of its own slot.
+
+======================= ========================================= ================== ===============
+macro                   phase 0                                   phase 1            phase 2
+======================= ========================================= ================== ===============
+emission bank           forward write                             recompute read     backward read
+checkpoint store        forward checkpoint write (global step 0), recompute write    backward read
+                        or recompute checkpoint read (global       (segment half)     (segment half)
+                        step 8)
+======================= ========================================= ================== ===============
+
+The forward writes checkpoint k at global step 0 of the segment after frame
+16k - 1, holding the vector until then, and the recompute reads its next
+checkpoint at global step 8. A forward starts only on a global segment
+boundary. Otherwise a forward that started one step late would write its
+checkpoints in the cycle of the recompute's read. All roles advance together,
+and a step waits when an active forward has no frame or an active backward has
+no record credit. A role with no well is idle, so old wells drain when the
+input stops. RTL assertions check that no macro gets two accesses in a cycle
+and that no write hits a word that a live role must still read.
+
+================= ============ ========================================================
+macro             words        content
+================= ============ ========================================================
+emission bank     0 to 255     e of one frame per word, e_s in bits [12s+11:12s]
+checkpoint store  0 to 14      checkpoints 1 to 15 of slot 0
+checkpoint store  16 to 30     checkpoints 1 to 15 of slot 1
+checkpoint store  32 to 47     segment half 0, frame 16s + i at word 32 + i
+checkpoint store  48 to 63     segment half 1, frame 16s + i at word 48 + i
+================= ============ ========================================================
+
+Vectors are stored like emissions, state k in bits [12k+11:12k]. Words 15 and
+31 are unused. Read data is registered one cycle after the address, bank
+select included.
+
+Chunk context
+-------------
+
+Each role keeps its own chunk context: slot, address direction, well number and
+start frame. The forward loads it when it takes frame 0 (from the context that
+comes with the frame from the emission unit) and hands it to the recompute,
+which hands it to the backward. No role reads a per-slot bit or the header
+bank later. The header bank of well n - 1 is refilled by the header of well
+n + 1 while the backward of n - 1 still runs, so a per-slot field would name the
+wrong well in the records of frames 0 to 15 and in the end-of-chunk record.
+
+Chunk input
+===========
+
+The 8-beat FIFO returns one ``chk_credit`` for every beat it pops. Eight beats
+are enough to hold the next chunk's five header beats and its first frame beat
+before the last frame beat of the current chunk pops, whatever the delay
+across the partition boundary, so frame 0 of the next chunk is never late.
+The partition requests chunks as given in the "Olandbridge-PPC interface",
+"Chunk requests", and recovers from framing errors as given in its section
+"Framing errors".
+
+Top
+===
+
+The router, the request arbiter and the pulse merge are described in the
+"Olandbridge-PPC interface". The pulse FIFO places entry i in bank i[0] at
+address i[8:1]. When a write meets a read on one bank, the read goes first and
+the write waits one cycle. The partition index of each entry is kept beside it
+in flops. Each partition's skid FIFO holds 4 records, the round trip of its 4
+record credits, and a ``pls_credit`` pulse goes back each time a record leaves
+it.
+
+APB crossing
+------------
+
+The APB slave runs in ``pclk`` and the registers in ``clk``. They talk through
+a four-phase request and acknowledge, with both signals passed through
+``ppc_sync``:
+
+1. The ``pclk`` side latches address, write and data into hold registers and
+   raises req.
+2. The ``clk`` side sees req, does the access, latches read data and error into
+   a hold register and raises ack.
+3. The ``pclk`` side sees ack, completes the transfer (``apb_pready`` for one
+   cycle) and drops req.
+4. The ``clk`` side sees req low and drops ack. The ``pclk`` side takes a new
+   transfer only once it sees ack low.
+
+The hold registers have no reset, because the handshake qualifies them. The
+``pclk``-side ack synchronizer resets to 1, so after an APB reset the slave
+waits for the ``clk`` side to finish a transfer that the reset cut. A
+configuration write the register file accepts goes to the partitions over a
+cfg bus registered in the top.
+
+Core-in-reset flag
+------------------
+
+A ``ppc_reset_sync`` clocked by ``pclk`` takes ``rst_n``, and two further
+``pclk`` flops follow it before any APB logic uses the flag. These two flops
+are reset to 1 by ``presetn`` and not by ``rst_n``, so the flag never changes
+asynchronously inside the APB logic. While the flag is 1, every access
+completes in its next cycle with ``apb_pslverr`` and zero read data, and the
+bus never hangs on a core that is held in reset.
+
+Floorplan
+=========
+
+The figures below come from the first area estimate and are derived again from
+the first synthesis.
+
+================================== ===================== ========================
+macro                              size (um)             placed
+================================== ===================== ========================
+RM_IHPSG13_1P_256x64_c2_bm_bist    784.48 x 118.78       2 per partition, 2 top
+RM_IHPSG13_1P_64x64_c2_bm_bist     784.48 x 64.36        1 per partition
+================================== ===================== ========================
+
+Partition
+---------
+
+=========================================== ============ ==========================================
+item                                        area (um2)   basis
+=========================================== ============ ==========================================
+standard cells                              376,000      3,850 flops and 13,400 other cells
+rows at 56% utilization                     672,000      376,000 / 0.56
+macros                                      236,850      2 x 93,180 + 50,489
+halos                                       27,000       see below
+total                                       935,850
+outline 1,285 x 730 um                      938,050
+=========================================== ============ ==========================================
+
+Utilization is standard-cell area over core area less macro and halo area.
+The three macros are stacked at the south-east corner, 784.48 um wide and
+361.92 um high with the channel:
+
+* emission bank 0 at the bottom (MX, pins up),
+* the bank channel, 60 um, with the bank-select muxes, the SRAM registers and
+  their hold buffers,
+* emission bank 1 (R0, pins down),
+* the checkpoint store (MX, pins up), back to back with bank 1.
+
+Halos are set per edge. There is none on the back-to-back edge, at most 10 um
+on each side of the channel (which leaves at least 40 um of rows in it), and
+10 um on the west edges and the north edge of the stack. The south and east
+edges lie on the core boundary. This gives 10 x 362 + 10 x 794 + 2 x 10 x 784,
+about 27,000 um2. A 40 um default halo would close the channel, so no default
+is used. The channel opens west.
+
+The emission unit and the chunk input sit in the west column beside the
+stack, near the chunk pins, so the emission write data reaches the mouth of
+the channel directly. The array sits above the stack in the middle, over the
+checkpoint store's pins, and the posterior and pulse former sit in the north
+east by the pulse pins. The array's all-to-all fan-in must stay out of the
+bank channel, which carries only SRAM traffic. Every pin is on the north edge,
+the chunk pins in the west part and the pulse pins in the east part.
+
+Top and die
+-----------
+
+A band 225 um high runs along the north edge of the die. The chunk router sits
+at its west end by the chunk pins, the APB register file and APB pins next to
+it (about x = 500 to 1,000 um), and the two FIFO macros side by side from
+there to the east end (x = 1,011 to 2,580 um, R0, against the north edge, pins
+facing south), with the pulse merge in the rows below them and the pulse pins
+at the east end. The four partitions sit below the band in a 2 x 2 array, all
+in R0, with plain 40 um channels between them (``u_part0`` north-west,
+``u_part1`` north-east, ``u_part2`` south-west, ``u_part3`` south-east). The
+north partitions meet the band directly. The south partitions are reached over
+the north ones on TopMetal1, which a partition uses only for sparse vertical
+power straps.
+
+========== ====================================== ==========
+dimension  sum                                    um
+========== ====================================== ==========
+die width  2 x 1,285 + 40 + 2 x 20 (die margins)  2,650
+die height 2 x 730 + 40 + 225 + 40                1,765
+========== ====================================== ==========
+
+The die is 1.50 : 1. Utilization, channel widths and the outline ratio are
+measured on the placed design by the project's floorplan check.
+
+Clocks and resets
+=================
+
+========= ========= ====================== =========================================
+clock     period    mode                   notes
+========= ========= ====================== =========================================
+``clk``   8.62 ns   func                   core, slow corner 1.08 V, 125 C
+``pclk``  20 ns     func                   APB, asynchronous to ``clk``
+all       40 ns     shift                  scan shift
+========= ========= ====================== =========================================
+
+Setup uncertainty is 0.26 ns and hold uncertainty 50 ps. Each level builds its
+own clock tree. The top balances its registers against the partitions' clock
+pins plus their internal latency from the partition's timing view. Clock
+gates come from ``ppc_clock_gate`` with their test enable on ``scan_en``.
+
+Both resets are asserted asynchronously and released through a
+``ppc_reset_sync`` two edges after they rise. Each synchronizer holds its
+output deasserted while ``scan_en`` is high.
+
+================================ ========= ============ ==================================
+synchronizer                     clock     input        resets
+================================ ========= ============ ==================================
+top core reset                   ``clk``   ``rst_n``    router, merge, register file
+partition core reset (one each)  ``clk``   ``rst_n``    the partition
+core-in-reset flag               ``pclk``  ``rst_n``    the flag (two further flops)
+APB reset                        ``pclk``  ``presetn``  the APB slave
+================================ ========= ============ ==================================
+
+``rst_n`` must stay low for at least 4 ``pclk`` and 4 ``clk`` cycles (80 ns at
+the nominal clocks). In ``pclk`` this lets the flag pass its two flops, lets a
+transfer that the reset cut complete with an error, and lets req fall before
+the ``clk`` side leaves reset, so the ``clk`` side never acts on a stale
+request. The four ``clk`` cycles cover the two edges of the partitions'
+synchronizers with two to spare. ``presetn`` must stay low for at least 4
+``pclk`` cycles (80 ns), which covers its synchronizer and the two flag flops
+it sets. What each reset alone does is given in the "Olandbridge-PPC
+interface", "Resets".
+
+Scan
+====
+
+Every flop becomes a scan flop after the floorplan, except the flops of
+``ppc_reset_sync`` and ``ppc_sync``, which are left out of the chains. A
+capture through a reset synchronizer would reset the logic behind it, and a
+synchronizer's first stage must not end a chain.
+
+======= ==================================================== ==============================
+chain   path                                                 contents
+======= ==================================================== ==============================
+0 to 3  ``scan_in[i]`` -> ``u_part0`` -> ``u_part1`` ->      chain i of every partition,
+        ``u_part2`` -> ``u_part3`` -> ``scan_out[i]``        in series
+4       ``scan_in[4]`` -> ``scan_out[4]``                    top flops on ``clk``
+5       ``scan_in[5]`` -> ``scan_out[5]``                    top flops on ``pclk``
+======= ==================================================== ==============================
+
+Each partition has four chains stitched by location, about 960 flops each at
+the first estimate. No chain mixes ``clk`` and ``pclk``. In the RTL each
+partition ties its ``scan_out`` to 0 and the top ties ``scan_out[5:4]`` to 0
+until the stitcher rewires them. In shift mode ``scan_en`` is held high and
+both reset ports are held inactive by the constraints.
+
+Power
+=====
+
+The static IR drop limit is 3% per rail, split 2% inside a partition and 1%
+from the top's supply to the partition pins, because the two drops add.
+
+=========== ============ =========== ===============================================
+level       layer        direction   use
+=========== ============ =========== ===============================================
+partition   Metal1       horizontal  cell rails
+partition   Metal5       horizontal  straps, also across the SRAMs (supply pins on
+                                     vertical Metal4)
+partition   TopMetal1    vertical    sparse straps, the block's supply pins
+top         TopMetal1    vertical    straps in the band, signals over the partitions
+top         TopMetal2    horizontal  power straps joining the partitions' TopMetal1
+=========== ============ =========== ===============================================
+
+A partition routes signals on Metal1 to Metal5. Its abstract must show the
+TopMetal1 straps rather than block the layer, so the top can route over it.
+Current density in the grid must stay within the DC electromigration limits of
+the technology LEF.
+
+Budgets
+=======
+
+================== ======================================================================
+budget             figure
+================== ======================================================================
+loop stage         about 7.3 ns of logic: 8.62 ns less 0.26 ns uncertainty, 0.45 ns
+                   clock-to-output, setup and 5% derate
+loop               about 16 ns over three stages
+SRAM read          clock to ``A_DOUT`` about 5.2 ns at the slow corner, leaving about
+                   2.5 ns for mux, wire and setup, so each read register sits between
+                   the banks
+SRAM hold          about 1 ns on ``A_DIN`` and ``A_ADDR`` at the slow corner, repaired
+                   at both corners, one delay cell per SRAM input (about 150 a partition)
+partition ports    at most 40% of the cycle (3.45 ns) on each side of the boundary
+top ports          chunk stream and requests 3.9 ns, pulse stream 3.45 ns, APB 10 ns
+                   against ``pclk``
+IR drop            2% partition, 1% top
+cells              17,000 per partition, 11,000 top, set by ``EMIT_LANES``
+throughput         at most 3000 cycles per 1000 frames in the slowest partition
+================== ======================================================================
+
+Throughput is measured by the testbench's sustained workload, which feeds all
+four partitions interleaved at full rate and prints
+``FIGURE sustained_cycles_per_kframe N`` for the slowest partition in steady
+state. Each partition needs 768 cycles per chunk, which is 3000 per 1000
+frames.
+
+Verification
+============
+
+The reference model (``model/ppc_model.py``) follows this document bit for
+bit, from chunk beats to records, framing errors included. Its self-test
+checks it against a floating-point forward-backward (at least 97% of frames
+called alike) and against hand-worked values. The simulation cases in
+``tests/cases`` are generated from it, and the testbench checks every record
+of every partition against them.
