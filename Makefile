@@ -1,0 +1,95 @@
+# Olandbridge-PPC build
+
+PART := ppc_part
+BUILD := build
+PART_BUILD := $(BUILD)/$(PART)
+KIT := $(BUILD)/kit
+STAMPS := $(BUILD)/stamps
+
+KIT_ROOT := $(PDK_ROOT)/ihp-sg13g2/libs.ref
+TECH_LEF := $(KIT_ROOT)/sg13g2_stdcell/lef/sg13g2_tech.lef
+STDCELL_LEF := $(KIT_ROOT)/sg13g2_stdcell/lef/sg13g2_stdcell.lef
+STDCELL_SLOW_LIB := $(KIT_ROOT)/sg13g2_stdcell/lib/sg13g2_stdcell_slow_1p08V_125C.lib
+PART_MACROS := RM_IHPSG13_1P_256x64_c2_bm_bist RM_IHPSG13_1P_64x64_c2_bm_bist
+
+PART_RTL ?= $(sort $(wildcard rtl/*.sv))
+VIEW_DIRS := $(BUILD) designs views
+PART_FUNC_SDC := constraints/$(PART).func.sdc
+
+include tools/tools.mk
+-include $(KIT)/memories.mk
+
+.PHONY: synth-part floorplan-part place-part check-floorplan check-512 clean FORCE
+.DELETE_ON_ERROR:
+.DEFAULT_GOAL := place-part
+
+# Content stamps
+# A stamp is rewritten only when its file's content changes, so stages restart from the one whose
+# inputs really changed.
+sum = $(addprefix $(STAMPS)/,$(addsuffix .sum,$(1)))
+$(STAMPS)/%.sum: % FORCE
+	@mkdir -p $(@D)
+	@md5sum $< > $@.new
+	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
+
+# Memory set
+$(KIT)/memories.mk: $(call sum,flow/common/kit.tcl Makefile)
+	tclsh flow/common/kit.tcl $(KIT) $(PART_MACROS)
+
+# Synthesis
+synth-part: $(PART_BUILD)/synth/$(PART).v
+
+KIT_VIEWS := $(call sum,$(KIT)/memories.mk)
+
+$(PART_BUILD)/synth/$(PART).v: $(call sum,$(PART_RTL) $(PART_FUNC_SDC) tools/synth.tcl) $(KIT_VIEWS)
+	@mkdir -p $(PART_BUILD)/synth
+	$(call synthesize,$(PART),$(PART_RTL),$(PART_FUNC_SDC),$(PART_BUILD)/synth,$(PART_BUILD)/synth.log)
+	@cat $(PART_BUILD)/synth/cell_counts.txt
+
+# Layout stages
+export FLOW_DIR := flow
+export RESULTS_DIR := $(PART_BUILD)
+export KIT_TCL := $(KIT)/memories.tcl
+export DESIGN_NAME := $(PART)
+export NETLIST := $(PART_BUILD)/synth/$(PART).v
+export SDC_FILE := $(PART_FUNC_SDC)
+
+SETUP := $(call sum,flow/common/setup.tcl flow/$(PART)/settings.tcl $(PART_FUNC_SDC)) $(KIT_VIEWS)
+
+$(PART_BUILD)/floorplan.odb: $(call sum,$(NETLIST) flow/$(PART)/floorplan.tcl) $(SETUP)
+	$(call route_stage,flow/$(PART)/floorplan.tcl,$(PART_BUILD)/floorplan.log)
+
+$(PART_BUILD)/pins.odb: $(PART_BUILD)/floorplan.odb $(call sum,flow/$(PART)/pins.tcl flow/$(PART)/pins.order)
+	INPUT_DB=$< $(call route_stage,flow/$(PART)/pins.tcl,$(PART_BUILD)/pins.log)
+
+$(PART_BUILD)/scan.odb: $(PART_BUILD)/pins.odb $(call sum,flow/$(PART)/scan_swap.tcl flow/common/scan.tcl)
+	INPUT_DB=$< $(call route_stage,flow/$(PART)/scan_swap.tcl,$(PART_BUILD)/scan.log)
+
+$(PART_BUILD)/power.odb: $(PART_BUILD)/scan.odb $(call sum,flow/$(PART)/power.tcl flow/common/supply.tcl)
+	INPUT_DB=$< $(call route_stage,flow/$(PART)/power.tcl,$(PART_BUILD)/power.log)
+
+$(PART_BUILD)/global.odb: $(PART_BUILD)/power.odb $(call sum,flow/$(PART)/place.tcl)
+	INPUT_DB=$< $(call route_stage,flow/$(PART)/place.tcl,$(PART_BUILD)/place.log)
+
+$(PART_BUILD)/place.def: $(PART_BUILD)/global.odb $(call sum,flow/$(PART)/scan_stitch.tcl flow/common/supply.tcl)
+	INPUT_DB=$< $(call route_stage,flow/$(PART)/scan_stitch.tcl,$(PART_BUILD)/stitch.log)
+	@grep -E "^(tns|worst slack)" $(PART_BUILD)/stitch.log
+
+$(PART_BUILD)/place.png: $(PART_BUILD)/place.def $(call sum,flow/common/picture.tcl)
+	DEF_FILE=$< IMAGE_FILE=$@ QT_QPA_PLATFORM=offscreen openroad -exit -no_init -no_splash flow/common/picture.tcl \
+		> $(PART_BUILD)/picture.log 2>&1 || { tail -20 $(PART_BUILD)/picture.log; exit 1; }
+
+floorplan-part: $(PART_BUILD)/power.odb
+
+place-part: $(PART_BUILD)/place.def $(PART_BUILD)/place.png
+
+# Checks
+check-floorplan: $(PART_BUILD)/place.def
+	python3 scripts/check_floorplan.py --def $< --settings flow/$(PART)/settings.tcl --pins flow/$(PART)/pins.order \
+		--lef $(STDCELL_LEF) $(SRAM_LEF)
+
+check-512:
+	python3 scripts/check_no_512x64.py $(VIEW_DIRS)
+
+clean:
+	rm -rf $(PART_BUILD) $(KIT) $(STAMPS)
