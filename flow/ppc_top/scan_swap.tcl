@@ -1,0 +1,72 @@
+# ppc_top scan insertion: the top's own flops become scan twins, the synchronizers' stay plain
+
+source $::env(FLOW_DIR)/ppc_top/setup.tcl
+source $::env(FLOW_DIR)/ppc_top/settings.tcl
+source $::env(FLOW_DIR)/common/scan.tcl
+
+set db [ord::get_db]
+set skipped [scan_skipped_instances $::env(NETLIST) $top_scan_skip_modules]
+puts "scan: kept out of the chains: $skipped"
+
+set enable [[$block findBTerm scan_en] getNet]
+if {$enable eq "NULL"} {
+    puts stderr "scan: scan_en drives nothing"
+    exit 1
+}
+
+# Chains 0 to 3 through the partitions, wired in the netlist
+set part_order {u_part0 u_part1 u_part2 u_part3}
+for {set chain 0} {$chain < 4} {incr chain} {
+    set net [[$block findBTerm "scan_in\[$chain\]"] getNet]
+    foreach part $part_order {
+        set input [[$block findInst $part] findITerm "scan_in\[$chain\]"]
+        if {[$input getNet] ne $net} {
+            puts stderr "scan: chain $chain does not reach $part"
+            exit 1
+        }
+        set net [[[$block findInst $part] findITerm "scan_out\[$chain\]"] getNet]
+    }
+    if {[lsearch -exact [lmap term [$net getBTerms] {$term getName}] "scan_out\[$chain\]"] < 0} {
+        puts stderr "scan: chain $chain does not end on scan_out\[$chain\]"
+        exit 1
+    }
+}
+
+# Swap by destroying and recreating, because the twin has more pins than the plain flop
+set swapped 0
+set kept 0
+set unknown {}
+foreach inst [$block getInsts] {
+    set master [$inst getMaster]
+    if {![$master isSequential] || [$master isBlock]} continue
+    if {[scan_is_skipped $inst $skipped]} {
+        incr kept
+        continue
+    }
+    set twin [$db findMaster [scan_twin_name [$master getName]]]
+    if {$twin eq "NULL"} {
+        lappend unknown "[$inst getName] ([$master getName])"
+        continue
+    }
+    set name [$inst getName]
+    set connections {}
+    foreach iterm [$inst getITerms] {
+        if {[$iterm getNet] ne "NULL"} {
+            lappend connections [[$iterm getMTerm] getName] [$iterm getNet]
+        }
+    }
+    odb::dbInst_destroy $inst
+    set flop [odb::dbInst_create $block $twin $name]
+    foreach {pin net} $connections {
+        [$flop findITerm $pin] connect $net
+    }
+    [$flop findITerm SCE] connect $enable
+    incr swapped
+}
+if {[llength $unknown]} {
+    puts stderr "scan: no scan twin for [join [lrange $unknown 0 9] {, }]"
+    exit 1
+}
+puts "scan: $swapped flops swapped, $kept synchronizer flops kept"
+
+write_db $::env(RESULTS_DIR)/scan.odb

@@ -1,0 +1,73 @@
+# ppc_top build rules, included by the Makefile after tools/tools.mk
+
+TOP := ppc_top
+TOP_BUILD := $(BUILD)/$(TOP)
+TOP_RTL := $(addprefix rtl/,ppc_top.sv ppc_chunk_router.sv ppc_chunk_requests.sv ppc_pulse_merge.sv \
+	ppc_record_skid.sv ppc_apb_regs.sv ppc_core_regs.sv ppc_reset_sync.sv ppc_sync.sv ppc_sram_256x64.sv)
+TOP_FUNC_SDC := constraints/$(TOP).func.sdc
+TOP_NETLIST := $(TOP_BUILD)/synth/$(TOP).v
+
+# Partition views
+# The partition flow's abstract is used once it exists. Until then a placeholder of the planned size, with its
+# pins on the north edge, lets the floorplan, pins, grid and placement run.
+PART_ABSTRACT_LEF ?= $(PART_BUILD)/abstract/$(PART).lef
+PART_ABSTRACT_LIB ?= $(PART_BUILD)/abstract/$(PART).slow.lib
+ifneq ($(wildcard $(PART_ABSTRACT_LEF)),)
+TOP_PART_LEF := $(PART_ABSTRACT_LEF)
+TOP_PART_LIB := $(PART_ABSTRACT_LIB)
+else
+TOP_PART_LEF := $(TOP_BUILD)/placeholder/$(PART).lef
+TOP_PART_LIB := $(TOP_BUILD)/placeholder/$(PART).slow.lib
+endif
+TOP_PLACEHOLDER_SIZE := 1285.44 729.54
+
+.PHONY: synth-top floorplan-top place-top
+
+$(addprefix $(TOP_BUILD)/placeholder/$(PART).,lef slow.lib typ.lib fast.lib v) &: \
+		$(call sum,flow/ppc_top/placeholder_abstract.tcl flow/ppc_top/top.mk)
+	tclsh flow/ppc_top/placeholder_abstract.tcl $(TOP_BUILD)/placeholder $(TOP_PLACEHOLDER_SIZE)
+
+# Synthesis, with the partitions as instances of their timing view
+synth-top: $(TOP_NETLIST)
+
+$(TOP_NETLIST): $(call sum,$(TOP_RTL) $(TOP_FUNC_SDC) tools/synth.tcl) $(KIT)/memories.mk $(TOP_PART_LIB)
+	@mkdir -p $(@D)
+	SYNTH_TOP=$(TOP) SYNTH_RTL="$(TOP_RTL)" SYNTH_SDC=$(TOP_FUNC_SDC) SYNTH_OUT=$(@D) \
+		SYNTH_LIBS="$(STDCELL_SLOW_LIB) $(SRAM_SLOW_LIB) $(TOP_PART_LIB)" SYNTH_TECH_LEF=$(TECH_LEF) \
+		SYNTH_LEFS="$(STDCELL_LEF) $(SRAM_LEF) $(TOP_PART_LEF)" \
+		$(SYNTH_TOOL) tools/synth.tcl > $(TOP_BUILD)/synth.log 2>&1 || { tail -30 $(TOP_BUILD)/synth.log; exit 1; }
+
+# Layout stages
+TOP_ENV = RESULTS_DIR=$(TOP_BUILD) KIT_TCL=$(KIT)/memories.tcl NETLIST=$(TOP_NETLIST) \
+	SDC_FILE=$(TOP_FUNC_SDC) PART_LEF=$(TOP_PART_LEF) PART_LIB=$(TOP_PART_LIB)
+TOP_SETUP := $(call sum,flow/ppc_top/setup.tcl flow/ppc_top/settings.tcl $(TOP_FUNC_SDC) $(TOP_PART_LEF) \
+	$(TOP_PART_LIB)) $(KIT)/memories.mk
+
+$(TOP_BUILD)/floorplan.odb: $(call sum,$(TOP_NETLIST) flow/ppc_top/floorplan.tcl flow/common/scan.tcl) $(TOP_SETUP)
+	$(TOP_ENV) $(call route_stage,flow/ppc_top/floorplan.tcl,$(TOP_BUILD)/floorplan.log)
+	@grep "^floorplan:" $(TOP_BUILD)/floorplan.log
+
+$(TOP_BUILD)/pins.odb: $(TOP_BUILD)/floorplan.odb $(call sum,flow/ppc_top/pins.tcl)
+	$(TOP_ENV) INPUT_DB=$< $(call route_stage,flow/ppc_top/pins.tcl,$(TOP_BUILD)/pins.log)
+
+$(TOP_BUILD)/scan.odb: $(TOP_BUILD)/pins.odb $(call sum,flow/ppc_top/scan_swap.tcl flow/common/scan.tcl)
+	$(TOP_ENV) INPUT_DB=$< $(call route_stage,flow/ppc_top/scan_swap.tcl,$(TOP_BUILD)/scan.log)
+
+$(TOP_BUILD)/power.odb: $(TOP_BUILD)/scan.odb $(call sum,flow/ppc_top/power.tcl flow/common/supply.tcl)
+	$(TOP_ENV) INPUT_DB=$< $(call route_stage,flow/ppc_top/power.tcl,$(TOP_BUILD)/power.log)
+
+$(TOP_BUILD)/global.odb: $(TOP_BUILD)/power.odb $(call sum,flow/ppc_top/place.tcl)
+	$(TOP_ENV) INPUT_DB=$< $(call route_stage,flow/ppc_top/place.tcl,$(TOP_BUILD)/place.log)
+
+$(TOP_BUILD)/place.def: $(TOP_BUILD)/global.odb $(call sum,flow/ppc_top/scan_stitch.tcl flow/common/supply.tcl)
+	$(TOP_ENV) INPUT_DB=$< $(call route_stage,flow/ppc_top/scan_stitch.tcl,$(TOP_BUILD)/stitch.log)
+	@grep -E "^(stitch|macros|wns|tns|worst slack)" $(TOP_BUILD)/stitch.log
+
+$(TOP_BUILD)/place.png: $(TOP_BUILD)/place.def $(call sum,flow/ppc_top/picture.tcl)
+	DEF_FILE=$< IMAGE_FILE=$@ KIT_TCL=$(KIT)/memories.tcl PART_LEF=$(TOP_PART_LEF) QT_QPA_PLATFORM=offscreen \
+		openroad -exit -no_init -no_splash flow/ppc_top/picture.tcl > $(TOP_BUILD)/picture.log 2>&1 \
+		|| { tail -20 $(TOP_BUILD)/picture.log; exit 1; }
+
+floorplan-top: $(TOP_BUILD)/power.odb
+
+place-top: $(TOP_BUILD)/place.def $(TOP_BUILD)/place.png
