@@ -92,4 +92,7 @@ check-512:
 	python3 scripts/check_no_512x64.py $(VIEW_DIRS)
 
 clean:
-	rm -rf $(PART_BUILD) $(KIT) $(STAMPS)
+	rm -rf $(PART_BUILD) $(TOP_BUILD) $(KIT) $(STAMPS)
+
+# Top level
+include flow/ppc_top/top.mk

@@ -10,8 +10,8 @@ TOP_NETLIST := $(TOP_BUILD)/synth/$(TOP).v
 # Partition views
 # The partition flow's abstract is used once it exists. Until then a placeholder of the planned size, with its
 # pins on the north edge, lets the floorplan, pins, grid and placement run.
-PART_ABSTRACT_LEF ?= $(PART_BUILD)/abstract/$(PART).lef
-PART_ABSTRACT_LIB ?= $(PART_BUILD)/abstract/$(PART).slow.lib
+PART_ABSTRACT_LEF ?= $(PART_BUILD)/views/$(PART).lef
+PART_ABSTRACT_LIB ?= $(PART_BUILD)/views/$(PART).slow.lib
 ifneq ($(wildcard $(PART_ABSTRACT_LEF)),)
 TOP_PART_LEF := $(PART_ABSTRACT_LEF)
 TOP_PART_LIB := $(PART_ABSTRACT_LIB)

@@ -1,0 +1,49 @@
+// Four-record skid FIFO for one partition's pulse port
+
+module ppc_record_skid (
+  input  logic        clk,
+  input  logic        rst_n,
+  input  logic        push,
+  input  logic [63:0] push_data,
+  input  logic        pop,
+  output logic        filled,
+  output logic [63:0] head
+);
+
+  logic [63:0] entry [4];
+  logic [1:0]  write_index;
+  logic [1:0]  read_index;
+  logic [2:0]  count;
+
+  assign filled = count != 3'd0;
+  assign head = entry[read_index];
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      write_index <= 2'd0;
+      read_index <= 2'd0;
+      count <= 3'd0;
+    end else begin
+      write_index <= write_index + 2'(push);
+      read_index <= read_index + 2'(pop);
+      count <= count + 3'(push) - 3'(pop);
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (push) begin
+      entry[write_index] <= push_data;
+    end
+  end
+
+  // Checks
+  always_ff @(posedge clk) begin
+    if (rst_n) begin
+      assert (!(push && count == 3'd4 && !pop))
+        else $error("record arrived at a full skid FIFO and was lost");
+      assert (!(pop && !filled))
+        else $error("skid FIFO popped while empty");
+    end
+  end
+
+endmodule
