@@ -1,0 +1,54 @@
+# Partition sign-off configuration
+include = "signoff/ppc_part.limits.toml"
+design = "designs/ppc_part.json"
+
+[files]
+synth = "build/ppc_part/synth/ppc_part.v"
+def = "build/ppc_part/final.def"
+gds = "build/ppc_part/final.gds"
+
+[[mode]]
+name = "func"
+sdc = ["constraints/ppc_part.func.sdc"]
+
+[[mode]]
+name = "shift"
+sdc = ["constraints/ppc_part.shift.sdc"]
+
+[[macro]]
+name = "RM_IHPSG13_1P_256x64_c2_bm_bist"
+
+[[macro]]
+name = "RM_IHPSG13_1P_64x64_c2_bm_bist"
+
+# The flows read the kit's own LEFs, whose via rules the database names
+[platform]
+lef = ["$PDK_ROOT/ihp-sg13g2/libs.ref/sg13g2_stdcell/lef/sg13g2_tech.lef", "$PDK_ROOT/ihp-sg13g2/libs.ref/sg13g2_stdcell/lef/sg13g2_stdcell.lef"]
+gds = ["$PDK_ROOT/ihp-sg13g2/libs.ref/sg13g2_stdcell/gds/sg13g2_stdcell.gds"]
+netlist = ["$PDK_ROOT/ihp-sg13g2/libs.ref/sg13g2_stdcell/cdl/sg13g2_stdcell.cdl"]
+
+# Partition port budgets: a top register drives every input and takes every output, and the
+# partition keeps 40% of the cycle on each side (0.6 x 8.62 ns outside)
+[[timing.port]]
+name = ["*"]
+modes = ["func"]
+input_ns = [0.0, 5.17]
+output_ns = [0.0, 5.17]
+
+[[timing.port]]
+name = ["*"]
+modes = ["shift"]
+input_ns = [0.0, 24.0]
+output_ns = [0.0, 24.0]
+
+[[crossing]]
+scheme = "reset"
+from = ["rst_n"]
+modes = ["func"]
+reason = "core reset, asserted asynchronously and released through the partition's reset synchronizer"
+
+[[inserted]]
+hold = { scan_en = 0 }
+ports = ["scan_in*", "scan_out*"]
+stage = "layout"
+reason = "scan flops are swapped in after the floorplan and the chains stitched after global placement"

@@ -1,0 +1,66 @@
+# Top-level sign-off configuration
+include = "signoff/ppc_top.limits.toml"
+design = "design.json"
+
+[files]
+synth = "build/ppc_top/synth/ppc_top.v"
+def = "build/ppc_top/final.def"
+gds = "build/ppc_top/final.gds"
+
+[[mode]]
+name = "func"
+sdc = ["constraints/ppc_top.func.sdc"]
+
+[[mode]]
+name = "shift"
+sdc = ["constraints/ppc_top.shift.sdc"]
+
+[[macro]]
+name = "RM_IHPSG13_1P_256x64_c2_bm_bist"
+
+[[macro]]
+name = "RM_IHPSG13_1P_64x64_c2_bm_bist"
+
+[[macro]]
+name = "ppc_part"
+lef = "build/ppc_part/views/ppc_part.lef"
+gds = "build/ppc_part/final.gds"
+lib = { slow = "build/ppc_part/views/ppc_part.slow.lib", typical = "build/ppc_part/views/ppc_part.typ.lib", fast = "build/ppc_part/views/ppc_part.fast.lib" }
+
+[platform]
+lef = ["$PDK_ROOT/ihp-sg13g2/libs.ref/sg13g2_stdcell/lef/sg13g2_tech.lef", "$PDK_ROOT/ihp-sg13g2/libs.ref/sg13g2_stdcell/lef/sg13g2_stdcell.lef"]
+gds = ["$PDK_ROOT/ihp-sg13g2/libs.ref/sg13g2_stdcell/gds/sg13g2_stdcell.gds"]
+netlist = ["$PDK_ROOT/ihp-sg13g2/libs.ref/sg13g2_stdcell/cdl/sg13g2_stdcell.cdl"]
+
+# Scan ports in functional mode: the chains through the partitions and the top's clk chain are
+# timed against clk like the pulse stream, the pclk chain against pclk
+[[timing.port]]
+name = ["scan_in[0]", "scan_in[1]", "scan_in[2]", "scan_in[3]", "scan_in[4]", "scan_out[0]", "scan_out[1]", "scan_out[2]", "scan_out[3]", "scan_out[4]", "scan_en"]
+modes = ["func"]
+input_ns = [0.0, 3.45]
+output_ns = [0.0, 3.45]
+
+[[timing.port]]
+name = ["scan_in[5]", "scan_out[5]"]
+modes = ["func"]
+input_ns = [0.0, 8.0]
+output_ns = [0.0, 8.0]
+
+# Shift mode: every clock at 40 ns
+[[timing.port]]
+name = ["chunk_*", "creq_*", "pulse_*", "apb_*", "scan_*"]
+modes = ["shift"]
+input_ns = [0.0, 16.0]
+output_ns = [0.0, 16.0]
+
+[[crossing]]
+scheme = "reset"
+from = ["rst_n", "presetn"]
+modes = ["func"]
+reason = "core and APB resets, asserted asynchronously and released through reset synchronizers"
+
+[[inserted]]
+hold = { scan_en = 0 }
+ports = ["scan_in*", "scan_out*"]
+stage = "layout"
+reason = "scan flops are swapped in after the floorplan and the chains stitched after global placement"
