@@ -1,6 +1,7 @@
 {
  "top": "ppc_part",
  "files": [
+  "rtl/ppc_clock_gate.sv",
   "rtl/ppc_reset_sync.sv",
   "rtl/ppc_sram_256x64.sv",
   "rtl/ppc_sram_64x64.sv",

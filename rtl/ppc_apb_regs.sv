@@ -11,9 +11,13 @@ module ppc_apb_regs (
 
   // APB
   input  logic        apb_psel,
+  // A transfer starts in its setup cycle and pready is registered, so it can't rise before the access
+  // cycle and penable is not needed. Word addresses ignore paddr[1:0].
+  /* verilator lint_off UNUSEDSIGNAL */
   input  logic        apb_penable,
   input  logic        apb_pwrite,
   input  logic [11:0] apb_paddr,
+  /* verilator lint_on UNUSEDSIGNAL */
   input  logic [31:0] apb_pwdata,
   output logic [31:0] apb_prdata,
   output logic        apb_pready,

@@ -8,6 +8,7 @@
 module ppc_core_regs (
   input  logic             clk,
   input  logic             rst_n,
+  input  logic             scan_en,
 
   // Crossing from the APB side
   input  logic             req,
@@ -152,6 +153,23 @@ module ppc_core_regs (
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       enable <= 4'd0;
+    end else if (ctrl_write) begin
+      enable <= hold_wdata[3:0];
+    end
+  end
+
+  // The table copies load only on an accepted table write, so their clock runs only then
+  logic table_clk;
+
+  ppc_clock_gate u_table_gate (
+    .clk         (clk),
+    .enable      (table_write),
+    .test_enable (scan_en),
+    .gclk        (table_clk)
+  );
+
+  always_ff @(posedge table_clk or negedge rst_n) begin
+    if (!rst_n) begin
       thresholds <= 16'd0;
       for (int i = 0; i < 25; i++) begin
         transition[i] <= 12'd0;
@@ -160,16 +178,13 @@ module ppc_core_regs (
         initial_vector[i] <= 12'd0;
       end
     end else begin
-      if (ctrl_write) begin
-        enable <= hold_wdata[3:0];
-      end
-      if (table_write && is_thresholds) begin
+      if (is_thresholds) begin
         thresholds <= hold_wdata[15:0];
       end
-      if (table_write && is_transition) begin
+      if (is_transition) begin
         transition[transition_index] <= hold_wdata[11:0];
       end
-      if (table_write && is_initial) begin
+      if (is_initial) begin
         initial_vector[initial_index] <= hold_wdata[11:0];
       end
     end

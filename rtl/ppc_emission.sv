@@ -9,6 +9,7 @@ module ppc_emission #(
 ) (
   input  logic        clk,
   input  logic        rst_n,
+  input  logic        scan_en,
 
   // Header beats from the chunk input
   input  logic        hdr_write,
@@ -47,7 +48,7 @@ module ppc_emission #(
   localparam int QUEUE_BITS = $clog2(CAPACITY);
 
   // Parameter banks. The next chunk's header loads into one while the last frames of this chunk
-  // still read the other.
+  // still read the other. A bank loads only on its own five header beats, so each has a gated clock.
   logic [11:0]        mu0    [2][STATES];
   logic [11:0]        mu1    [2][STATES];
   logic [7:0]         iv0    [2][STATES];
@@ -55,27 +56,51 @@ module ppc_emission #(
   logic signed [11:0] k      [2][1:STATES-1];
   logic [20:0]        well   [2];
   logic [15:0]        start  [2];
+  logic [1:0]         bank_clk;
 
-  always_ff @(posedge clk) begin
-    if (hdr_write) begin
+  for (genvar b = 0; b < 2; b++) begin : g_bank
+    logic [11:0]        bank_mu0   [STATES];
+    logic [11:0]        bank_mu1   [STATES];
+    logic [7:0]         bank_iv0   [STATES];
+    logic [7:0]         bank_iv1   [STATES];
+    logic signed [11:0] bank_k     [1:STATES-1];
+    logic [20:0]        bank_well;
+    logic [15:0]        bank_start;
+
+    ppc_clock_gate u_bank_gate (
+      .clk         (clk),
+      .enable      (hdr_write && hdr_bank == 1'(b)),
+      .test_enable (scan_en),
+      .gclk        (bank_clk[b])
+    );
+
+    always_ff @(posedge bank_clk[b]) begin
       case (hdr_beat)
         3'd0: begin
-          well[hdr_bank]  <= hdr_data[36:16];
-          start[hdr_bank] <= hdr_data[15:0];
+          bank_well  <= hdr_data[36:16];
+          bank_start <= hdr_data[15:0];
         end
-        3'd1: mu0[hdr_bank][0] <= hdr_data[63:52];
-        3'd2: mu1[hdr_bank][0] <= hdr_data[63:52];
-        3'd3: iv0[hdr_bank][0] <= hdr_data[59:52];
-        default: iv1[hdr_bank][0] <= hdr_data[59:52];
+        3'd1: bank_mu0[0] <= hdr_data[63:52];
+        3'd2: bank_mu1[0] <= hdr_data[63:52];
+        3'd3: bank_iv0[0] <= hdr_data[59:52];
+        default: bank_iv1[0] <= hdr_data[59:52];
       endcase
       if (hdr_beat != 3'd0) begin
-        mu0[hdr_bank][hdr_beat] <= hdr_data[11:0];
-        mu1[hdr_bank][hdr_beat] <= hdr_data[23:12];
-        iv0[hdr_bank][hdr_beat] <= hdr_data[31:24];
-        iv1[hdr_bank][hdr_beat] <= hdr_data[39:32];
-        k[hdr_bank][hdr_beat]   <= hdr_data[51:40];
+        bank_mu0[hdr_beat] <= hdr_data[11:0];
+        bank_mu1[hdr_beat] <= hdr_data[23:12];
+        bank_iv0[hdr_beat] <= hdr_data[31:24];
+        bank_iv1[hdr_beat] <= hdr_data[39:32];
+        bank_k[hdr_beat]   <= hdr_data[51:40];
       end
     end
+
+    assign mu0[b]   = bank_mu0;
+    assign mu1[b]   = bank_mu1;
+    assign iv0[b]   = bank_iv0;
+    assign iv1[b]   = bank_iv1;
+    assign k[b]     = bank_k;
+    assign well[b]  = bank_well;
+    assign start[b] = bank_start;
   end
 
   // Issue register, holding a frame while its states pass through the lanes

@@ -83,6 +83,7 @@ module ppc_part #(
   ppc_part_config u_config (
     .clk       (clk),
     .rst_n     (rst_sync_n),
+    .scan_en   (scan_en),
     .cfg_wr    (cfg_wr_q),
     .cfg_addr  (cfg_addr_q),
     .cfg_wdata (cfg_wdata_q),
@@ -153,6 +154,7 @@ module ppc_part #(
   ) u_emission (
     .clk         (clk),
     .rst_n       (rst_sync_n),
+    .scan_en     (scan_en),
     .hdr_write   (hdr_write),
     .hdr_bank    (hdr_bank),
     .hdr_beat    (hdr_beat),

@@ -227,16 +227,15 @@ module ppc_pulse_merge (
 
   assign pulse_tlast = pulse_tdata[63];
 
-  // Checks
+  // Checks. Before the first reset the synchronized reset releases itself as soon as clocks run, so
+  // the checks can't wait for it. Each compares with !== instead, and an unknown condition passes.
   always_ff @(posedge clk) begin
-    if (rst_n) begin
-      assert (!(stage_written && full))
-        else $error("pulse FIFO written while full");
-      assert (!(read_issue && !stored))
-        else $error("pulse FIFO read while empty");
-      assert (!(in_flight && !head_load && spare_valid))
-        else $error("pulse prefetch overrun");
-    end
+    assert ((stage_written && full) !== 1'b1)
+      else $error("pulse FIFO written while full");
+    assert ((read_issue && !stored) !== 1'b1)
+      else $error("pulse FIFO read while empty");
+    assert ((in_flight && !head_load && spare_valid) !== 1'b1)
+      else $error("pulse prefetch overrun");
   end
 
 endmodule

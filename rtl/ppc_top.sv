@@ -42,7 +42,10 @@ module ppc_top (
 
   // Scan
   input  logic        scan_en,
+  // The top's own chains on bits 4 and 5 start in the stitched netlist
+  /* verilator lint_off UNUSEDSIGNAL */
   input  logic [5:0]  scan_in,
+  /* verilator lint_on UNUSEDSIGNAL */
   output logic [5:0]  scan_out
 );
 
@@ -163,6 +166,7 @@ module ppc_top (
   ppc_core_regs u_core_regs (
     .clk           (clk),
     .rst_n         (core_rst_n),
+    .scan_en       (scan_en),
     .req           (req),
     .ack           (ack),
     .hold_addr     (hold_addr),

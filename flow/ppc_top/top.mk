@@ -3,7 +3,8 @@
 TOP := ppc_top
 TOP_BUILD := $(BUILD)/$(TOP)
 TOP_RTL := $(addprefix rtl/,ppc_top.sv ppc_chunk_router.sv ppc_chunk_requests.sv ppc_pulse_merge.sv \
-	ppc_record_skid.sv ppc_apb_regs.sv ppc_core_regs.sv ppc_reset_sync.sv ppc_sync.sv ppc_sram_256x64.sv)
+	ppc_record_skid.sv ppc_apb_regs.sv ppc_core_regs.sv ppc_reset_sync.sv ppc_sync.sv ppc_sram_256x64.sv \
+	ppc_clock_gate.sv)
 TOP_FUNC_SDC := constraints/$(TOP).func.sdc
 TOP_NETLIST := $(TOP_BUILD)/synth/$(TOP).v
 
