@@ -19,7 +19,7 @@ PART_FUNC_SDC := constraints/$(PART).func.sdc
 include tools/tools.mk
 -include $(KIT)/memories.mk
 
-.PHONY: synth-part floorplan-part place-part check-floorplan check-512 clean FORCE
+.PHONY: synth-part floorplan-part place-part route-part gds-part views-part check-floorplan check-512 clean FORCE
 .DELETE_ON_ERROR:
 .DEFAULT_GOAL := place-part
 
@@ -83,6 +83,54 @@ floorplan-part: $(PART_BUILD)/power.odb
 
 place-part: $(PART_BUILD)/place.def $(PART_BUILD)/place.png
 
+# Clock tree, routing and hand-off
+ROUTE_THREADS ?= 4
+STDCELL_GDS := $(KIT_ROOT)/sg13g2_stdcell/gds/sg13g2_stdcell.gds
+PART_VIEWS := $(PART_BUILD)/views
+PART_CORNERS := slow typ fast
+
+$(PART_BUILD)/cts.odb: $(PART_BUILD)/place.def $(call sum,flow/$(PART)/cts.tcl)
+	INPUT_DB=$(PART_BUILD)/place.odb $(call route_stage,flow/$(PART)/cts.tcl,$(PART_BUILD)/cts.log)
+	@grep -E "^(tns|worst slack)" $(PART_BUILD)/cts.log
+
+$(PART_BUILD)/groute.odb: $(PART_BUILD)/cts.odb $(call sum,flow/$(PART)/groute.tcl)
+	INPUT_DB=$< $(call route_stage,flow/$(PART)/groute.tcl,$(PART_BUILD)/groute.log)
+	@grep -E "^(tns|worst slack)|GRT-9011" $(PART_BUILD)/groute.log
+
+$(PART_BUILD)/route.odb: $(PART_BUILD)/groute.odb $(call sum,flow/$(PART)/route.tcl)
+	INPUT_DB=$< ROUTE_THREADS=$(ROUTE_THREADS) $(call route_stage,flow/$(PART)/route.tcl,$(PART_BUILD)/route.log)
+	@grep -E "DRT-0199|ANT-0002" $(PART_BUILD)/route.log | tail -2
+
+$(PART_BUILD)/final.def $(PART_BUILD)/final.v &: $(PART_BUILD)/route.odb $(call sum,flow/$(PART)/finish.tcl)
+	INPUT_DB=$< $(call route_stage,flow/$(PART)/finish.tcl,$(PART_BUILD)/finish.log)
+	@grep -E "^(tns|worst slack)" $(PART_BUILD)/finish.log
+
+$(PART_BUILD)/final.png: $(PART_BUILD)/final.def $(call sum,flow/common/picture.tcl)
+	DEF_FILE=$< IMAGE_FILE=$@ QT_QPA_PLATFORM=offscreen openroad -exit -no_init -no_splash flow/common/picture.tcl \
+		> $(PART_BUILD)/final_picture.log 2>&1 || { tail -20 $(PART_BUILD)/final_picture.log; exit 1; }
+
+$(PART_BUILD)/final.gds: $(PART_BUILD)/final.def $(call sum,flow/common/gds.py)
+	klayout -zz -r flow/common/gds.py -rd def=$< -rd out=$@ -rd lyt=$(PART_BUILD)/gds/sg13g2_run.lyt \
+		-rd lefs="$(TECH_LEF) $(STDCELL_LEF) $(SRAM_LEF)" -rd layouts="$(STDCELL_GDS) $(SRAM_GDS)" \
+		> $(PART_BUILD)/gds.log 2>&1 || { tail -20 $(PART_BUILD)/gds.log; exit 1; }
+	@grep "^gds:" $(PART_BUILD)/gds.log
+
+# Timing views, one corner a session, from constraints without the driving cell of the slow library
+$(PART_VIEWS)/$(PART).views.sdc: $(call sum,$(PART_FUNC_SDC))
+	@mkdir -p $(@D)
+	grep -v '^set_driving_cell' $(PART_FUNC_SDC) > $@
+
+$(PART_VIEWS)/$(PART).%.lib: $(PART_BUILD)/route.odb $(PART_VIEWS)/$(PART).views.sdc $(call sum,flow/$(PART)/views.tcl)
+	INPUT_DB=$< VIEW_CORNER=$* VIEWS_DIR=$(PART_VIEWS) SDC_FILE=$(PART_VIEWS)/$(PART).views.sdc \
+		$(call route_stage,flow/$(PART)/views.tcl,$(PART_VIEWS)/$*.log)
+
+$(PART_VIEWS)/$(PART).lef: $(PART_VIEWS)/$(PART).slow.lib
+	@test -s $@ || { echo "views: the slow session wrote no abstract"; exit 1; }
+
+route-part: $(PART_BUILD)/final.def $(PART_BUILD)/final.png
+gds-part: $(PART_BUILD)/final.gds $(PART_BUILD)/final.v
+views-part: $(addprefix $(PART_VIEWS)/$(PART).,$(addsuffix .lib,$(PART_CORNERS)) lef)
+
 # Checks
 check-floorplan: $(PART_BUILD)/place.def
 	python3 scripts/check_floorplan.py --def $< --settings flow/$(PART)/settings.tcl --pins flow/$(PART)/pins.order \
@@ -94,5 +142,11 @@ check-512:
 clean:
 	rm -rf $(PART_BUILD) $(TOP_BUILD) $(KIT) $(STAMPS)
 
-# Top level
+# Top level and the project's own checks
 include flow/ppc_top/top.mk
+include flow/checks.mk
+
+# Checks of every landing
+.PHONY: check
+check:
+	bash scripts/run_checks.sh

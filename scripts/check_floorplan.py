@@ -212,7 +212,8 @@ def main():
         found = {edge: halo(macro, edge) for edge in edges}
         good = all(abs(found[e] - edges[e]) < 0.01 for e in edges)
         check(good, "%s halos %s" % (label, ", ".join("%s %.1f" % (e, found[e]) for e in ("west", "south", "north", "east"))))
-    check(abs(bank1["box"][3] - checkpoint["box"][1]) < 0.01, "bank 1 and the checkpoint store abut")
+    gap = checkpoint["box"][1] - bank1["box"][3]
+    check(abs(gap - settings["part_back_to_back_gap"]) < 0.01, "bank 1 and the checkpoint store back to back, %.2f um apart" % gap)
 
     # Bank channel and corner
     channel = bank1["box"][1] - bank0["box"][3]

@@ -12,10 +12,25 @@ foreach lef $sram_lef {
     read_lef $lef
 }
 
-# Slow corner timing
-read_liberty $stdcell/lib/sg13g2_stdcell_slow_1p08V_125C.lib
-foreach lib $sram_slow_lib {
-    read_liberty $lib
+# Timing views
+# Placement times the slow corner alone. From the clock tree on, a stage names its corners in flow_corners
+# before it sources this file, because the corners must be defined ahead of the first Liberty.
+if {![info exists flow_corners]} {
+    set flow_corners slow
+}
+set corner_libraries {slow slow_1p08V_125C typ typ_1p20V_25C fast fast_1p32V_m40C}
+set corner_option {}
+if {[llength $flow_corners] > 1} {
+    define_corners {*}$flow_corners
+}
+foreach corner $flow_corners {
+    if {[llength $flow_corners] > 1} {
+        set corner_option [list -corner $corner]
+    }
+    read_liberty {*}$corner_option $stdcell/lib/sg13g2_stdcell_[dict get $corner_libraries $corner].lib
+    foreach lib [set sram_${corner}_lib] {
+        read_liberty {*}$corner_option $lib
+    }
 }
 
 # Design
@@ -40,3 +55,8 @@ if {[regexp -line {^\[(WARNING|ERROR) .*$} $sdc_messages problem]} {
 
 source $::env(FLOW_HOME)/platforms/ihp-sg13g2/setRC.tcl
 set_dont_use {sg13g2_lgcp_1 sg13g2_sighold}
+
+# Settings of the router in use, if the make include names any
+if {[info exists ::env(ROUTER_SETTINGS)]} {
+    source $::env(ROUTER_SETTINGS)
+}

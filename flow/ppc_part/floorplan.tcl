@@ -69,7 +69,7 @@ set site_width [um [$site getWidth]]
 set row_height [um [$site getHeight]]
 set halo $part_halo
 set channel_halo $part_channel_halo
-set stack_height [expr {2 * $bank_height + $part_bank_channel + $checkpoint_height}]
+set stack_height [expr {2 * $bank_height + $part_bank_channel + $part_back_to_back_gap + $checkpoint_height}]
 set blocked_area [expr {($macro_width + 2 * $halo) * (2 * $bank_height + $checkpoint_height + 2 * $halo + 2 * $channel_halo)}]
 set macro_area [expr {$macro_width * (2 * $bank_height + $checkpoint_height)}]
 set core_area [expr {$cell_area / $part_utilization + $blocked_area}]
@@ -108,7 +108,10 @@ make_tracks TopMetal2 -x_offset 2.0 -x_pitch 4.0 -y_offset 2.0 -y_pitch 4.0
 set stack_x [expr {$core_llx + floor(($core_width - $halo - $macro_width) / $site_width) * $site_width}]
 set bank0_y [expr {$core_lly + [snap_up $halo $row_height]}]
 set bank1_y [expr {$bank0_y + [snap_up [expr {$bank_height + $part_bank_channel}] $row_height]}]
-set checkpoint_y [expr {$bank1_y + $bank_height}]
+# The back-to-back edges keep a small gap, because both macros draw Metal2 within 0.025 um of these edges and
+# abutting them broke the Metal2 spacing rule (M2.b). The gap is a whole number of 0.42 um tracks, since the
+# router left spacing faults at the checkpoint store's pins when they sat off the horizontal tracks.
+set checkpoint_y [expr {$bank1_y + $bank_height + $part_back_to_back_gap}]
 place_macro -macro_name [$bank0 getName] -location [list $stack_x $bank0_y] -orientation MX -exact
 place_macro -macro_name [$bank1 getName] -location [list $stack_x $bank1_y] -orientation R0 -exact
 place_macro -macro_name [$checkpoint getName] -location [list $stack_x $checkpoint_y] -orientation MX -exact
@@ -142,7 +145,10 @@ foreach {inst edges} $halos {
             [expr {round($urx * $dbu)}] [expr {round($ury * $dbu)}]
     }
 }
-cut_rows -halo_width_x 1.0 -halo_width_y 1.0
+# Rows beside a macro stop a full halo away from it. A rail that ran on under a TopMetal1 strap lying across
+# the macro's edge got a via stack where the macro grid's Metal5 straps land too, and the two stacks broke
+# the TopVia1 cut rules.
+cut_rows -halo_width_x $halo -halo_width_y 1.0
 
 # Legal macro placement
 set macros [list $bank0 $bank1 $checkpoint]

@@ -12,6 +12,7 @@ set part_checkpoint_master RM_IHPSG13_1P_64x64_c2_bm_bist
 set part_bank_channel 60.0
 set part_halo 10.0
 set part_channel_halo 5.0
+set part_back_to_back_gap 0.84
 
 # Pins, north edge
 set part_pin_layer Metal4
@@ -37,3 +38,22 @@ set part_scan_skip_modules {ppc_reset_sync ppc_sync}
 
 # Placement
 set part_place_density 0.65
+
+# Clock tree
+set part_clock_cluster_size 8
+set part_clock_max_skew 0.20
+set part_clock_buffer sg13g2_buf_8
+
+# Timing repair
+# The SRAM inputs ask for the most hold at the slow corner, and a 0.1 ns margin keeps them met once the
+# wires are extracted.
+set part_hold_margin 0.10
+
+# Global route
+# Metal2 and Metal3 are kept for pin access and short hops, the upper layers carry the long wires.
+set part_route_adjustments {Metal2 0.65 Metal3 0.5 Metal4 0.15 Metal5 0.15}
+set part_antenna_cell sg13g2_antennanp
+set part_antenna_margin 10
+
+# Fill
+set part_fill_cells {sg13g2_fill_8 sg13g2_fill_4 sg13g2_fill_2 sg13g2_fill_1}

@@ -1,0 +1,71 @@
+# ppc_part clock tree, then setup and hold repair at the slow and fast corners
+
+set flow_corners {slow fast}
+source $::env(FLOW_DIR)/common/setup.tcl
+source $::env(FLOW_DIR)/ppc_part/settings.tcl
+source $::env(FLOW_DIR)/common/supply.tcl
+
+set block [ord::get_db_block]
+set_routing_layers -signal $part_signal_layers
+estimate_parasitics -placement
+
+# Port buffers
+# Each switching port gets a buffer of its own, so the top sees one known load and driver at every pin.
+buffer_ports -inputs -outputs
+
+# Clock tree
+# Liberty limits every fanout to 8, clock nets too, so the leaf clusters hold 8 sinks at most.
+clock_tree_synthesis -sink_clustering_size $part_clock_cluster_size -max_skew $part_clock_max_skew
+
+# Register clock pins without a tree cell ahead
+# The tree builder can leave a clock of ten registers or fewer as a bare wire, which counts as no tree.
+set bare {}
+foreach inst [$block getInsts] {
+    set master [$inst getMaster]
+    if {![$master isSequential] || [$master isBlock]} continue
+    set net [[$inst findITerm CLK] getNet]
+    if {$net eq "NULL" || [lsearch -exact $bare $net] >= 0} continue
+    set driver [$net getFirstOutput]
+    if {$driver eq "NULL" || ![regexp {^sg13g2_(buf|inv)_} [[[$driver getInst] getMaster] getName]]} {
+        lappend bare $net
+    }
+}
+foreach net $bare {
+    set name [$net getName]
+    puts "clock tree: buffering the bare clock net $name"
+    insert_buffer -net $name -buffer_cell $part_clock_buffer -buffer_name ${name}_tree -net_name ${name}_tree
+}
+
+# Port budgets against the built tree
+set ::clock_tree_built 1
+read_sdc $::env(SDC_FILE)
+set_propagated_clock [all_clocks]
+estimate_parasitics -placement
+
+report_clock_skew
+report_clock_latency -clocks clk
+
+# Repairs at both corners
+# The SRAM inputs need their hold margin at the slow corner, where the macros ask most hold.
+repair_design
+repair_timing -setup
+repair_timing -hold -hold_margin $part_hold_margin
+detailed_placement
+check_placement -verbose
+
+# Supplies of the new cells
+connect_supplies
+check_supplies
+
+# Timing after the tree
+estimate_parasitics -placement
+set timing_report $::env(RESULTS_DIR)/cts_timing.rpt
+report_checks -path_delay max -group_path_count 5 -format full_clock_expanded -fields {slew cap fanout} > $timing_report
+report_checks -path_delay min -group_path_count 5 -format full_clock_expanded >> $timing_report
+report_check_types -max_slew -max_capacitance -max_fanout -violators >> $timing_report
+report_worst_slack -max
+report_worst_slack -min
+report_tns
+report_check_types -max_slew -max_capacitance -max_fanout -violators
+
+write_db $::env(RESULTS_DIR)/cts.odb
