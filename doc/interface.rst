@@ -56,8 +56,9 @@ Chunk requests
 The caller asks for chunks. Each transfer on ``creq`` (``creq_valid`` and
 ``creq_ready`` high on one ``clk`` edge) asks for exactly one chunk for
 partition ``creq_dest``. Once raised, ``creq_valid`` stays high with the same
-``creq_dest`` until ``creq_ready`` is seen. When several partitions wait, the
-top serves them round-robin.
+``creq_dest`` until ``creq_ready`` is seen, and a new request can follow in the
+next cycle. When several partitions wait, the top serves them round-robin,
+starting at partition 0 after a core reset.
 
 A partition keeps at most two chunks requested and unfinished. While it is
 enabled it requests a chunk whenever fewer than two of its requests are still
@@ -68,19 +69,25 @@ called.
 The upstream must answer every ``creq`` transfer with exactly one chunk for
 that partition, and send a partition's chunks in the order they were
 requested. Each chunk's beats come in order and end on a beat with
-``chunk_tlast``. The upstream must also interleave the beats of different
-partitions, because a beat for a partition without credit waits at the input
-and blocks every beat behind it.
+``chunk_tlast``. The first beat of a chunk must transfer no earlier than the
+cycle after the ``creq`` transfer that asked for it, because the router counts
+a request from that cycle on. A beat that transfers in the same cycle as the
+only request of its partition is dropped as unrequested. The upstream must also
+interleave the beats of different partitions, because a beat for a partition
+without credit waits at the input and blocks every beat behind it.
 
 Chunk stream
 ============
 
-The router registers each beat and steers it by ``chunk_tdest``. It holds eight
-credits per partition after a core reset, takes one for every beat it passes
-to a partition, and gets one back for each beat the partition pops from its
-chunk FIFO. ``chunk_tready`` is high whenever the input register can take a
-beat. A beat for a partition without credit stays in the register, so
-``chunk_tready`` stays low until that partition returns a credit.
+The router takes the stream through a two-entry register slice, so
+``chunk_tready`` is a register, and steers each beat by ``chunk_tdest``. It
+holds eight credits per partition after a core reset, takes one for every beat
+it passes to a partition, and gets one back for each beat the partition pops
+from its chunk FIFO. A beat for a partition without credit waits at the head of
+the slice. The slice still takes one more beat behind it, and then
+``chunk_tready`` stays low until that partition returns a credit. For example,
+when eight beats have gone to one partition and none of its credits has come
+back, the ninth beat for it waits at the head and the tenth is taken behind it.
 
 A partition's outstanding count is the number of ``creq`` transfers for it
 less the number of ``chunk_tlast`` beats passed to it. A beat for a partition
@@ -155,6 +162,14 @@ Pulse stream and record format
 ``pulse_tdata`` carries one record, ``pulse_tid`` the partition that called
 it, and ``pulse_tlast`` equals record bit 63.
 
+Each partition sends its records into a skid FIFO of 4 records at the top. A
+round-robin arbiter, starting at partition 0 after a core reset, moves one
+record a cycle from these into a FIFO of 512 records, and a two-entry prefetch
+drives the stream, which can send a record every cycle. A partition sends at
+most one record every 5 cycles. When ``pulse_tready`` stays low the FIFO
+fills, the partitions run out of record credits, their recursions wait, and
+in the end the chunk stream stops too. No record is lost.
+
 ====== ======== ===============================================================
 bits   field    content
 ====== ======== ===============================================================
@@ -182,8 +197,14 @@ APB registers
 =============
 
 The slave follows APB with ``apb_pready`` and ``apb_pslverr``. Registers are
-32 bits at word addresses. Every transfer crosses into the ``clk`` domain, so
-``apb_pready`` comes several ``pclk`` cycles after the access phase starts.
+32 bits at word addresses. The slave takes a transfer in its setup phase, when
+``apb_psel`` is high, and does not look at ``apb_penable``. ``apb_pready`` is a
+register, so a transfer completes in its access phase at the earliest. A normal
+transfer crosses into the ``clk`` domain and back, so ``apb_pready`` comes
+several ``pclk`` cycles later. The slave handles one transfer at a time. It
+takes the next one only after the acknowledge of the previous one has dropped,
+so a transfer that follows at once waits a few ``pclk`` cycles with
+``apb_pready`` low.
 
 =================== ============ ======== ==========================================================
 offset              name         access   content
@@ -205,8 +226,17 @@ offset              name         access   content
 
 Here m, k = 0..4 and p = 0..3. Counters are 32 bits and wrap. A partition is
 idle when it is disabled, has no request outstanding, its chunk input is empty,
-none of its recursions holds a well and no record is waiting to leave it.
-``STATUS[4]`` is 1 when every enable is 0 and every partition is idle.
+none of its recursions holds a well and no record is waiting to leave it. A
+disabled partition whose request the upstream has not yet answered is
+therefore not idle.
+
+``STATUS[4]`` is 1 when every enable is 0 and every partition is idle. It reads
+0 for 7 ``clk`` cycles after every write to ``CTRL``, even one that changes
+nothing, because the partitions' idle flags reach the register file through
+several register stages and would still show the old state. To rewrite the
+tables, software clears ``CTRL``, polls ``STATUS`` until bit 4 is 1, and then
+writes them. This succeeds only once the upstream has sent every chunk that was
+requested and the partitions have called it.
 
 Access types:
 
@@ -254,7 +284,17 @@ port                dir   width meaning
 =================== ===== ===== ====================================================
 
 The chunk FIFO holds 8 beats, matching the router's 8 credits. The partition
-starts with 4 record credits and sends a record only while it holds one.
+starts with 4 record credits and sends a record only while it holds one. Its
+record path computes each record's mean confidence in four cycles, so it sends
+at most one record every 5 cycles. While a backward runs, the recursions wait
+unless 3 of the 4 entries of the record queue are free, which covers the most
+records the pulse former can push before it is checked again.
+
+A forward over a new chunk starts only on a global segment boundary, which
+comes every 48 cycles. A chunk whose frame 0 reaches the core late therefore
+waits up to 48 cycles. In steady state the chunk FIFO holds the next chunk's
+header and first frame beat before they are needed, so this wait does not
+occur.
 
 Configuration addresses, written by the top with ``cfg_wr`` high for one cycle:
 
@@ -272,7 +312,7 @@ sent to all four partitions. A write to ``CTRL`` goes to each partition as
 address 31 with its own enable bit.
 
 When requests meet
-===================
+==================
 
 .. list-table::
    :header-rows: 1
@@ -280,27 +320,33 @@ When requests meet
 
    * - situation
      - outcome
-   * - write to ``TRANS``, ``INIT`` or ``THRESH`` while any enable is 1 or any partition is busy
+   * - write to ``TRANS``, ``INIT`` or ``THRESH`` while any enable is 1, any
+       partition is busy, or within 7 ``clk`` cycles of a ``CTRL`` write
      - completes with ``apb_pslverr``, nothing changes
    * - such a write after ``CTRL`` is cleared while a requested chunk is still owed or being called
      - refused in the same way until every requested chunk has arrived and been called and
        ``STATUS[4]`` reads 1
-   * - two APB transfers
-     - never overlap, because the master starts the second only after ``apb_pready`` of the first
+   * - APB transfer while the previous one is still closing its handshake
+     - waits with ``apb_pready`` low, transfers never overlap
    * - write to ``ERROR`` in the cycle an error is flagged
      - the bit of the new error stays set, the others clear as written
    * - read of a counter in the cycle it counts
      - returns the value before or after the count (the order is free)
    * - beat for a partition without credit
-     - waits at the input with ``chunk_tready`` low, so the stream blocks
-   * - beat for a partition with no outstanding request
+     - waits at the head of the input, one more beat is taken behind it, then
+       ``chunk_tready`` stays low
+   * - beat for a partition with no outstanding request, including a first beat
+       sent in the cycle of its own ``creq`` transfer
      - accepted and dropped, ``ERROR`` bit and ``DROPPED(p)`` counted, no credit used
    * - several partitions waiting to request
-     - ``creq`` serves them round-robin
+     - ``creq`` serves them round-robin, partition 0 first after a core reset
    * - records from several partitions
-     - merged round-robin, the order between ``pulse_tid`` values is free
-   * - partition without record credit
+     - merged round-robin, partition 0 first after a core reset, the order
+       between ``pulse_tid`` values is free
+   * - partition without record credit, or with fewer than 3 free record queue entries
      - its recursions wait and no record is lost
+   * - frame 0 of a chunk reaches the core after a segment boundary
+     - the forward starts at the next boundary, up to 48 cycles later
    * - pulse FIFO read and write on one bank in one cycle
      - the read goes first and the write follows one cycle later, no record is lost or reordered
 
@@ -324,7 +370,8 @@ reset                 minimum low time     effect
 No port takes a transfer while the logic behind it is in reset.
 ``chunk_tready``, ``creq_valid`` and ``pulse_tvalid`` are 0 while the
 synchronized ``rst_n`` is asserted, which lasts two ``clk`` edges past the
-rising edge of ``rst_n``. ``apb_pready`` is 0 while ``presetn`` is low.
+rising edge of ``rst_n``. ``apb_pready`` is 0 while ``presetn`` is low and
+until two ``pclk`` edges after it rises.
 
 After a core reset the upstream must drop every chunk it still owes, because
 the requests are void. Beats it sends anyway are dropped and counted as
@@ -335,10 +382,15 @@ read 0 and must be written again before the partitions are enabled.
 
 While the core is in reset the APB slave sees a core-in-reset flag. It is set
 within two ``pclk`` cycles of ``rst_n`` going low and clears four ``pclk``
-cycles after ``rst_n`` goes high. While it is set every APB access completes in
-its next ``pclk`` cycle with ``apb_pslverr`` and zero read data. The flag is
-also set by ``presetn``, so an access in the first two ``pclk`` cycles after
-``presetn`` rises completes the same way.
+cycles after ``rst_n`` goes high (two in the reset synchronizer, two in the
+flag's own flops). While it is set every APB access completes in its next
+``pclk`` cycle with ``apb_pslverr`` and zero read data.
+
+The flag's flops are also set by ``presetn`` and clear two ``pclk`` cycles after
+the APB reset synchronizer releases. So for about 4 ``pclk`` cycles after
+``presetn`` rises every access completes with ``apb_pslverr``. An access whose
+setup phase falls in the first two of these cycles waits with ``apb_pready``
+low until the synchronizer releases, and then completes with the error.
 
 A transfer cut by either reset completes to its own address with its own data,
 or not at all. One cut by ``rst_n`` completes with ``apb_pslverr`` and zero
@@ -346,3 +398,19 @@ read data, unless it had already completed, and a write it made is cleared by
 the reset anyway. One cut by ``presetn`` is not completed on the bus. If the
 ``clk`` side had already started it, the access finishes there with its own
 address and data, and the slave takes no new transfer until it has.
+
+Scan and clock gates
+====================
+
+``scan_en`` high selects scan shift, with every clock at 40 ns. While it is
+high, every reset synchronizer holds its output released, so a value shifted
+through the chains never resets the logic behind it. The tester must still
+hold ``rst_n`` and ``presetn`` high while it shifts. The synchronizer flops are
+left out of the chains.
+
+The clocks of three groups of registers are gated, because they load only on
+rare writes. These are each partition's configuration registers, each of the
+two parameter banks of each partition's emission unit, and the top's copies of
+the tables and thresholds. Every gate is forced open while ``scan_en`` is high,
+so the flops behind it shift like any other. The chains are described in the
+"Olandbridge-PPC integration notes", "Scan".

@@ -50,7 +50,7 @@ chunk input           ``ppc_chunk_input``    8-beat FIFO with credit return, req
                                              unpacker, framing recovery
 emission unit         ``ppc_emission``       five Gaussian log-likelihoods per frame,
                                              ``EMIT_LANES`` states per cycle
-log-sum-exp array     ``ppc_lse_array``      one recursion step per cycle, shared by three roles
+log-sum-exp array     ``ppc_lse_array``      one recursion step per cycle, used by three roles in turn
 sequencer             ``ppc_sequencer``      roles, chunk contexts, segment order, SRAM schedule
 SRAM interface        ``ppc_sram_if``        address, write and read registers of the three macros
 posterior             ``ppc_posterior``      called state and confidence per frame
@@ -67,8 +67,9 @@ Top
 ===================== =====================================================================
 unit                  function
 ===================== =====================================================================
-chunk router          registers the chunk stream, steers beats by ``chunk_tdest``, keeps
-                      eight credits per partition, drops unrequested beats
+chunk router          two-entry register slice on the chunk stream, steers beats by
+                      ``chunk_tdest``, keeps eight credits per partition, drops
+                      unrequested beats
 request arbiter       turns ``chk_req`` pulses into ``creq`` transfers, round-robin
 pulse merge           skid FIFO of 4 records per partition, round-robin into a 512-entry
                       FIFO (two ``ppc_sram_256x64``), two-entry output prefetch
@@ -149,7 +150,7 @@ neighbouring frames decide the rest. A padded frame of a short chunk has e_s =
 0 for every state.
 
 The unit has ``EMIT_LANES`` lanes, each holding the two subtract, square and
-multiply paths of one state and their sum. At 2 lanes (the plan) a frame takes
+multiply paths of one state and their sum. At 2 lanes, as built, a frame takes
 three cycles (states 0 and 1, 2 and 3, then 4), exactly the rate of the
 recursion. At 3 lanes it takes two cycles and has slack. The unit keeps two
 parameter banks, so the header of the next chunk loads into one while the last
@@ -203,10 +204,10 @@ a chunk carries the end-of-chunk bit. A chunk without a record gives one
 end-of-chunk record (see the "Olandbridge-PPC interface", "Pulse stream and
 record format").
 
-Shared array
-============
+Array schedule
+==============
 
-The array is one datapath shared round-robin by three roles: the forward over
+The array is one datapath used round-robin by three roles: the forward over
 the new well, the recompute and the backward over the old one. Each role's
 loop runs v -> +W -> tree -> -n -> v and must close in exactly three pipeline
 stages. No register may be added to it, because every role must get its next
@@ -280,8 +281,11 @@ The forward writes checkpoint k at global step 0 of the segment after frame
 checkpoint at global step 8. A forward starts only on a global segment
 boundary. Otherwise a forward that started one step late would write its
 checkpoints in the cycle of the recompute's read. All roles advance together,
-and a step waits when an active forward has no frame or an active backward has
-no record credit. A role with no well is idle, so old wells drain when the
+and a step waits when an active forward has no frame, or when the backward or
+the posterior is still at work and fewer than 3 of the 4 record queue entries
+are free. The wait is inserted before phase 2, where the only read in flight is
+the recompute's emission read, whose data is not needed before phase 0. A role
+with no well is idle, so old wells drain when the
 input stops. RTL assertions check that no macro gets two accesses in a cycle
 and that no write hits a word that a live role must still read.
 
@@ -367,8 +371,11 @@ bus never hangs on a core that is held in reset.
 Floorplan
 =========
 
-The figures below come from the first area estimate and are derived again from
-the first synthesis.
+The floorplan scripts derive both outlines from the synthesized netlist, so
+the figures below are what the scripts computed in the runs named with them.
+The first estimate (3,850 flops and 13,400 other cells a partition, 11,000
+cells at the top) gave a partition of 1,285 x 730 um and a die of 2,650 x
+1,765 um. It is kept only as the starting aspect ratio of the partition.
 
 ================================== ===================== ========================
 macro                              size (um)             placed
@@ -377,36 +384,71 @@ RM_IHPSG13_1P_256x64_c2_bm_bist    784.48 x 118.78       2 per partition, 2 top
 RM_IHPSG13_1P_64x64_c2_bm_bist     784.48 x 64.36        1 per partition
 ================================== ===================== ========================
 
-Partition
----------
+Size of a partition
+-------------------
+
+The first synthesis of the partition in the make flow, at the change that
+gated the configuration and bank clocks, gave 33,620 cells (4,839 of them
+flops) and 501,970 um2 of standard cells. That is twice the estimated cell
+count and 1.33 times its area. Unit syntheses before the partition was joined
+put about 13,500 cells in the front (chunk input 2,570, emission unit 10,930)
+and about 17,500 in the core. The rest is the configuration registers, the port
+registers and buffers. The estimate fell short in three places:
+
+* the emission lanes, whose 13-bit squarers and 25 x 8 multipliers are larger
+  than a handful of adders,
+* the log-sum-exp array, with 25 sums, three levels of pairwise operators and
+  their correction tables for every output state (about 800 flops of its own),
+* the flops of the two parameter banks, the 8-beat chunk FIFO, the record
+  queue and the SRAM registers.
+
+We build with ``EMIT_LANES`` = 2, the smaller of the two choices. At 3 lanes
+the unit synthesis of the emission unit grew from 10,930 to 13,760 cells for no
+gain in throughput, because the recursion sets the rate.
+
+Partition outline
+-----------------
+
+Utilization is standard-cell area over core area less macro and halo area, and
+a partition starts at 56%. The floorplan counts every flop as its scan twin,
+since the swap comes after the floorplan.
 
 =========================================== ============ ==========================================
 item                                        area (um2)   basis
 =========================================== ============ ==========================================
-standard cells                              376,000      3,850 flops and 13,400 other cells
-rows at 56% utilization                     672,000      376,000 / 0.56
+standard cells, flops as scan flops         572,411      first flow synthesis
+rows at 56% utilization                     1,022,163    572,411 / 0.56
 macros                                      236,850      2 x 93,180 + 50,489
-halos                                       27,000       see below
-total                                       935,850
-outline 1,285 x 730 um                      938,050
+halos                                       30,173       see below
+core                                        1,289,186    rows, macros and halos
+core as placed, 1,506.72 x 858.06 um        1,292,856    snapped to sites and rows
 =========================================== ============ ==========================================
 
-Utilization is standard-cell area over core area less macro and halo area.
+The core keeps the 1.76 : 1 aspect of the first estimate. With a margin of 5
+sites and one row on each side the partition is 1,511.52 x 865.62 um, which is
+the ``DIEAREA`` of the routed partition. At the floorplan the rows are 55.8%
+full. After scan stitching and the first repair the placed cells take
+596,566 um2, or 58.2%.
+
 The three macros are stacked at the south-east corner, 784.48 um wide and
-361.92 um high with the channel:
+362.76 um high:
 
 * emission bank 0 at the bottom (MX, pins up),
 * the bank channel, 60 um, with the bank-select muxes, the SRAM registers and
   their hold buffers,
 * emission bank 1 (R0, pins down),
-* the checkpoint store (MX, pins up), back to back with bank 1.
+* the checkpoint store (MX, pins up), 0.84 um above bank 1.
 
-Halos are set per edge. There is none on the back-to-back edge, at most 10 um
-on each side of the channel (which leaves at least 40 um of rows in it), and
-10 um on the west edges and the north edge of the stack. The south and east
-edges lie on the core boundary. This gives 10 x 362 + 10 x 794 + 2 x 10 x 784,
-about 27,000 um2. A 40 um default halo would close the channel, so no default
-is used. The channel opens west.
+Halos are set per edge. The two edges facing the channel get 5 um, which leaves
+50 um of rows in it, and every outer edge of the stack gets 10 um. There is no
+halo between bank 1 and the checkpoint store. The gap of 0.84 um
+(two horizontal tracks) is there because both macros draw Metal2 close to
+those edges, and abutting them broke the Metal2 spacing rule. Rows beside a
+macro stop 10 um short of it. A rail that ran up to the macro got a via stack
+under a TopMetal1 strap where the SRAM grid's Metal5 straps also land, and the
+two stacks broke the TopVia1 cut rules. The halos take (784.48 + 20) x
+(2 x 118.78 + 64.36 + 20 + 10) - 236,850 = 30,173 um2. A 40 um default halo
+would close the channel, so no default is used. The channel opens west.
 
 The emission unit and the chunk input sit in the west column beside the
 stack, near the chunk pins, so the emission write data reaches the mouth of
@@ -419,27 +461,47 @@ the chunk pins in the west part and the pulse pins in the east part.
 Top and die
 -----------
 
-A band 225 um high runs along the north edge of the die. The chunk router sits
-at its west end by the chunk pins, the APB register file and APB pins next to
-it (about x = 500 to 1,000 um), and the two FIFO macros side by side from
-there to the east end (x = 1,011 to 2,580 um, R0, against the north edge, pins
-facing south), with the pulse merge in the rows below them and the pulse pins
-at the east end. The four partitions sit below the band in a 2 x 2 array, all
-in R0, with plain 40 um channels between them (``u_part0`` north-west,
+The partitions fix the 2 x 2 array, and the top's cells fix the height of the
+band along the north edge. A top synthesis against the routed partition's
+abstract gave 19,134 cells (4,412 flops), also far above the estimate of
+11,000. Most of it is flops: the register file holds 1,319 (the 24 counters
+alone are 768), the four skid FIFOs 1,052, the partition numbers beside the
+pulse FIFO entries 1,024, and the router 433. With their flops counted as scan
+flops these cells take 412,301 um2.
+
+The band's rows must hold them at 60% beside the two FIFO macros and their
+10 um halos, and the die must be 1.5 : 1. With the array 3,063.04 x 1,771.24 um
+(two partitions and a 40 um channel each way) and a core margin of about 20 um,
+this asks for a band of 286.4 um, rounded up to whole rows.
+
+========================= ========================================= ==============
+dimension                 sum                                       um
+========================= ========================================= ==============
+band rows                 412,301 / 0.60 + 2 x 794.48 x 128.78      891,795 um2
+band height               from band rows and the 1.5 : 1 outline    288.86
+die height                1,771.24 + 288.86 + 2 x 22.68             2,105.46
+die width                 1.5 x die height, on the site grid        3,158.40
+channel between columns   40 rounded down to the site grid          39.84
+channel between rows      40 rounded down to the row grid           37.80
+========================= ========================================= ==============
+
+The die is 1.50 : 1 and both channels stay under 40 um. The array is centred,
+with 27.36 um beyond the core margin on each side. The band has 83 rows
+(662,485 um2), 62.2% of which the top's cells fill after the scan swap. These
+figures come from the top floorplan script run on that synthesis, and the
+placed top so far used a placeholder of the first estimate's size, so they
+become final with the next top run.
+
+The chunk router sits at the west end of the band by the chunk pins, the APB
+register file and APB pins next to it, and the two FIFO macros side by side at
+the east end (R0, against the north edge, pins facing south), with the pulse
+merge in the rows below them and the pulse pins on the east edge. The four
+partitions sit below the band, all in R0 (``u_part0`` north-west,
 ``u_part1`` north-east, ``u_part2`` south-west, ``u_part3`` south-east). The
 north partitions meet the band directly. The south partitions are reached over
 the north ones on TopMetal1, which a partition uses only for sparse vertical
-power straps.
-
-========== ====================================== ==========
-dimension  sum                                    um
-========== ====================================== ==========
-die width  2 x 1,285 + 40 + 2 x 20 (die margins)  2,650
-die height 2 x 730 + 40 + 225 + 40                1,765
-========== ====================================== ==========
-
-The die is 1.50 : 1. Utilization, channel widths and the outline ratio are
-measured on the placed design by the project's floorplan check.
+power straps. Rows exist only in the band, so the channels and margins stay
+plain routing space.
 
 Clocks and resets
 =================
@@ -454,8 +516,19 @@ all       40 ns     shift                  scan shift
 
 Setup uncertainty is 0.26 ns and hold uncertainty 50 ps. Each level builds its
 own clock tree. The top balances its registers against the partitions' clock
-pins plus their internal latency from the partition's timing view. Clock
-gates come from ``ppc_clock_gate`` with their test enable on ``scan_en``.
+pins plus their internal latency from the partition's timing view.
+
+Registers that load only on rare writes sit behind clock gates, each a
+``ppc_clock_gate`` whose test enable is ``scan_en``, so every gate is open in
+shift.
+
+=============================== ============== ===============================================
+gate                            count          opens on
+=============================== ============== ===============================================
+partition configuration         1 a partition  a write on the cfg bus
+emission parameter bank         2 a partition  a header beat written into that bank
+top table copies                1              a table or threshold write that is accepted
+=============================== ============== ===============================================
 
 Both resets are asserted asynchronously and released through a
 ``ppc_reset_sync`` two edges after they rise. Each synchronizer holds its
@@ -470,15 +543,13 @@ core-in-reset flag               ``pclk``  ``rst_n``    the flag (two further fl
 APB reset                        ``pclk``  ``presetn``  the APB slave
 ================================ ========= ============ ==================================
 
-``rst_n`` must stay low for at least 4 ``pclk`` and 4 ``clk`` cycles (80 ns at
-the nominal clocks). In ``pclk`` this lets the flag pass its two flops, lets a
-transfer that the reset cut complete with an error, and lets req fall before
-the ``clk`` side leaves reset, so the ``clk`` side never acts on a stale
-request. The four ``clk`` cycles cover the two edges of the partitions'
-synchronizers with two to spare. ``presetn`` must stay low for at least 4
-``pclk`` cycles (80 ns), which covers its synchronizer and the two flag flops
-it sets. What each reset alone does is given in the "Olandbridge-PPC
-interface", "Resets".
+The minimum reset lengths in the "Olandbridge-PPC interface", "Resets", come
+from these synchronizers. ``rst_n`` needs 4 ``pclk`` cycles so that the flag
+passes its two flops, a transfer that the reset cut completes with an error,
+and req falls before the ``clk`` side leaves reset, so the ``clk`` side never
+acts on a stale request. Its 4 ``clk`` cycles cover the two edges of the
+partitions' synchronizers with two to spare. ``presetn`` needs 4 ``pclk``
+cycles to cover its synchronizer and the two flag flops it sets.
 
 Scan
 ====
@@ -486,22 +557,18 @@ Scan
 Every flop becomes a scan flop after the floorplan, except the flops of
 ``ppc_reset_sync`` and ``ppc_sync``, which are left out of the chains. A
 capture through a reset synchronizer would reset the logic behind it, and a
-synchronizer's first stage must not end a chain.
+synchronizer's first stage must not end a chain. Each partition has four
+chains stitched by location after the first global placement. In the placed
+partition of the first flow synthesis they hold 1,209, 1,209, 1,209 and 1,210
+flops, and 2 synchronizer flops stay out. At the top one chain takes the
+``clk`` flops and one the ``pclk`` flops, so no chain mixes the two clocks.
+The first top placement stitched 4,337 and 63 flops. The chains as seen at the
+top's ports are listed in the "Olandbridge-PPC integration notes", "Scan".
 
-======= ==================================================== ==============================
-chain   path                                                 contents
-======= ==================================================== ==============================
-0 to 3  ``scan_in[i]`` -> ``u_part0`` -> ``u_part1`` ->      chain i of every partition,
-        ``u_part2`` -> ``u_part3`` -> ``scan_out[i]``        in series
-4       ``scan_in[4]`` -> ``scan_out[4]``                    top flops on ``clk``
-5       ``scan_in[5]`` -> ``scan_out[5]``                    top flops on ``pclk``
-======= ==================================================== ==============================
-
-Each partition has four chains stitched by location, about 960 flops each at
-the first estimate. No chain mixes ``clk`` and ``pclk``. In the RTL each
-partition ties its ``scan_out`` to 0 and the top ties ``scan_out[5:4]`` to 0
-until the stitcher rewires them. In shift mode ``scan_en`` is held high and
-both reset ports are held inactive by the constraints.
+In the RTL each partition ties its ``scan_out`` to 0 and the top ties
+``scan_out[5:4]`` to 0 until the stitcher rewires them. In shift mode
+``scan_en`` is held high and both reset ports are held inactive by the
+constraints.
 
 Power
 =====
@@ -509,21 +576,33 @@ Power
 The static IR drop limit is 3% per rail, split 2% inside a partition and 1%
 from the top's supply to the partition pins, because the two drops add.
 
-=========== ============ =========== ===============================================
-level       layer        direction   use
-=========== ============ =========== ===============================================
-partition   Metal1       horizontal  cell rails
-partition   Metal5       horizontal  straps, also across the SRAMs (supply pins on
-                                     vertical Metal4)
-partition   TopMetal1    vertical    sparse straps, the block's supply pins
-top         TopMetal1    vertical    straps in the band, signals over the partitions
-top         TopMetal2    horizontal  power straps joining the partitions' TopMetal1
-=========== ============ =========== ===============================================
+The first grid had Metal5 straps across the whole partition. In this kit
+Metal1 rails and Metal5 both run horizontally, so those straps left rails
+beside them with no way up. Via stacks now take the rails straight up to vertical TopMetal1 straps, and Metal5 straps run only
+across the SRAMs, where they cross the macros' vertical Metal4 supply pins and
+join TopMetal1. The top does the same in its band and covers the die with
+horizontal TopMetal2 straps, which cross the partitions' TopMetal1 straps and
+join them.
 
-A partition routes signals on Metal1 to Metal5. Its abstract must show the
-TopMetal1 straps rather than block the layer, so the top can route over it.
-Current density in the grid must stay within the DC electromigration limits of
-the technology LEF.
+=========== ============ =========== ======= ======= ==============================================
+level       layer        direction   width   pitch   use
+=========== ============ =========== ======= ======= ==============================================
+partition   Metal1       horizontal  0.44            cell rails
+partition   Metal5       horizontal  2.2     12      across the SRAMs only, joining their Metal4
+                                                     pins to TopMetal1
+partition   TopMetal1    vertical    3.0     75.6    rails by via stacks, the block's supply pins
+top         Metal1       horizontal  0.44            cell rails in the band
+top         Metal5       horizontal  2.2     20      across the FIFO macros only
+top         TopMetal1    vertical    2.2     75.6    straps in the band, signals over the partitions
+top         TopMetal2    horizontal  6.0     60      whole die, the top's supply pins, joins the
+                                                     partitions' TopMetal1 pins
+=========== ============ =========== ======= ======= ==============================================
+
+Widths and pitches are in um, and each strap is a VDD and VSS pair. A partition
+routes signals on Metal1 to Metal5. Its abstract shows the TopMetal1 straps as
+pins with free tracks between them rather than blocking the layer, so the top
+can route over it. Current density in the grid must stay within the DC
+electromigration limits of the technology LEF.
 
 Budgets
 =======
@@ -543,9 +622,16 @@ partition ports    at most 40% of the cycle (3.45 ns) on each side of the bounda
 top ports          chunk stream and requests 3.9 ns, pulse stream 3.45 ns, APB 10 ns
                    against ``pclk``
 IR drop            2% partition, 1% top
-cells              17,000 per partition, 11,000 top, set by ``EMIT_LANES``
+cells              33,620 per partition and 19,134 at the top (see "Floorplan")
 throughput         at most 3000 cycles per 1000 frames in the slowest partition
 ================== ======================================================================
+
+The SRAM figures come from the kit's SRAM Liberty, so they and every timing
+result on a path into or out of a macro are estimates that rest on that model.
+The routed partition of the first flow synthesis met setup with 0.61 ns and
+hold with 0.08 ns to spare at the slow and fast corners, on the router's own
+extraction. Sign-off timing is still open (see the "Olandbridge-PPC
+integration notes", "Open results").
 
 Throughput is measured by the testbench's sustained workload, which feeds all
 four partitions interleaved at full rate and prints
