@@ -186,6 +186,8 @@ module ppc_tb;
   longint eoc_cycle [4][MAX_EOC];
   int full_width_records = 0;
   int checked_records = 0;
+  int creq_log [8];
+  int creq_logged = 0;
 
   // Random numbers
 
@@ -409,6 +411,10 @@ module ppc_tb;
         report_error($sformatf("partition %0d requested a chunk after it was disabled", p));
       end
       requests[p]++;
+      if (creq_logged < 8) begin
+        creq_log[creq_logged] = p;
+        creq_logged++;
+      end
     end
   endtask
 
@@ -796,6 +802,17 @@ module ppc_tb;
     run_case("steady", MAX_CHUNKS);
     wait_traffic();
     check_counters();
+
+    // All four ask for two chunks at once after the enable, so requests are served in turn
+    for (int i = 0; i + 3 < 8; i++) begin
+      if (creq_log[i] == creq_log[i+1] || creq_log[i] == creq_log[i+2] || creq_log[i] == creq_log[i+3] ||
+          creq_log[i+1] == creq_log[i+2] || creq_log[i+1] == creq_log[i+3] || creq_log[i+2] == creq_log[i+3]) begin
+        report_error($sformatf("first requests not round-robin: %0d %0d %0d %0d %0d %0d %0d %0d", creq_log[0], creq_log[1],
+                               creq_log[2], creq_log[3], creq_log[4], creq_log[5], creq_log[6], creq_log[7]));
+        break;
+      end
+    end
+
     slowest = 0;
     for (int p = 0; p < 4; p++) begin
       if (got_chunks[p] < 5) finish_fail($sformatf("partition %0d called %0d chunks, too few to measure", p, got_chunks[p]));
