@@ -145,6 +145,7 @@ clean:
 # Top level and the project's own checks
 include flow/ppc_top/top.mk
 include flow/checks.mk
+include flow/equiv.mk
 
 # Checks of every landing
 .PHONY: check

@@ -34,12 +34,16 @@ name = ["*"]
 modes = ["func"]
 input_ns = [0.0, 5.17]
 output_ns = [0.0, 5.17]
+driver = "sg13g2_buf_4"
+load_ff = 20.0
 
 [[timing.port]]
 name = ["*"]
 modes = ["shift"]
 input_ns = [0.0, 24.0]
 output_ns = [0.0, 24.0]
+driver = "sg13g2_buf_4"
+load_ff = 20.0
 
 [[crossing]]
 scheme = "reset"

@@ -39,12 +39,16 @@ name = ["scan_in[0]", "scan_in[1]", "scan_in[2]", "scan_in[3]", "scan_in[4]", "s
 modes = ["func"]
 input_ns = [0.0, 3.45]
 output_ns = [0.0, 3.45]
+driver = "sg13g2_buf_4"
+load_ff = 20.0
 
 [[timing.port]]
 name = ["scan_in[5]", "scan_out[5]"]
 modes = ["func"]
 input_ns = [0.0, 8.0]
 output_ns = [0.0, 8.0]
+driver = "sg13g2_buf_4"
+load_ff = 20.0
 
 # Shift mode: every clock at 40 ns
 [[timing.port]]
@@ -52,6 +56,8 @@ name = ["chunk_*", "creq_*", "pulse_*", "apb_*", "scan_*"]
 modes = ["shift"]
 input_ns = [0.0, 16.0]
 output_ns = [0.0, 16.0]
+driver = "sg13g2_buf_4"
+load_ff = 20.0
 
 [[crossing]]
 scheme = "reset"

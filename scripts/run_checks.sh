@@ -1,0 +1,71 @@
+#!/usr/bin/env bash
+# Checks run at every landing: function at both levels, the partition through global placement,
+# equivalence of its placed netlist, early constraint checks and the floorplan checks
+set -uo pipefail
+cd "$(dirname "$0")/.."
+
+mkdir -p build
+passed=0
+failed=0
+failures=()
+
+step() {
+    local name=$1
+    shift
+    local started=$SECONDS
+    echo "=== $name"
+    if "$@" > "build/ci-$name.log" 2>&1; then
+        passed=$((passed + 1))
+        echo "PASS $name ($((SECONDS - started)) s)"
+    else
+        failed=$((failed + 1))
+        failures+=("$name")
+        echo "FAIL $name ($((SECONDS - started)) s)"
+        tail -40 "build/ci-$name.log"
+    fi
+}
+
+verdict() {
+    tail -3 "$1" | grep -q "SIGNOFF PARTIAL" && ! grep -q "^FAIL" "$1"
+}
+
+signoff_only() {
+    local config=$1 checks=$2 out=$3
+    signoff run "$config" --only "$checks" -j 4 --out "$out" > "$out.log" 2>&1
+    cat "$out.log"
+    verdict "$out.log"
+}
+
+signoff_early() {
+    local config=$1 input=$2 out=$3
+    signoff run "$config" --early "$input" --out "$out" > "$out.log" 2>&1
+    cat "$out.log"
+    verdict "$out.log"
+}
+
+# Reference model
+step model python3 model/test_model.py
+
+# Function: lock, design, bench, mutants and coverage at both levels
+step part-function signoff_only signoff/ppc_part.toml lock,design,bench,mutants build/ci-part-function
+step top-function signoff_only signoff/ppc_top.toml lock,design,bench,mutants build/ci-top-function
+
+# Partition through global placement, with the flow's own checks
+step place-part make place-part
+step check-floorplan make check-floorplan
+step check-512 make check-512
+
+# Equivalence of the placed netlist with the RTL
+step equiv-part make equiv-part
+
+# Constraints and taps before routing
+step part-early signoff_early signoff/ppc_part.toml build/ppc_part/place.def build/ci-part-early
+step synth-top make synth-top
+step top-early signoff_early signoff/ppc_top.toml build/ppc_top/synth/ppc_top.v build/ci-top-early
+
+echo
+for name in "${failures[@]}"; do
+    echo "failed: $name"
+done
+echo "$passed passed, $failed failed"
+[ "$failed" -eq 0 ]
