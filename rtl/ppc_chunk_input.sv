@@ -218,10 +218,10 @@ module ppc_chunk_input (
   assign input_idle = fifo_empty && outstanding == '0 && unpack_free;
 
   // Checks. A condition that is unknown before the first reset passes.
-  assert property (@(posedge clk) (chk_valid && fifo_count == 4'(DEPTH)) !== 1'b1)
+  assert property (@(posedge clk) (rst_n && (chk_valid && fifo_count == 4'(DEPTH))) !== 1'b1)
     else $error("chunk beat without a credit");
 
-  assert property (@(posedge clk) (chunk_end && outstanding == '0) !== 1'b1)
+  assert property (@(posedge clk) (rst_n && (chunk_end && outstanding == '0)) !== 1'b1)
     else $error("chunk end without an outstanding request");
 
 endmodule

@@ -85,11 +85,11 @@ module ppc_chunk_requests (
     end
   end
 
-  // Checks. Before the first reset the synchronized reset releases itself as soon as clocks run, so
-  // the checks can't wait for it. Each compares with !== instead, and an unknown condition passes.
+  // Checks, held off while in reset because a random start state is only cleared by the first clock
+  // edge of the reset. An unknown condition passes.
   always_ff @(posedge clk) begin
     for (int p = 0; p < 4; p++) begin
-      assert ((pending[p] > 2'd2) !== 1'b1)
+      assert ((rst_n && (pending[p] > 2'd2)) !== 1'b1)
         else $error("partition %0d has more than two chunk requests pending", p);
     end
   end

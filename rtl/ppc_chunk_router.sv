@@ -135,15 +135,15 @@ module ppc_chunk_router (
     end
   end
 
-  // Checks. Before the first reset the synchronized reset releases itself as soon as clocks run, so
-  // the checks can't wait for it. Each compares with !== instead, and an unknown condition passes.
+  // Checks, held off while in reset because a random start state is only cleared by the first clock
+  // edge of the reset. An unknown condition passes.
   always_ff @(posedge clk) begin
     for (int p = 0; p < 4; p++) begin
-      assert ((send_to[p] && credit[p] == 4'd0) !== 1'b1)
+      assert ((rst_n && (send_to[p] && credit[p] == 4'd0)) !== 1'b1)
         else $error("chunk beat sent to partition %0d without a credit", p);
-      assert ((credit[p] > 4'd8) !== 1'b1)
+      assert ((rst_n && (credit[p] > 4'd8)) !== 1'b1)
         else $error("partition %0d returned more chunk credits than it was given", p);
-      assert ((outstanding[p] > 2'd2) !== 1'b1)
+      assert ((rst_n && (outstanding[p] > 2'd2)) !== 1'b1)
         else $error("partition %0d has more than two chunk requests outstanding", p);
     end
   end

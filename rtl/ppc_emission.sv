@@ -385,10 +385,10 @@ module ppc_emission #(
   assign front_idle = input_idle && in_flight == '0;
 
   // Checks. A condition that is unknown before the first reset passes.
-  assert property (@(posedge clk) (collect_done && queue_count == 3'(CAPACITY)) !== 1'b1)
+  assert property (@(posedge clk) (rst_n && (collect_done && queue_count == 3'(CAPACITY))) !== 1'b1)
     else $error("emission output queue overflow");
 
-  assert property (@(posedge clk) (hdr_write && bank_busy[hdr_bank]) !== 1'b1)
+  assert property (@(posedge clk) (rst_n && (hdr_write && bank_busy[hdr_bank])) !== 1'b1)
     else $error("header write into bank %0d while its frames are in flight", hdr_bank);
 
 endmodule

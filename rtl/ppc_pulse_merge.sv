@@ -227,14 +227,14 @@ module ppc_pulse_merge (
 
   assign pulse_tlast = pulse_tdata[63];
 
-  // Checks. Before the first reset the synchronized reset releases itself as soon as clocks run, so
-  // the checks can't wait for it. Each compares with !== instead, and an unknown condition passes.
+  // Checks, held off while in reset because a random start state is only cleared by the first clock
+  // edge of the reset. An unknown condition passes.
   always_ff @(posedge clk) begin
-    assert ((stage_written && full) !== 1'b1)
+    assert ((rst_n && (stage_written && full)) !== 1'b1)
       else $error("pulse FIFO written while full");
-    assert ((read_issue && !stored) !== 1'b1)
+    assert ((rst_n && (read_issue && !stored)) !== 1'b1)
       else $error("pulse FIFO read while empty");
-    assert ((in_flight && !head_load && spare_valid) !== 1'b1)
+    assert ((rst_n && (in_flight && !head_load && spare_valid)) !== 1'b1)
       else $error("pulse prefetch overrun");
   end
 

@@ -125,7 +125,7 @@ module ppc_record_queue (
   assign busy = (count != 3'd0) || dividing || pls_valid;
 
   always_ff @(posedge clk)
-    assert ((push && count == 3'd4 && !pop) !== 1'b1)
+    assert ((rst_n && (push && count == 3'd4 && !pop)) !== 1'b1)
       else $error("record queue overflow");
 
 endmodule

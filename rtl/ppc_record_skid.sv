@@ -36,12 +36,12 @@ module ppc_record_skid (
     end
   end
 
-  // Checks. Before the first reset the synchronized reset releases itself as soon as clocks run, so
-  // the checks can't wait for it. Each compares with !== instead, and an unknown condition passes.
+  // Checks, held off while in reset because a random start state is only cleared by the first clock
+  // edge of the reset. An unknown condition passes.
   always_ff @(posedge clk) begin
-    assert ((push && count == 3'd4 && !pop) !== 1'b1)
+    assert ((rst_n && (push && count == 3'd4 && !pop)) !== 1'b1)
       else $error("record arrived at a full skid FIFO and was lost");
-    assert ((pop && !filled) !== 1'b1)
+    assert ((rst_n && (pop && !filled)) !== 1'b1)
       else $error("skid FIFO popped while empty");
   end
 

@@ -332,20 +332,20 @@ module ppc_sequencer (
   assign expected_frame = last_step ? {forward_segment + 4'd1, 4'd0} : {forward_segment, step + 4'd1};
 
   always_ff @(posedge clk)
-    assert ((frame_take && forward_continue && frame_number != expected_frame) !== 1'b1)
+    assert ((rst_n && (frame_take && forward_continue && frame_number != expected_frame)) !== 1'b1)
       else $error("forward expected frame %0d and got %0d", expected_frame, frame_number);
 
   always_ff @(posedge clk)
-    assert ((segment_end && !forward_continue && frame_valid && frame_number != 8'd0) !== 1'b1)
+    assert ((rst_n && (segment_end && !forward_continue && frame_valid && frame_number != 8'd0)) !== 1'b1)
       else $error("frame %0d offered to an idle forward", frame_number);
 
   // A role is handed on only to a role that has finished
   always_ff @(posedge clk)
-    assert ((segment_end && forward_finishing && recompute_active && recompute_segment != 4'd0) !== 1'b1)
+    assert ((rst_n && (segment_end && forward_finishing && recompute_active && recompute_segment != 4'd0)) !== 1'b1)
       else $error("forward finished while the recompute was still busy");
 
   always_ff @(posedge clk)
-    assert ((segment_end && recompute_handing_on && backward_active && backward_segment != 4'd0) !== 1'b1)
+    assert ((rst_n && (segment_end && recompute_handing_on && backward_active && backward_segment != 4'd0)) !== 1'b1)
       else $error("recompute handed on while the backward was still busy");
 
   // No write may hit a word that a live role has still to read
@@ -364,27 +364,27 @@ module ppc_sequencer (
                              && 5'(backward_frame_written[3:0]) + 5'd1 < 5'd15 - 5'(step));
 
   always_ff @(posedge clk)
-    assert ((emission_write_req && recompute_active && recompute_slot == emission_write_bank
-             && recompute_pending) !== 1'b1)
+    assert ((rst_n && (emission_write_req && recompute_active && recompute_slot == emission_write_bank
+             && recompute_pending)) !== 1'b1)
       else $error("emission bank %0d word %0d written before the recompute read it",
                   emission_write_bank, emission_write_addr);
 
   always_ff @(posedge clk)
-    assert ((emission_write_req && backward_active && backward_slot == emission_write_bank
-             && backward_pending) !== 1'b1)
+    assert ((rst_n && (emission_write_req && backward_active && backward_slot == emission_write_bank
+             && backward_pending)) !== 1'b1)
       else $error("emission bank %0d word %0d written before the backward read it",
                   emission_write_bank, emission_write_addr);
 
   always_ff @(posedge clk)
-    assert ((forward_checkpoint_write_req && recompute_next_active && recompute_next_slot == forward_slot
-             && forward_segment + 4'd1 < recompute_next_segment) !== 1'b1)
+    assert ((rst_n && (forward_checkpoint_write_req && recompute_next_active && recompute_next_slot == forward_slot
+             && forward_segment + 4'd1 < recompute_next_segment)) !== 1'b1)
       else $error("checkpoint %0d of slot %0d written before the recompute read it",
                   forward_segment + 4'd1, forward_slot);
 
   // The one write into the half being read is its last word, just before the backward needs it
   always_ff @(posedge clk)
-    assert ((recompute_checkpoint_write_req && backward_active && recompute_tag_half == !half
-             && !(step == 4'd0 && recompute_tag_index == 4'd15)) !== 1'b1)
+    assert ((rst_n && (recompute_checkpoint_write_req && backward_active && recompute_tag_half == !half
+             && !(step == 4'd0 && recompute_tag_index == 4'd15))) !== 1'b1)
       else $error("segment half word %0d written while the backward reads it", recompute_tag_index);
 
 endmodule

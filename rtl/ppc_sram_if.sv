@@ -138,12 +138,12 @@ module ppc_sram_if (
 
   // One access per macro per cycle, compared with !== so that the state before reset passes
   always_ff @(posedge clk)
-    assert (($countones({emission_write_req, recompute_emission_read_req, backward_emission_read_req}) > 1) !== 1'b1)
+    assert ((rst_n && ($countones({emission_write_req, recompute_emission_read_req, backward_emission_read_req}) > 1)) !== 1'b1)
       else $error("two accesses to the emission banks in one cycle");
 
   always_ff @(posedge clk)
-    assert (($countones({forward_checkpoint_write_req, recompute_checkpoint_write_req, recompute_checkpoint_read_req,
-                         backward_checkpoint_read_req}) > 1) !== 1'b1)
+    assert ((rst_n && ($countones({forward_checkpoint_write_req, recompute_checkpoint_write_req, recompute_checkpoint_read_req,
+                         backward_checkpoint_read_req}) > 1)) !== 1'b1)
       else $error("two accesses to the checkpoint store in one cycle");
 
 endmodule
