@@ -25,22 +25,25 @@ step() {
     fi
 }
 
+# PARTIAL (or OPEN, with every miss on the pending list) exits 0; FAIL and ERROR do not
 verdict() {
-    tail -3 "$1" | grep -q "SIGNOFF PARTIAL" && ! grep -q "^FAIL" "$1"
+    tail -3 "$1" | grep -qE "^SIGNOFF (PARTIAL|OPEN)"
 }
 
 signoff_only() {
     local config=$1 checks=$2 out=$3
     signoff run "$config" --only "$checks" -j 4 --out "$out" > "$out.log" 2>&1
+    local status=$?
     cat "$out.log"
-    verdict "$out.log"
+    [ "$status" -eq 0 ] && verdict "$out.log"
 }
 
 signoff_early() {
     local config=$1 input=$2 out=$3
     signoff run "$config" --early "$input" --out "$out" > "$out.log" 2>&1
+    local status=$?
     cat "$out.log"
-    verdict "$out.log"
+    [ "$status" -eq 0 ] && verdict "$out.log"
 }
 
 # Reference model

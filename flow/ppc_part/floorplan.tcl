@@ -109,8 +109,9 @@ set stack_x [expr {$core_llx + floor(($core_width - $halo - $macro_width) / $sit
 set bank0_y [expr {$core_lly + [snap_up $halo $row_height]}]
 set bank1_y [expr {$bank0_y + [snap_up [expr {$bank_height + $part_bank_channel}] $row_height]}]
 # The back-to-back edges keep a small gap, because both macros draw Metal2 within 0.025 um of these edges and
-# abutting them broke the Metal2 spacing rule (M2.b). The gap is a whole number of 0.42 um tracks, since the
-# router left spacing faults at the checkpoint store's pins when they sat off the horizontal tracks.
+# abutting them broke the Metal2 spacing rule (M2.b), and their NWells must stay 1.8 um apart (NW.b1). The gap
+# is a whole number of 0.42 um tracks, since the router left spacing faults at the checkpoint store's pins
+# when they sat off the horizontal tracks.
 set checkpoint_y [expr {$bank1_y + $bank_height + $part_back_to_back_gap}]
 place_macro -macro_name [$bank0 getName] -location [list $stack_x $bank0_y] -orientation MX -exact
 place_macro -macro_name [$bank1 getName] -location [list $stack_x $bank1_y] -orientation R0 -exact

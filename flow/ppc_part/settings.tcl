@@ -12,7 +12,7 @@ set part_checkpoint_master RM_IHPSG13_1P_64x64_c2_bm_bist
 set part_bank_channel 60.0
 set part_halo 10.0
 set part_channel_halo 5.0
-set part_back_to_back_gap 0.84
+set part_back_to_back_gap 2.10
 
 # Pins, north edge
 set part_pin_layer Metal4

@@ -1,0 +1,85 @@
+====
+Runs
+====
+
+One line per run that reached a stage worth recording. Slack is at the slow corner for setup and the fast
+corner for hold, in ns; area is standard-cell area. The records below the table give cause and fix for the
+runs that decided something.
+
+.. list-table::
+   :header-rows: 1
+
+   * - run
+     - level
+     - stage reached
+     - WNS
+     - TNS
+     - hold
+     - overflow
+     - DRC
+     - area (um2)
+     - record
+   * - first netlist (34,732 cells)
+     - partition
+     - global placement
+     - +0.46
+     - 0
+     - -0.65 (no repair yet)
+     - n/a
+     - n/a
+     - 58.3% placed
+     - `partition_floorplan.rst`_
+   * - first netlist, tree and repair
+     - partition
+     - global route
+     - +0.47
+     - 0
+     - -0.73
+     - 0
+     - n/a
+     - n/a
+     - `partition_route.rst`_
+   * - same, budgets read on the built tree
+     - partition
+     - global route
+     - +0.84
+     - 0
+     - +0.10
+     - 0
+     - n/a
+     - n/a
+     - `partition_route.rst`_
+   * - 33,620 cells, macros abutted
+     - partition
+     - detailed route
+     - +0.70
+     - 0
+     - +0.09
+     - 0
+     - 29 TopVia1
+     - n/a
+     - `partition_route.rst`_
+   * - rows a full halo from the macros, 0.84 um gap
+     - partition
+     - GDS
+     - +0.61
+     - 0
+     - +0.08
+     - 0
+     - 0 (router)
+     - 66% of the core
+     - `partition_route.rst`_
+   * - first full sign-off
+     - partition
+     - sign-off
+     - +0.859
+     - 0
+     - +0.091
+     - 0
+     - 260 NW.b1
+     - 614,530
+     - `partition_signoff_1.rst`_
+
+.. _partition_floorplan.rst: partition_floorplan.rst
+.. _partition_route.rst: partition_route.rst
+.. _partition_signoff_1.rst: partition_signoff_1.rst
