@@ -151,3 +151,25 @@ include flow/equiv.mk
 .PHONY: check
 check:
 	bash scripts/run_checks.sh
+
+# Hand-off views: GDS, LEF, Liberty, netlist, SPEF and SDC of each level. The netlists and parasitics are the
+# sign-off command's own, from its last whole run of the level.
+HANDOFF := $(BUILD)/handoff
+.PHONY: handoff signoff
+handoff:
+	@mkdir -p $(HANDOFF)
+	cp $(PART_BUILD)/final.gds $(HANDOFF)/$(PART).gds
+	cp $(PART_VIEWS)/$(PART).lef $(PART_VIEWS)/$(PART).*.lib $(HANDOFF)/
+	for level in $(PART) $(TOP); do \
+		cp $(BUILD)/signoff/$$level/layout/final.v $(HANDOFF)/$$level.v || exit 1; \
+		for spef in $(BUILD)/signoff/$$level/parasitics/*.spef; do \
+			cp $$spef $(HANDOFF)/$$level.$$(basename $$spef) || exit 1; \
+		done; \
+		cp constraints/$$level.func.sdc constraints/$$level.shift.sdc $(HANDOFF)/ || exit 1; \
+	done
+	cp $(TOP_BUILD)/final.gds $(HANDOFF)/$(TOP).gds
+	python3 scripts/check_no_512x64.py $(HANDOFF)
+
+# Every level to GDS, the sign-off command at each, and the project's own checks
+signoff:
+	bash scripts/signoff_all.sh

@@ -1,0 +1,55 @@
+#!/usr/bin/env bash
+# Every level from its sources to GDS, the sign-off command at each level, then the project's own checks
+set -uo pipefail
+cd "$(dirname "$0")/.."
+
+mkdir -p build
+passed=0
+failed=0
+failures=()
+
+step() {
+    local name=$1
+    shift
+    local started=$SECONDS
+    echo "=== $name"
+    if "$@" > "build/signoff-all-$name.log" 2>&1; then
+        passed=$((passed + 1))
+        echo "PASS $name ($((SECONDS - started)) s)"
+    else
+        failed=$((failed + 1))
+        failures+=("$name")
+        echo "FAIL $name ($((SECONDS - started)) s)"
+        tail -20 "build/signoff-all-$name.log"
+    fi
+}
+
+# A level passes only with SIGNOFF PASS; OPEN means every miss is on the pending list
+level() {
+    signoff run "$1" -j "${SIGNOFF_CORES:-8}" | tee "build/signoff-all-$2.verdict"
+    tail -1 "build/signoff-all-$2.verdict" | grep -q "^SIGNOFF PASS"
+}
+
+# Partition
+step part-layout make gds-part views-part
+step part-signoff level signoff/ppc_part.toml ppc_part
+
+# Top, on the partition's views
+step top-layout make gds-top
+step top-signoff level signoff/ppc_top.toml ppc_top
+
+# The project's own checks
+for check in check-512 check-floorplan check-scan-part check-reset-part check-reset-top check-skew-part \
+        check-flat check-current check-ir; do
+    step "$check" make "$check"
+done
+
+# Hand-off views
+step handoff make handoff
+
+echo
+for name in "${failures[@]}"; do
+    echo "failed: $name"
+done
+echo "$passed passed, $failed failed"
+[ "$failed" -eq 0 ]
