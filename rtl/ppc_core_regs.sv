@@ -158,12 +158,14 @@ module ppc_core_regs (
     end
   end
 
-  // The table copies load only on an accepted table write, so their clock runs only then
+  // The table copies load only on an accepted table write, so their clock runs only then. The gate
+  // also opens in reset, because a simulation whose reset starts low sees no reset edge and clears
+  // these registers only on a clock edge.
   logic table_clk;
 
   ppc_clock_gate u_table_gate (
     .clk         (clk),
-    .enable      (table_write),
+    .enable      (table_write || !rst_n),
     .test_enable (scan_en),
     .gclk        (table_clk)
   );

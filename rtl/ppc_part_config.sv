@@ -15,12 +15,14 @@ module ppc_part_config (
 );
 
   // These registers load only on a configuration write, so their clock runs only then. The write
-  // strobe is already registered, which leaves the gate's enable most of a cycle.
+  // strobe is already registered, which leaves the gate's enable most of a cycle. The gate also opens
+  // in reset, because a simulation whose reset starts low sees no reset edge and clears these
+  // registers only on a clock edge.
   logic config_clk;
 
   ppc_clock_gate u_config_gate (
     .clk         (clk),
-    .enable      (cfg_wr),
+    .enable      (cfg_wr || !rst_n),
     .test_enable (scan_en),
     .gclk        (config_clk)
   );
