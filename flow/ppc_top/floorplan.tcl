@@ -89,6 +89,20 @@ foreach name $parts {
 }
 set band_bottom [expr {$north_row + $part_height}]
 
+# Routing fences over the partitions
+# The abstract shows the partition's own wires with gaps between them, which the router would otherwise fill.
+set tech [$db getTech]
+foreach name $parts {
+    set box [[$block findInst $name] getBBox]
+    foreach layer_name $top_part_blocked_layers {
+        set top_edge [$box yMax]
+        if {$layer_name eq $top_part_pin_layer} {
+            set top_edge [expr {$top_edge - round($top_part_pin_strip * $dbu)}]
+        }
+        odb::dbObstruction_create $block [$tech findLayer $layer_name] [$box xMin] [$box yMin] [$box xMax] $top_edge
+    }
+}
+
 # FIFO macros, side by side against the north edge up to the east end, pins facing south
 set fifos [instances_of $top_fifo_master]
 if {[llength $fifos] != 2} {

@@ -18,7 +18,7 @@ proc port_net {name} {
     return [$term getNet]
 }
 
-# The port behind a net, through the buffers that synthesis may have put on it
+# The port behind a net, through buffers and clock gates
 proc source_port {net} {
     for {set depth 0} {$depth < 16} {incr depth} {
         set terms [$net getBTerms]
@@ -31,10 +31,17 @@ proc source_port {net} {
                 set driver [$iterm getInst]
             }
         }
-        if {$driver eq "" || ![string match sg13g2_buf_* [[$driver getMaster] getName]]} {
+        if {$driver eq ""} {
             return ""
         }
-        set net [[$driver findITerm A] getNet]
+        set driver_master [[$driver getMaster] getName]
+        if {[string match sg13g2_buf_* $driver_master]} {
+            set net [[$driver findITerm A] getNet]
+        } elseif {[string match sg13g2_*lgcp_* $driver_master]} {
+            set net [[$driver findITerm CLK] getNet]
+        } else {
+            return ""
+        }
     }
     return ""
 }

@@ -39,6 +39,7 @@ set unknown {}
 foreach inst [$block getInsts] {
     set master [$inst getMaster]
     if {![$master isSequential] || [$master isBlock]} continue
+    if {[string match sg13g2_*lgcp_* [$master getName]]} continue
     if {[scan_is_skipped $inst $skipped]} {
         incr kept
         continue

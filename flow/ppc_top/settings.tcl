@@ -9,6 +9,13 @@ set top_core_margin 20.0
 set top_channel 40.0
 set top_band_utilization 0.60
 
+# Partition routing fences
+# The top routes no Metal1 to Metal5 over a partition. Only the pins' own Metal4 stays open in a strip along
+# the north edge, which the router enters from the band or the channel.
+set top_part_blocked_layers {Metal1 Metal2 Metal3 Metal4 Metal5}
+set top_part_pin_layer Metal4
+set top_part_pin_strip 2.0
+
 # FIFO macros in the band
 set top_fifo_master RM_IHPSG13_1P_256x64_c2_bm_bist
 set top_fifo_gap 10.0
@@ -43,3 +50,22 @@ set top_scan_strip 40.0
 # Placement
 set top_signal_layers Metal1-TopMetal1
 set top_place_density 0.70
+
+# Clock tree
+# Liberty's fanout limit of 8 binds clock nets too, so leaf clusters hold 8 sinks at most.
+set top_clock_cluster_size 8
+set top_clock_max_skew 0.20
+set top_clock_buffer sg13g2_buf_8
+
+# Timing repair
+# The FIFO macros ask for the most hold at the slow corner, and 0.1 ns keeps them met once extracted.
+set top_hold_margin 0.10
+
+# Global route
+# TopMetal1 carries the long wires over the partitions. Metal2 and Metal3 are kept for pin access in the band.
+set top_route_adjustments {Metal2 0.65 Metal3 0.5 Metal4 0.15 Metal5 0.15 TopMetal1 0.15}
+set top_antenna_cell sg13g2_antennanp
+set top_antenna_margin 10
+
+# Fill
+set top_fill_cells {sg13g2_fill_8 sg13g2_fill_4 sg13g2_fill_2 sg13g2_fill_1}

@@ -15,12 +15,27 @@ if {![info exists ::env(INPUT_DB)]} {
     read_lef $::env(PART_LEF)
 }
 
-# Slow corner timing
-read_liberty $stdcell/lib/sg13g2_stdcell_slow_1p08V_125C.lib
-foreach lib $sram_slow_lib {
-    read_liberty $lib
+# Timing views
+# Placement times the slow corner alone. Later stages name their corners in flow_corners before sourcing this
+# file. The partition's view of each corner lies beside the slow one that PART_LIB names.
+if {![info exists flow_corners]} {
+    set flow_corners slow
 }
-read_liberty $::env(PART_LIB)
+set corner_libraries {slow slow_1p08V_125C typ typ_1p20V_25C fast fast_1p32V_m40C}
+set corner_option {}
+if {[llength $flow_corners] > 1} {
+    define_corners {*}$flow_corners
+}
+foreach corner $flow_corners {
+    if {[llength $flow_corners] > 1} {
+        set corner_option [list -corner $corner]
+    }
+    read_liberty {*}$corner_option $stdcell/lib/sg13g2_stdcell_[dict get $corner_libraries $corner].lib
+    foreach lib [set sram_${corner}_lib] {
+        read_liberty {*}$corner_option $lib
+    }
+    read_liberty {*}$corner_option [regsub {\.slow\.lib$} $::env(PART_LIB) ".$corner.lib"]
+}
 
 # Design
 if {[info exists ::env(INPUT_DB)]} {
@@ -43,6 +58,11 @@ if {[regexp -line {^\[(WARNING|ERROR) .*$} $sdc_messages problem]} {
 
 source $::env(FLOW_HOME)/platforms/ihp-sg13g2/setRC.tcl
 set_dont_use {sg13g2_lgcp_1 sg13g2_sighold}
+
+# Settings of the router in use, if the make include names any
+if {[info exists ::env(ROUTER_SETTINGS)]} {
+    source $::env(ROUTER_SETTINGS)
+}
 
 set block [ord::get_db_block]
 set dbu [$block getDbUnitsPerMicron]

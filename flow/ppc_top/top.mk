@@ -72,3 +72,45 @@ $(TOP_BUILD)/place.png: $(TOP_BUILD)/place.def $(call sum,flow/ppc_top/picture.t
 floorplan-top: $(TOP_BUILD)/power.odb
 
 place-top: $(TOP_BUILD)/place.def $(TOP_BUILD)/place.png
+
+# Clock tree, routing and hand-off
+# These stages merge the partition's own GDS, so a top placed on the placeholder must not reach them.
+.PHONY: route-top gds-top
+
+ifneq ($(filter route-top gds-top $(TOP_BUILD)/cts.odb $(TOP_BUILD)/final.%,$(MAKECMDGOALS)),)
+ifneq ($(TOP_PART_LEF),$(PART_ABSTRACT_LEF))
+$(error route-top and gds-top need the partition's views, which make views-part builds first)
+endif
+endif
+
+$(TOP_BUILD)/cts.odb: $(TOP_BUILD)/place.def $(call sum,flow/ppc_top/cts.tcl)
+	$(TOP_ENV) INPUT_DB=$(TOP_BUILD)/place.odb $(call route_stage,flow/ppc_top/cts.tcl,$(TOP_BUILD)/cts.log)
+	@grep -E "^(tns|worst slack)" $(TOP_BUILD)/cts.log
+
+$(TOP_BUILD)/groute.odb: $(TOP_BUILD)/cts.odb $(call sum,flow/ppc_top/groute.tcl)
+	$(TOP_ENV) INPUT_DB=$< $(call route_stage,flow/ppc_top/groute.tcl,$(TOP_BUILD)/groute.log)
+	@grep -E "^(antenna|tns|worst slack)|GRT-9011" $(TOP_BUILD)/groute.log
+
+$(TOP_BUILD)/route.odb: $(TOP_BUILD)/groute.odb $(call sum,flow/ppc_top/route.tcl)
+	$(TOP_ENV) INPUT_DB=$< ROUTE_THREADS=$(ROUTE_THREADS) $(call route_stage,flow/ppc_top/route.tcl,$(TOP_BUILD)/route.log)
+	@grep -E "DRT-0199|ANT-0002" $(TOP_BUILD)/route.log | tail -2
+
+$(TOP_BUILD)/final.def $(TOP_BUILD)/final.v &: $(TOP_BUILD)/route.odb $(call sum,flow/ppc_top/finish.tcl)
+	$(TOP_ENV) INPUT_DB=$< $(call route_stage,flow/ppc_top/finish.tcl,$(TOP_BUILD)/finish.log)
+	@grep -E "^(tns|worst slack)" $(TOP_BUILD)/finish.log
+
+$(TOP_BUILD)/final.png: $(TOP_BUILD)/final.def $(call sum,flow/ppc_top/picture.tcl)
+	DEF_FILE=$< IMAGE_FILE=$@ KIT_TCL=$(KIT)/memories.tcl PART_LEF=$(TOP_PART_LEF) QT_QPA_PLATFORM=offscreen \
+		openroad -exit -no_init -no_splash flow/ppc_top/picture.tcl > $(TOP_BUILD)/final_picture.log 2>&1 \
+		|| { tail -20 $(TOP_BUILD)/final_picture.log; exit 1; }
+
+# The partitions come in from their own GDS, the FIFO macros and cells from the kit's.
+$(TOP_BUILD)/final.gds: $(TOP_BUILD)/final.def $(PART_BUILD)/final.gds $(call sum,flow/common/gds.py)
+	klayout -zz -r flow/common/gds.py -rd def=$< -rd out=$@ -rd lyt=$(TOP_BUILD)/gds/sg13g2_run.lyt \
+		-rd lefs="$(TECH_LEF) $(STDCELL_LEF) $(SRAM_LEF) $(TOP_PART_LEF)" \
+		-rd layouts="$(STDCELL_GDS) $(SRAM_GDS) $(PART_BUILD)/final.gds" \
+		> $(TOP_BUILD)/gds.log 2>&1 || { tail -20 $(TOP_BUILD)/gds.log; exit 1; }
+	@grep "^gds:" $(TOP_BUILD)/gds.log
+
+route-top: $(TOP_BUILD)/final.def $(TOP_BUILD)/final.png
+gds-top: $(TOP_BUILD)/final.gds $(TOP_BUILD)/final.v
