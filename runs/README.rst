@@ -79,7 +79,29 @@ runs that decided something.
      - 260 NW.b1
      - 614,530
      - `partition_signoff_1.rst`_
+   * - second full sign-off, 2.10 um gap
+     - partition
+     - sign-off
+     - +1.008
+     - 0
+     - +0.075
+     - 0
+     - 0
+     - 619,667
+     - `partition_signoff_2.rst`_
+   * - top on the partition views, routing fences
+     - top
+     - GDS
+     - +0.515
+     - 0
+     - +0.105
+     - 0
+     - 0 (router), 0 antenna
+     - 68.9% of the band rows
+     - `top_route.rst`_
 
 .. _partition_floorplan.rst: partition_floorplan.rst
 .. _partition_route.rst: partition_route.rst
 .. _partition_signoff_1.rst: partition_signoff_1.rst
+.. _partition_signoff_2.rst: partition_signoff_2.rst
+.. _top_route.rst: top_route.rst
