@@ -208,8 +208,11 @@ def case_framing():
     ordinary_chunk(case, 0, rng, NOMINAL, 10)
 
     for p in range(1, model.PARTITIONS):
-        for _ in range(2):
+        for i in range(2):
             ordinary_chunk(case, p, rng, NOMINAL, 10)
+            # a lone unmarked beat that is its own last beat
+            if p == 1 and i == 0:
+                case.add(p, [(0xC3A4 << 48, True)])
     return case
 
 
@@ -256,7 +259,69 @@ def case_empty():
     return case
 
 
-CASES = [case_steady, case_random, case_framing, case_dye256, case_saturate, case_empty]
+def equal_header(rng):
+    """A header whose dye states copy the background, so every emission of its chunk is 0."""
+    header = make_header(NOMINAL, rng.randrange(1 << 21), rng.randrange(1 << 16))
+    for values in (header.mu0, header.mu1, header.iv0, header.iv1):
+        values[1:] = [values[0]] * (model.STATES - 1)
+    header.k = [0] * model.STATES
+    return header
+
+
+def case_initial():
+    rng = random.Random(707)
+    config = model.Config()
+    # Leaving a state costs the full -2048, so a chunk of equal emissions keeps pi to its last frame
+    config.trans = [[0 if m == k else model.LOG_MIN for k in range(model.STATES)] for m in range(model.STATES)]
+    config.init = [0 if k == 3 else model.LOG_MIN for k in range(model.STATES)]
+    config.conf_min = 128
+    # 44 sets bits 2, 3 and 5 and drops the ordinary chunks' runs of 40 and 42 frames
+    config.width_min = 44
+    case = Case("initial", config)
+    for p in range(model.PARTITIONS):
+        ordinary_chunk(case, p, rng, NOMINAL, gap_mean=14)
+        states = state_sequence(rng, 14)
+        case.add(p, chunk_beats(equal_header(rng), samples_for(rng, NOMINAL, states)), states)
+    return case
+
+
+def case_ambiguous():
+    rng = random.Random(808)
+    config = model.Config()
+    # Transition weights just below the 12-bit limit push the top of every vector against 2047
+    config.trans = [[2030 - rng.randrange(8) for _ in range(model.STATES)] for _ in range(model.STATES)]
+    config.init = [-rng.randrange(8) for _ in range(model.STATES)]
+    config.conf_min = 0
+    config.width_min = 1
+    case = Case("ambiguous", config)
+    for p in range(model.PARTITIONS):
+        for spread, k_range in ((80, 6), (10, 2)):
+            # five states a few noise widths apart, so two to five of them compete in every frame
+            level = (rng.randrange(300, 3500), rng.randrange(300, 3500))
+            mu = [(level[0] + rng.randint(-spread, spread), level[1] + rng.randint(-spread, spread))
+                  for _ in range(model.STATES)]
+            sensor = Sensor(mu=mu, sigma=[(30.0, 30.0)] * model.STATES)
+            header = make_header(sensor, rng.randrange(1 << 21), rng.randrange(1 << 16))
+            header.iv0 = [4] * model.STATES
+            header.iv1 = [4] * model.STATES
+            header.k = [0] + [rng.randint(-k_range, k_range) for _ in range(model.STATES - 1)]
+            states = [rng.randrange(model.STATES) for _ in range(model.FRAMES)]
+            case.add(p, chunk_beats(header, samples_for(rng, sensor, states)), states)
+    return case
+
+
+def case_defaults():
+    rng = random.Random(909)
+    # the configuration a core reset leaves: zero transitions and pi, both thresholds 0
+    case = Case("defaults", model.Config())
+    for p in range(model.PARTITIONS):
+        for _ in range(2):
+            ordinary_chunk(case, p, rng, NOMINAL, gap_mean=14)
+    return case
+
+
+CASES = [case_steady, case_random, case_framing, case_dye256, case_saturate, case_empty, case_initial,
+         case_ambiguous, case_defaults]
 
 
 # Output
@@ -330,6 +395,20 @@ def check(case):
         part = case.partitions[0]
         if (part.err_mark, part.err_short, part.err_long, part.chunks) != (1, 2, 1, 6):
             failures.append("framing p0: wrong error counts or chunks called")
+        part = case.partitions[1]
+        if (part.err_mark, part.err_short, part.err_long, part.chunks) != (1, 0, 0, 2):
+            failures.append("framing p1: wrong error counts or chunks called")
+    if case.name == "initial":
+        for p, part in enumerate(case.partitions):
+            last = model.unpack_record(part.records[-1])
+            if len(part.records) < 2 or last["width"] != 256 or last["base"] != 2 or last["min"] != 255:
+                failures.append(f"initial p{p}: chunk of equal emissions not called as base 2 throughout")
+    if case.name == "defaults" and any(case.config.words()):
+        failures.append("defaults: configuration differs from the reset values")
+    if case.name == "ambiguous":
+        for p, part in enumerate(case.partitions):
+            if len(part.records) < 20 * part.chunks:
+                failures.append(f"ambiguous p{p}: too few records for a case of competing states")
     if case.name == "saturate":
         for p, start, first in case.saturated:
             covering = [model.unpack_record(r) for r in case.partitions[p].records]

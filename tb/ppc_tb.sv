@@ -549,14 +549,16 @@ module ppc_tb;
   // APB master
 
   // Drives at the falling edge of pclk and samples 1 ns before the rising edge, so that the
-  // result does not depend on how a simulator orders a resumed task at a clock edge
+  // result does not depend on how a simulator orders a resumed task at a clock edge. A chained
+  // access starts its setup phase in the cycle after the previous access completed.
   task automatic apb_access(input bit write, input logic [11:0] address, input logic [31:0] wdata,
-                            output logic [31:0] rdata, output bit error, output bit cut, output int waits);
+                            output logic [31:0] rdata, output bit error, output bit cut, output int waits,
+                            input bit chained = 1'b0);
     rdata = '0;
     error = 1'b0;
     cut = 1'b1;
     waits = 0;
-    @(negedge pclk);
+    if (!chained) @(negedge pclk);
     if (presetn) begin
       apb_psel = 1'b1;
       apb_penable = 1'b0;
@@ -837,6 +839,14 @@ module ppc_tb;
     $display("longest block of the chunk stream: %0d cycles", longest_block);
     random_timing = 1'b0;
     check_counters();
+
+    // Dense records under the same random timing, so the recursions often wait for room or frames
+    drain();
+    random_timing = 1'b1;
+    run_case("ambiguous", MAX_CHUNKS);
+    wait_traffic();
+    random_timing = 1'b0;
+    check_counters();
   endtask
 
   task automatic test_slow_beat();
@@ -861,6 +871,15 @@ module ppc_tb;
     run_case("empty", MAX_CHUNKS);
     wait_traffic();
     check_counters();
+
+    // Slower than the partitions call, so every forward waits for frames again and again
+    drain();
+    for (int p = 0; p < 4; p++) beat_spacing[p] = 8;
+    run_case("initial", MAX_CHUNKS);
+    for (int p = 0; p < 4; p++) chunk_limit[p] = started[p] + 3 * chunk_count[p];
+    wait_traffic();
+    check_counters();
+    for (int p = 0; p < 4; p++) beat_spacing[p] = 1;
   endtask
 
   task automatic test_framing();
@@ -1169,6 +1188,32 @@ module ppc_tb;
     apb_write(REG_CTRL, 32'hFFFF_FFF0);
     apb_check(REG_CTRL, '0, "CTRL after writing only unused bits");
 
+    // Reserved bits read 0, and table entries read sign-extended whatever the upper bits written
+    apb_write(REG_THRESH, 32'hFFFF_FFFF);
+    apb_check(REG_THRESH, 32'h0000_FFFF, "THRESH[31:16]");
+    apb_write(REG_TRANS + 12'h004, 32'hFFFF_F7FF);
+    apb_check(REG_TRANS + 12'h004, 32'h0000_07FF, "TRANS(0,1) positive");
+    apb_write(REG_TRANS + 12'h060, 32'h0000_0800);
+    apb_check(REG_TRANS + 12'h060, 32'hFFFF_F800, "TRANS(4,4) negative");
+    apb_write(REG_INIT + 12'h010, 32'h7FFF_F800);
+    apb_check(REG_INIT + 12'h010, 32'hFFFF_F800, "INIT(4) negative");
+    apb_write(REG_INIT, 32'h8000_07FF);
+    apb_check(REG_INIT, 32'h0000_07FF, "INIT(0) positive");
+
+    // Back-to-back reads, each setup phase in the cycle after the previous completion, must wait
+    // for the handshake and still return their own register
+    for (int i = 0; i < 31; i++) apb_write(config_address(i), 32'h0000_0A11 + 32'(i * 101));
+    apb_access(1'b0, config_address(0), '0, rdata, error, cut, waits);
+    for (int i = 1; i < 31; i++) begin
+      apb_access(1'b0, config_address(i), '0, rdata, error, cut, waits, 1'b1);
+      if (error || cut || rdata !== config_readback(i, 16'(32'h0000_0A11 + 32'(i * 101)))) begin
+        report_error($sformatf("back-to-back read of %h: pslverr %0d cut %0d data %h", config_address(i), error, cut, rdata));
+      end
+    end
+    apb_access(1'b1, REG_TRANS, 32'h0000_0123, rdata, error, cut, waits, 1'b1);
+    apb_access(1'b0, REG_TRANS, '0, rdata, error, cut, waits, 1'b1);
+    if (error || cut || rdata !== 32'h0000_0123) report_error($sformatf("read right after a write returns %h", rdata));
+
     // Read-only registers ignore writes without an error
     apb_write(REG_STATUS, 32'h0);
     apb_write(counter_address(2, COUNTER_RECORDS), 32'h1234_5678);
@@ -1217,6 +1262,19 @@ module ppc_tb;
     apb_check(REG_TRANS, 32'h0000_0123, "TRANS(0) written while idle");
     apb_check(counter_address(0, COUNTER_CHUNKS), got_chunks[0], "CHUNKS(0)");
     if (got_chunks[0] < 1) report_error("partition 0 called no chunk");
+
+    // After a core reset the partitions call with the tables as the reset left them
+    pulse_rst_n();
+    wait_core_ready();
+    load_case("defaults");
+    for (int i = 0; i < 31; i++) begin
+      if (config_memory[i] !== '0) finish_fail("case defaults is not the reset configuration");
+      apb_check(config_address(i), '0, "configuration after rst_n");
+    end
+    set_limits(MAX_CHUNKS);
+    set_enables(case_partitions());
+    wait_traffic();
+    check_counters();
   endtask
 
   task automatic test_dye256();
@@ -1226,11 +1284,26 @@ module ppc_tb;
     wait_traffic();
     check_counters();
     if (full_width_records == 0) report_error("no record of width 256");
+
+    // Chunks of equal emissions, called from pi alone
+    drain();
+    full_width_records = 0;
+    run_case("initial", MAX_CHUNKS);
+    wait_traffic();
+    check_counters();
+    if (full_width_records < 4) report_error($sformatf("%0d records of width 256, expected one per partition at least", full_width_records));
   endtask
 
   task automatic test_saturate();
     power_on();
     run_case("saturate", MAX_CHUNKS);
+    wait_traffic();
+    check_counters();
+
+    // Vectors at the upper limit, with two to five states close in every frame
+    drain();
+    run_case("ambiguous", MAX_CHUNKS);
+    for (int p = 0; p < 4; p++) chunk_limit[p] = started[p] + 4 * chunk_count[p];
     wait_traffic();
     check_counters();
   endtask
