@@ -2,6 +2,7 @@
 # klayout -zz -r gds.py -rd def=DEF -rd out=GDS -rd lyt=RUN_LYT -rd lefs="LEF..." -rd layouts="GDS..."
 
 import os
+import re
 import sys
 
 import pya
@@ -44,6 +45,37 @@ for index in top.each_child_cell():
 if empty:
     print("gds: cells without a layout: " + ", ".join(sorted(empty)))
     sys.exit(1)
+
+# Duplicate layouts
+# A partition's GDS carries its own copies of the kit's SRAM and cell layouts, which the reader keeps
+# under new names (NAME$1). A copy that equals the original, shape for shape and instance for
+# instance, has its instances pointed at the original and is dropped. Two kit SRAMs can hold leaf
+# cells of one name that differ, so a copy that differs is kept.
+originals = {}
+kept = 0
+for index in layout.each_cell_top_down():
+    copy = layout.cell(index)
+    match = re.fullmatch(r"(.+)\$\d+", copy.name)
+    original = layout.cell(match.group(1)) if match else None
+    if original is None:
+        continue
+    if pya.LayoutDiff().compare(layout, original, layout, copy, pya.LayoutDiff.SmartCellMapping):
+        originals[index] = original.cell_index()
+    else:
+        kept += 1
+
+for cell in layout.each_cell():
+    if cell.cell_index() in originals:
+        continue
+    for instance in list(cell.each_inst()):
+        if instance.cell_index in originals:
+            instance.cell_index = originals[instance.cell_index]
+
+for index in originals:
+    if layout.is_valid_cell_index(index):
+        layout.prune_cell(index, -1)
+duplicates = len(originals)
+print("gds: %d duplicate layouts merged into their originals, %d that differ kept" % (duplicates, kept))
 
 vias = [cell.name for cell in layout.each_cell() if cell.name.startswith("VIA_")]
 if not vias:

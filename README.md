@@ -13,20 +13,28 @@ The specification is in `doc/plan.rst`, the ports and registers in `doc/interfac
 
 ## Status
 
-Not signed off. The partition is routed to GDS with its timing views; the top is placed on the real
-partition views and its back end is in progress. Every item that is not met stands in `signoff/pending`
-with its figure.
+Not signed off. The partition has been through two whole sign-off runs; the second passed every check but
+one gate-level test, whose cause (a clock gate that stayed shut in reset) is fixed in the RTL since. The top
+is routed to GDS on the partition's views and has passed the sign-off command's slack, electrical and clock
+checks, but not yet a whole run. Items that are not met stand in `signoff/pending` with their figures.
 
-| target | limit | measured | run |
-|---|---|---|---|
-| core clock, slow corner | 8.62 ns | partition setup slack +0.61 ns (router extraction) | partition route, commit f5ccbf8 |
-| hold, fast corner | 0 ns | partition +0.08 ns | partition route, commit f5ccbf8 |
-| throughput, slowest partition | 3000 cycles / 1000 frames | 3000 | testbench `test=workload` |
-| partition cells (planned 17,000, ceiling 34,000) | 34,000 | 33,620 at synthesis, `EMIT_LANES` = 2 | first flow synthesis |
-| partition outline at 56% | | 1,511.52 x 865.62 um | partition floorplan |
-| die outline, 1.5:1, channels at most 40 um | | 3,158.40 x 2,105.46 um, channels 39.84 um | top floorplan |
-| static IR drop (2% partition, 1% top) | 3% | not measured yet | |
-| 512x64 views in any netlist, LEF or GDS | none | none (`make check-512`) | |
+| target | limit | partition | top | run |
+|---|---|---|---|---|
+| setup slack, slow corner, 8.62 ns | >= 0 | +1.008 ns | +0.515 ns | partition: second sign-off run; top: slack check of the routed top |
+| hold slack, fast corner | >= 0 | +0.075 ns | +0.105 ns | same |
+| throughput, slowest partition | <= 3000 cycles / 1000 frames | 3000 | | testbench `test=workload` |
+| cells (estimates 17,000 and 11,000) | ceilings 34,000 and 22,000 | 33,617 at synthesis, `EMIT_LANES` = 2 | 19,134 at synthesis | first flow synthesis |
+| outline, 1.5:1 | | 1,511.52 x 865.62 um, 56% at the start, 66.2% routed | die 3,158.40 x 2,105.46 um | floorplans |
+| channels between partitions | <= 40 um | | 39.84 and 37.80 um | top floorplan |
+| static IR drop, 2% + 1% | 3% | 0.069% from its TopMetal1 pins | not measured | partition: second sign-off run |
+| power, workload | | 39.7 mW | not measured | partition: second sign-off run |
+| DRC, LVS | clean | clean | not run | partition: second sign-off run |
+| coverage, lines and branches | 90% | 100% / 99.5% with exclusions | 100% / 99.6% | testbench runs after the new cases |
+| mutants caught, all / control | 85% / 70% | 96.7% / 95% | 93.3% / 90% | same |
+| 512x64 views in any netlist, LEF or GDS | none | none | none | `make check-512` |
+
+The figures come from the runs recorded in `runs/`, at the commits that made them. SRAM timing rests on the
+kit's Liberty models.
 
 ## Building
 
