@@ -59,7 +59,7 @@ for index in layout.each_cell_top_down():
     original = layout.cell(match.group(1)) if match else None
     if original is None:
         continue
-    if pya.LayoutDiff().compare(layout, original, layout, copy, pya.LayoutDiff.SmartCellMapping):
+    if pya.LayoutDiff().compare(original, copy, pya.LayoutDiff.SmartCellMapping):
         originals[index] = original.cell_index()
     else:
         kept += 1
