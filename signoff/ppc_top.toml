@@ -2,6 +2,9 @@
 include = "signoff/ppc_top.limits.toml"
 design = "design.json"
 
+# Four partitions and the top in one layout: the decks and extraction take several times a partition's time
+patience = 3
+
 [files]
 synth = "build/ppc_top/synth/ppc_top.v"
 def = "build/ppc_top/final.def"
@@ -59,11 +62,35 @@ output_ns = [0.0, 16.0]
 driver = "sg13g2_buf_4"
 load_ff = 20.0
 
+# Each partition synchronizes the core reset for itself, and its own run checks that synchronizer
+[[crossing]]
+scheme = "other"
+from = ["rst_n"]
+to = ["u_part0.rst_n", "u_part1.rst_n", "u_part2.rst_n", "u_part3.rst_n"]
+modes = ["func"]
+reason = "the raw core reset goes to each partition's own reset synchronizer, checked in the partition's sign-off"
+
 [[crossing]]
 scheme = "reset"
 from = ["rst_n", "presetn"]
 modes = ["func"]
 reason = "core and APB resets, asserted asynchronously and released through reset synchronizers"
+
+# APB crossing: a four-phase request and acknowledge, with address, data and read data held stable
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_apb_regs.req", "u_core_regs.ack"]
+reason = "request and acknowledge of the four-phase handshake, each through a two-flop synchronizer"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_apb_regs.hold_addr", "u_apb_regs.hold_write", "u_apb_regs.hold_wdata"]
+reason = "held stable from before the request rises until the acknowledge falls; the clk side acts only on the synchronized request"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_core_regs.read_hold", "u_core_regs.error_hold"]
+reason = "loaded before the acknowledge rises and held until the next request; the pclk side reads them only on the synchronized acknowledge"
 
 [[inserted]]
 hold = { scan_en = 0 }
@@ -154,3 +181,8 @@ text = ["7'd27: confidence",
         "7'd99: confidence",
         "default: confidence = 8'd0"]
 reason = "table entries for gaps of 27 and more, which never occur because the pairwise operator never decreases when an input grows, so Z is largest when the five sums are equal and the gap Z - max(s) is at most 11 + 11 + 4 = 26"
+
+[[allow]]
+what = "unread_input"
+names = ["apb_paddr[0]", "apb_paddr[1]", "apb_penable", "apb_pwdata[16]", "apb_pwdata[17]", "apb_pwdata[18]", "apb_pwdata[19]", "apb_pwdata[20]", "apb_pwdata[21]", "apb_pwdata[22]", "apb_pwdata[23]", "apb_pwdata[24]", "apb_pwdata[25]", "apb_pwdata[26]", "apb_pwdata[27]", "apb_pwdata[28]", "apb_pwdata[29]", "apb_pwdata[30]", "apb_pwdata[31]"]
+reason = "registers sit at word addresses, no register is wider than 16 written bits, and the slave takes each transfer from its setup phase, so the access phase's penable carries nothing new"
