@@ -89,6 +89,16 @@ runs that decided something.
      - 0
      - 619,667
      - `partition_signoff_2.rst`_
+   * - third full sign-off, SIGNOFF PASS
+     - partition
+     - sign-off
+     - +0.710
+     - 0
+     - +0.081
+     - 0
+     - 0
+     - 619,217
+     - `partition_signoff_3.rst`_
    * - top on the partition views, routing fences
      - top
      - GDS
@@ -104,4 +114,5 @@ runs that decided something.
 .. _partition_route.rst: partition_route.rst
 .. _partition_signoff_1.rst: partition_signoff_1.rst
 .. _partition_signoff_2.rst: partition_signoff_2.rst
+.. _partition_signoff_3.rst: partition_signoff_3.rst
 .. _top_route.rst: top_route.rst
