@@ -49,9 +49,9 @@ signoff_early() {
 # Reference model
 step model python3 model/test_model.py
 
-# Function: lock, design, bench, mutants and coverage at both levels
-step part-function signoff_only signoff/ppc_part.toml lock,design,bench,mutants build/ci-part-function
-step top-function signoff_only signoff/ppc_top.toml lock,design,bench,mutants build/ci-top-function
+# Function: lock, design, bench, mutants and coverage at both levels (coverage since the RTL freeze)
+step part-function signoff_only signoff/ppc_part.toml lock,design,bench,mutants,coverage build/ci-part-function
+step top-function signoff_only signoff/ppc_top.toml lock,design,bench,mutants,coverage build/ci-top-function
 
 # Partition through global placement, with the flow's own checks
 step place-part make place-part

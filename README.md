@@ -13,23 +13,26 @@ The specification is in `doc/plan.rst`, the ports and registers in `doc/interfac
 
 ## Status
 
-Not signed off. The partition has been through two whole sign-off runs; the second passed every check but
-one gate-level test, whose cause (a clock gate that stayed shut in reset) is fixed in the RTL since. The top
-is routed to GDS on the partition's views and has passed the sign-off command's slack, electrical and clock
-checks, but not yet a whole run. Items that are not met stand in `signoff/pending` with their figures.
+The partition (`ppc_part`) is signed off: its whole sign-off run gives SIGNOFF PASS (record
+`runs/partition_signoff_3.rst`). The top (`ppc_top`) is routed to GDS on the partition's views and its first
+whole sign-off run is the next result; until it passes the design as a whole is not signed off. Items that
+are not met stand in `signoff/pending` with their figures.
+
+The RTL is frozen at commit c6f5cf3 ("Open the configuration clock gates during reset"). A later RTL change
+needs a reason from a report, a review or a failing test, named in its commit.
 
 | target | limit | partition | top | run |
 |---|---|---|---|---|
-| setup slack, slow corner, 8.62 ns | >= 0 | +1.008 ns | +0.515 ns | partition: second sign-off run; top: slack check of the routed top |
-| hold slack, fast corner | >= 0 | +0.075 ns | +0.105 ns | same |
+| setup slack, slow corner, 8.62 ns | >= 0 | +0.710 ns | +0.515 ns | partition: third sign-off run; top: slack check of the routed top |
+| hold slack, fast corner | >= 0 | +0.081 ns | +0.105 ns | same |
 | throughput, slowest partition | <= 3000 cycles / 1000 frames | 3000 | | testbench `test=workload` |
-| cells (estimates 17,000 and 11,000) | ceilings 34,000 and 22,000 | 33,617 at synthesis, `EMIT_LANES` = 2 | 19,134 at synthesis | first flow synthesis |
-| outline, 1.5:1 | | 1,511.52 x 865.62 um, 56% at the start, 66.2% routed | die 3,158.40 x 2,105.46 um | floorplans |
+| cells (estimates 17,000 and 11,000) | ceilings 34,000 and 22,000 | 33,691 at synthesis, `EMIT_LANES` = 2 | 19,133 at synthesis | sign-off runs |
+| outline, 1.5:1 | | 1,512.96 x 865.62 um, 56% at the start, 66.2% routed | die 3,158.40 x 2,105.46 um | floorplans, third sign-off run |
 | channels between partitions | <= 40 um | | 39.84 and 37.80 um | top floorplan |
-| static IR drop, 2% + 1% | 3% | 0.069% from its TopMetal1 pins | not measured | partition: second sign-off run |
-| power, workload | | 39.7 mW | not measured | partition: second sign-off run |
-| DRC, LVS | clean | clean | not run | partition: second sign-off run |
-| coverage, lines and branches | 90% | 100% / 99.5% with exclusions | 100% / 99.6% | testbench runs after the new cases |
+| static IR drop, 2% + 1% | 3% | 0.090% from its TopMetal1 pins | not measured | partition: third sign-off run |
+| power, workload | | 38.6 mW | not measured | partition: third sign-off run |
+| DRC, LVS | clean | clean | not run | partition: third sign-off run |
+| coverage, lines and branches | 90% | met (100% / 99.5% with two exclusions) | met (100% / 99.6%) | third sign-off run; function runs |
 | mutants caught, all / control | 85% / 70% | 96.7% / 95% | 93.3% / 90% | same |
 | 512x64 views in any netlist, LEF or GDS | none | none | none | `make check-512` |
 
