@@ -437,13 +437,14 @@ The three macros are stacked at the south-east corner, 784.48 um wide and
 * the bank channel, 60 um, with the bank-select muxes, the SRAM registers and
   their hold buffers,
 * emission bank 1 (R0, pins down),
-* the checkpoint store (MX, pins up), 0.84 um above bank 1.
+* the checkpoint store (MX, pins up), 2.10 um above bank 1.
 
 Halos are set per edge. The two edges facing the channel get 5 um, which leaves
 50 um of rows in it, and every outer edge of the stack gets 10 um. There is no
-halo between bank 1 and the checkpoint store. The gap of 0.84 um
-(two horizontal tracks) is there because both macros draw Metal2 close to
-those edges, and abutting them broke the Metal2 spacing rule. Rows beside a
+halo between bank 1 and the checkpoint store. The gap of 2.10 um
+(five horizontal tracks) is there because both macros draw Metal2 close to
+those edges, so abutting them broke the Metal2 spacing rule, and their NWells
+must stay 1.8 um apart (NW.b1), which a gap of two tracks did not give. Rows beside a
 macro stop 10 um short of it. A rail that ran up to the macro got a via stack
 under a TopMetal1 strap where the SRAM grid's Metal5 straps also land, and the
 two stacks broke the TopVia1 cut rules. The halos take (784.48 + 20) x
