@@ -109,6 +109,16 @@ runs that decided something.
      - 0 (router), 0 antenna
      - 68.9% of the band rows
      - `top_route.rst`_
+   * - first full sign-off, SIGNOFF PASS
+     - top
+     - sign-off
+     - +0.682
+     - 0
+     - +0.104
+     - 0
+     - 0
+     - 455,200
+     - `top_signoff_1.rst`_
 
 .. _partition_floorplan.rst: partition_floorplan.rst
 .. _partition_route.rst: partition_route.rst
@@ -116,3 +126,4 @@ runs that decided something.
 .. _partition_signoff_2.rst: partition_signoff_2.rst
 .. _partition_signoff_3.rst: partition_signoff_3.rst
 .. _top_route.rst: top_route.rst
+.. _top_signoff_1.rst: top_signoff_1.rst
