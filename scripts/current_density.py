@@ -217,7 +217,10 @@ def main():
 
     layers = read_limits(arguments.lef)
     text = re.sub(r"#[^\n]*", "", Path(arguments.lef).read_text())
-    order = {name: position for position, name in enumerate(re.findall(r"^\s*LAYER\s+(\S+)", text, re.M))}
+    # Layer order from the definitions, which come before the vias that name the layers again
+    order = {}
+    for name in re.findall(r"^\s*LAYER\s+(\S+)", text, re.M):
+        order.setdefault(name, len(order))
     cut_layers = {name for name, layer in layers.items() if layer["kind"] == "CUT"}
     failed = False
 
