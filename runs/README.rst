@@ -4,7 +4,8 @@ Runs
 
 One line per run that reached a stage worth recording. Slack is at the slow corner for setup and the fast
 corner for hold, in ns; area is standard-cell area. The records below the table give cause and fix for the
-runs that decided something.
+runs that decided something. The project's own checks on the signed-off layouts are in
+`own_checks_1.rst`_.
 
 .. list-table::
    :header-rows: 1
@@ -127,3 +128,4 @@ runs that decided something.
 .. _partition_signoff_3.rst: partition_signoff_3.rst
 .. _top_route.rst: top_route.rst
 .. _top_signoff_1.rst: top_signoff_1.rst
+.. _own_checks_1.rst: own_checks_1.rst
