@@ -6,38 +6,40 @@ pulse records. Four identical partitions (`ppc_part`) do the calling, and the to
 in over AXI4-Stream, merges records out through a FIFO and holds the APB register file. The design is built
 in IHP SG13G2 at 116 MHz, on the SRAM release without the 512x64 macro, with 14 SRAMs in all.
 
-![Routed partition](runs/ppc_part_routed.png)
+![Routed top: the band with the FIFO macros along the north edge, the four partitions below](runs/ppc_top_routed.png)
 
 The specification is in `doc/plan.rst`, the ports and registers in `doc/interface.rst`, the review table in
 `doc/design_review.rst` and the notes for chip integration in `doc/integration.rst`.
 
 ## Status
 
-The partition (`ppc_part`) is signed off: its whole sign-off run gives SIGNOFF PASS (record
-`runs/partition_signoff_3.rst`). The top (`ppc_top`) is routed to GDS on the partition's views and its first
-whole sign-off run is the next result; until it passes the design as a whole is not signed off. Items that
-are not met stand in `signoff/pending` with their figures.
+Both levels give SIGNOFF PASS in their whole sign-off runs (records `runs/partition_signoff_3.rst` and
+`runs/top_signoff_1.rst`), and the project's own checks pass on those layouts (`runs/own_checks_1.rst`).
+`signoff/pending` is empty.
 
 The RTL is frozen at commit c6f5cf3 ("Open the configuration clock gates during reset"). A later RTL change
 needs a reason from a report, a review or a failing test, named in its commit.
 
 | target | limit | partition | top | run |
 |---|---|---|---|---|
-| setup slack, slow corner, 8.62 ns | >= 0 | +0.710 ns | +0.515 ns | partition: third sign-off run; top: slack check of the routed top |
-| hold slack, fast corner | >= 0 | +0.081 ns | +0.105 ns | same |
-| throughput, slowest partition | <= 3000 cycles / 1000 frames | 3000 | | testbench `test=workload` |
+| setup slack, slow corner, 8.62 ns | >= 0 | +0.710 ns | +0.682 ns (flat +0.427 ns) | sign-off runs; flat timing check |
+| hold slack, fast corner | >= 0 | +0.081 ns | +0.104 ns (flat +0.064 ns) | same |
+| throughput, slowest partition | <= 3000 cycles / 1000 frames | 3000 | 3000 | testbench `test=workload` |
 | cells (estimates 17,000 and 11,000) | ceilings 34,000 and 22,000 | 33,691 at synthesis, `EMIT_LANES` = 2 | 19,133 at synthesis | sign-off runs |
 | outline, 1.5:1 | | 1,512.96 x 865.62 um, 56% at the start, 66.2% routed | die 3,158.40 x 2,105.46 um | floorplans, third sign-off run |
-| channels between partitions | <= 40 um | | 39.84 and 37.80 um | top floorplan |
-| static IR drop, 2% + 1% | 3% | 0.090% from its TopMetal1 pins | not measured | partition: third sign-off run |
-| power, workload | | 38.6 mW | not measured | partition: third sign-off run |
-| DRC, LVS | clean | clean | not run | partition: third sign-off run |
-| coverage, lines and branches | 90% | met (100% / 99.5% with two exclusions) | met (100% / 99.6%) | third sign-off run; function runs |
-| mutants caught, all / control | 85% / 70% | 96.7% / 95% | 93.3% / 90% | same |
+| channels between partitions | <= 40 um | | 39.84 and 37.80 um | `check-floorplan-top` |
+| static IR drop, 2% + 1% | 3% | 0.090% | 0.077%, 0.167% together | sign-off runs, `check-ir` |
+| power, sustained workload | | 38.6 mW | 180 mW with the partitions | sign-off runs |
+| DRC, LVS | clean | clean | clean | sign-off runs |
+| coverage, lines and branches | 90% | met (100% / 99.5% with two exclusions) | met (100% / 99.6%) | sign-off runs |
+| mutants caught, all / control | 85% / 70% | 96.7% / 95% | 93.3% / 90% | function runs |
+| grid current density | technology LEF DC limits | worst 12.4% | worst 11.5% | `check-current` |
 | 512x64 views in any netlist, LEF or GDS | none | none | none | `make check-512` |
 
 The figures come from the runs recorded in `runs/`, at the commits that made them. SRAM timing rests on the
-kit's Liberty models.
+kit's Liberty models. The static drops are fed at each level's own supply pins (TopMetal1 for the partition,
+TopMetal2 for the top) as ideal sources, since the block has no bumps of its own. Flat timing reads the kit's
+cell Liberty, which is about 5% slower than the copy the sign-off command loads.
 
 ## Building
 
@@ -47,9 +49,10 @@ which is the project's sign-off: only its SIGNOFF PASS counts as signed off.
 
 | command | what it does |
 |---|---|
-| `make check` | the test command: model self-test, testbench and mutants at both levels, the partition through global placement with the floorplan and 512x64 checks, equivalence of the placed netlist, early constraint checks at both levels |
-| `make place-part`, `route-part`, `gds-part`, `views-part` | the partition's flow stage by stage |
-| `make place-top` | the top through global placement |
-| `make check-scan-part`, `check-reset-part`, `check-reset-top`, `check-skew-part`, `check-current`, `check-ir` | the project's own checks of what the sign-off command does not measure |
+| `make check` | the test command: model self-test, testbench, mutants and coverage at both levels, the partition through global placement with the floorplan and 512x64 checks, equivalence of the placed netlist, early constraint checks at both levels |
+| `make signoff` | both levels from their sources to GDS, the sign-off command at the partition and then the top, the project's own checks and the hand-off views |
+| `make gds-part views-part`, `make gds-top` | each level's flow to GDS (stages `place-`, `route-`, `gds-`) and the partition's abstract and Liberty views |
+| `make handoff` | GDS, LEF, Liberty, netlist, SPEF and SDC of both levels under `build/handoff` |
+| `make check-flat`, `check-floorplan-top`, `check-scan-part`, `check-scan-top`, `check-reset-part`, `check-reset-top`, `check-skew-part`, `check-skew-top`, `check-current`, `check-ir` | the project's own checks of what the sign-off command does not measure |
 
 Each stage saves a database under `build/` and restarts from the stage whose inputs changed by content.
