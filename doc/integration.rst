@@ -164,8 +164,11 @@ input and must be held low.
 Open results
 ============
 
-The block is not signed off. The sign-off command has not yet given a pass at
-either level, and the top is not routed. Timing on every path into or out of an
-SRAM rests on the kit's SRAM Liberty and is an estimate until that model is
-confirmed. Each missed target stands in ``signoff/pending`` with its figure,
-and the README gives the current status against the targets.
+Both levels pass their whole sign-off runs, and the project's own checks (flat
+timing across the hierarchy, scan shift, four-state reset, floorplan, skew,
+current density and the combined static drop) pass on the same layouts. Timing
+on every path into or out of an SRAM rests on the kit's SRAM Liberty. The
+static drops were taken with ideal sources on each level's own supply pins, so
+the chip's bump plan adds its share. Anything that falls short later stands in
+``signoff/pending`` with its figure, and the README gives the current status
+against the targets.

@@ -489,9 +489,8 @@ channel between rows      40 rounded down to the row grid           37.80
 The die is 1.50 : 1 and both channels stay under 40 um. The array is centred,
 with 27.36 um beyond the core margin on each side. The band has 83 rows
 (662,485 um2), 62.2% of which the top's cells fill after the scan swap. These
-figures come from the top floorplan script run on that synthesis, and the
-placed top so far used a placeholder of the first estimate's size, so they
-become final with the next top run.
+figures come from the top floorplan script run on that synthesis with the
+routed partition's abstract, and the signed-off top has this outline.
 
 The chunk router sits at the west end of the band by the chunk pins, the APB
 register file and APB pins next to it, and the two FIFO macros side by side at
@@ -629,10 +628,10 @@ throughput         at most 3000 cycles per 1000 frames in the slowest partition
 
 The SRAM figures come from the kit's SRAM Liberty, so they and every timing
 result on a path into or out of a macro are estimates that rest on that model.
-The routed partition of the first flow synthesis met setup with 0.61 ns and
-hold with 0.08 ns to spare at the slow and fast corners, on the router's own
-extraction. Sign-off timing is still open (see the "Olandbridge-PPC
-integration notes", "Open results").
+At sign-off the partition meets setup with 0.710 ns and hold with 0.081 ns to
+spare at the slow and fast corners, and the top with 0.682 ns and 0.104 ns.
+Timed flat across the hierarchy, with the kit's cell Liberty, the top's worst
+setup slack is 0.427 ns and its worst hold slack 0.064 ns.
 
 Throughput is measured by the testbench's sustained workload, which feeds all
 four partitions interleaved at full rate and prints
