@@ -131,6 +131,21 @@ route-part: $(PART_BUILD)/final.def $(PART_BUILD)/final.png
 gds-part: $(PART_BUILD)/final.gds $(PART_BUILD)/final.v
 views-part: $(addprefix $(PART_VIEWS)/$(PART).,$(addsuffix .lib,$(PART_CORNERS)) lef)
 
+# ECO on the routed database, run by hand when a sign-off run reports a violation. It reads the sign-off
+# command's parasitics where they exist, writes eco.odb, eco.def and eco.v beside route.odb, and leaves final.*
+# as they are. ECO_PART_DIR and ECO_PART_SDC point it at a copy of the database and other constraints.
+ECO_PART_DIR ?= $(PART_BUILD)
+ECO_PART_SDC ?= $(PART_FUNC_SDC)
+ECO_PART_PARASITICS ?= $(BUILD)/signoff/$(PART)/parasitics
+.PHONY: eco-part
+eco-part:
+	@test -s $(ECO_PART_DIR)/route.odb || { echo "eco: no routed database in $(ECO_PART_DIR)"; exit 1; }
+	INPUT_DB=$(ECO_PART_DIR)/route.odb RESULTS_DIR=$(ECO_PART_DIR) SDC_FILE=$(ECO_PART_SDC) \
+		PARASITICS_DIR=$(ECO_PART_PARASITICS) ROUTE_THREADS=$(ROUTE_THREADS) \
+		$(if $(ECO_HOLD_MARGIN),ECO_HOLD_MARGIN=$(ECO_HOLD_MARGIN)) \
+		$(call route_stage,flow/$(PART)/eco.tcl,$(ECO_PART_DIR)/eco.log)
+	@grep -E "^(eco:|tns|worst slack)" $(ECO_PART_DIR)/eco.log
+
 # Checks
 check-floorplan: $(PART_BUILD)/place.def
 	python3 scripts/check_floorplan.py --def $< --settings flow/$(PART)/settings.tcl --pins flow/$(PART)/pins.order \

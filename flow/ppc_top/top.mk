@@ -114,3 +114,18 @@ $(TOP_BUILD)/final.gds: $(TOP_BUILD)/final.def $(PART_BUILD)/final.gds $(call su
 
 route-top: $(TOP_BUILD)/final.def $(TOP_BUILD)/final.png
 gds-top: $(TOP_BUILD)/final.gds $(TOP_BUILD)/final.v
+
+# ECO on the routed database, run by hand when a sign-off run reports a violation. It reads the sign-off
+# command's parasitics where they exist and writes eco.odb, eco.def and eco.v beside route.odb. ECO_TOP_DIR and
+# ECO_TOP_SDC point it at a copy of the database and other constraints.
+ECO_TOP_DIR ?= $(TOP_BUILD)
+ECO_TOP_SDC ?= $(TOP_FUNC_SDC)
+ECO_TOP_PARASITICS ?= $(BUILD)/signoff/$(TOP)/parasitics
+.PHONY: eco-top
+eco-top:
+	@test -s $(ECO_TOP_DIR)/route.odb || { echo "eco: no routed database in $(ECO_TOP_DIR)"; exit 1; }
+	$(TOP_ENV) INPUT_DB=$(ECO_TOP_DIR)/route.odb RESULTS_DIR=$(ECO_TOP_DIR) SDC_FILE=$(ECO_TOP_SDC) \
+		PARASITICS_DIR=$(ECO_TOP_PARASITICS) ROUTE_THREADS=$(ROUTE_THREADS) \
+		$(if $(ECO_HOLD_MARGIN),ECO_HOLD_MARGIN=$(ECO_HOLD_MARGIN)) \
+		$(call route_stage,flow/ppc_top/eco.tcl,$(ECO_TOP_DIR)/eco.log)
+	@grep -E "^(eco:|tns|worst slack)" $(ECO_TOP_DIR)/eco.log
