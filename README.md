@@ -41,6 +41,22 @@ kit's Liberty models. The static drops are fed at each level's own supply pins (
 TopMetal2 for the top) as ideal sources, since the block has no bumps of its own. Flat timing reads the kit's
 cell Liberty, which is about 5% slower than the copy the sign-off command loads.
 
+## Known weaknesses
+
+- The sustained workload measures exactly 3000 cycles per 1000 frames against a limit of 3000. The
+  recursion sets that rate, so there is no margin, and a forward that misses a segment boundary by one cycle
+  waits a whole segment (48 cycles).
+- Each partition has 33,691 cells against the 17,000 of the first estimate, and the top 19,133 against
+  11,000. The emission unit's multipliers, the array and the flops of the FIFOs, banks and skid buffers cost
+  more than estimated. Both stay under their ceilings.
+- Flat timing leaves +0.064 ns of hold at the fast corner on the chunk inputs, because the partitions'
+  registers are clocked up to 0.23 ns before the top's and the port budgets count from the mean arrival.
+- Mutants still surviving: router credits of 7 in place of 8 (seen at no port), a partition's reset
+  synchronizer flop without its reset, and two sequencer mutants that need a stall at one particular step.
+- The two levels' clock-tree, routing and finishing scripts repeat each other in large part.
+- Timing on SRAM paths rests on the kit's SRAM Liberty, and the static drops on ideal sources at each level's
+  supply pins.
+
 ## Building
 
 The project needs the IHP SG13G2 kit under `$PDK_ROOT`, the OpenROAD tools and KLayout, the synthesis,
