@@ -5,7 +5,8 @@ Runs
 One line per run that reached a stage worth recording. Slack is at the slow corner for setup and the fast
 corner for hold, in ns; area is standard-cell area. The records below the table give cause and fix for the
 runs that decided something. The project's own checks on the signed-off layouts are in
-`own_checks_1.rst`_.
+`own_checks_1.rst`_, and the
+clean rebuild of both levels through ``make signoff`` in `clean_rebuild_1.rst`_.
 
 .. list-table::
    :header-rows: 1
@@ -129,3 +130,4 @@ runs that decided something. The project's own checks on the signed-off layouts 
 .. _top_route.rst: top_route.rst
 .. _top_signoff_1.rst: top_signoff_1.rst
 .. _own_checks_1.rst: own_checks_1.rst
+.. _clean_rebuild_1.rst: clean_rebuild_1.rst

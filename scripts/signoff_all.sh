@@ -39,8 +39,8 @@ step top-layout make gds-top
 step top-signoff level signoff/ppc_top.toml ppc_top
 
 # The project's own checks
-for check in check-512 check-floorplan check-scan-part check-reset-part check-reset-top check-skew-part \
-        check-flat check-current check-ir; do
+for check in check-512 check-floorplan check-floorplan-top check-scan-part check-scan-top check-reset-part \
+        check-reset-top check-skew-part check-skew-top check-flat check-current check-ir; do
     step "$check" make "$check"
 done
 

@@ -15,7 +15,8 @@ The specification is in `doc/plan.rst`, the ports and registers in `doc/interfac
 
 Both levels give SIGNOFF PASS in their whole sign-off runs (records `runs/partition_signoff_3.rst` and
 `runs/top_signoff_1.rst`), and the project's own checks pass on those layouts (`runs/own_checks_1.rst`).
-`signoff/pending` is empty.
+`make signoff` on a fresh clone rebuilt both levels to GDS and repeated both passes with every own check
+(`runs/clean_rebuild_1.rst`). `signoff/pending` is empty.
 
 The RTL is frozen at commit c6f5cf3 ("Open the configuration clock gates during reset"). A later RTL change
 needs a reason from a report, a review or a failing test, named in its commit.
