@@ -3,7 +3,7 @@
 kind = "block"
 kit = "ihp-sg13g2"
 
-# Ceiling: twice the 17,000-cell estimate
+# Planned size: twice the 17,000-cell estimate
 cells = 34000
 
 # Static drop share of the 3% per rail, the top taking the other 1%
@@ -28,3 +28,8 @@ name = ["*"]
 modes = ["shift"]
 period_ns = 40.0
 uncertainty_ns = [0.05, 0.26]
+
+# Outline at 56% starting utilization, 1,512.96 x 865.62 um
+[[goal]]
+figure = "die_area_um2"
+max = 1310000

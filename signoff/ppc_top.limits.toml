@@ -3,7 +3,7 @@
 kind = "block"
 kit = "ihp-sg13g2"
 
-# Ceiling: twice the 11,000-cell estimate of the top's own logic
+# Planned size: twice the 11,000-cell estimate of the top's own logic
 cells = 22000
 
 # Static drop share of the 3% per rail, the partitions taking the other 2%
@@ -67,3 +67,8 @@ load_ff = 20.0
 [[goal]]
 figure = "bench_sustained_cycles_per_kframe"
 max = 3000
+
+# Die at 1.5 : 1 around the partition array and the band, 3,158.40 x 2,105.46 um
+[[goal]]
+figure = "die_area_um2"
+max = 6650000
