@@ -6,7 +6,7 @@ The plan was checked by working concrete cases through it by hand: ordinary
 operation, limits, errors and mode changes, and the budgets. Every row below
 is a case that failed on the plan as it stood, with the fix now in the
 "Olandbridge-PPC specification" and the test or run that covers it. Rows 13 to
-16 are later cases, checked the same way.
+17 are later cases, checked the same way.
 
 .. list-table::
    :header-rows: 1
@@ -154,3 +154,13 @@ is a case that failed on the plan as it stood, with the fix now in the
      - The flops of the reset synchronizers and synchronizers are left out of
        the chains.
      - Scan shift and capture simulation
+   * - DR-17
+     - The partition number of each pulse FIFO entry was kept in 1,024 flops
+       with a 512-way read mux beside the FIFO macros, about a fifth of the
+       top's cells, all of them in the band.
+     - minor
+     - The start field shrinks to 14 bits (mod 16384), and the top writes the
+       partition number into the freed record bits 39:38 as the record enters
+       the FIFO.
+     - ``test=workload`` and ``test=random`` check bits 39:38 against
+       ``pulse_tid``; top synthesis and placement figures in the runs table

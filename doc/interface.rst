@@ -160,7 +160,8 @@ Pulse stream and record format
 ==============================
 
 ``pulse_tdata`` carries one record, ``pulse_tid`` the partition that called
-it, and ``pulse_tlast`` equals record bit 63.
+it, and ``pulse_tlast`` equals record bit 63. ``pulse_tid`` also equals record
+bits 39:38, which the top writes as the record enters its FIFO.
 
 Each partition sends its records into a skid FIFO of 4 records at the top. A
 round-robin arbiter, starting at partition 0 after a core reset, moves one
@@ -176,14 +177,22 @@ bits   field    content
 63     eoc      1 on the last record of a chunk
 62:42  well     well number from the chunk header
 41:40  base     0 to 3 (A, C, G, T)
-39:24  start    (chunk start frame + lowest frame of the pulse) mod 65536
+39:38  part     partition that called the record, equal to ``pulse_tid``
+37:24  start    (chunk start frame + lowest frame of the pulse) mod 16384
 23:16  width    pulse width in frames less one (0 to 255 for 1 to 256 frames)
 15:8   min      lowest frame confidence in the pulse
 7:0    mean     sum of frame confidences divided by the width, rounded down
 ====== ======== ===============================================================
 
 A chunk with no pulse still gives one record, with eoc 1, the chunk's well,
-base 0, start equal to the chunk's start frame and width, min and mean 0. With
+base 0, start equal to the chunk's start frame mod 16384 and width, min and
+mean 0.
+
+The start field keeps 14 bits of the frame count, 163.84 s at 100 frames/s.
+The sink knows the start frame of every chunk it sent, and a record's start
+lies within 255 frames after it, so the full frame number is recovered from
+the chunk. For example, a chunk starting at frame 16,380 with a pulse at its
+frame 10 gives start 6 (16,390 mod 16,384). With
 ``conf_min`` above 0 a real pulse never has min 0.
 
 Records are ordered as follows. For one ``pulse_tid``, chunks come out in the
@@ -279,7 +288,7 @@ port                dir   width meaning
 ``evt_err_long``    out   1     pulse, long chunk
 ``evt_idle``        out   1     level, partition idle
 ``pls_valid``       out   1     one record
-``pls_data``        out   64    the record
+``pls_data``        out   64    the record, with bits 39:38 at 0
 ``pls_credit``      in    1     one pulse per record slot freed by the top
 =================== ===== ===== ====================================================
 

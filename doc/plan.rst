@@ -119,10 +119,18 @@ against the exact 16 ln 5 = 25.75.
 Confidence table
 ----------------
 
-A frame's confidence is ``C[min(-g, 127)]`` with
+A frame's confidence is ``C[-g]`` with
 ``C[x] = min(255, round(256 exp(-x/16)))``, rounded half up, where g <= 0 is the
-log posterior of the called state. C[0] = 255, C[16] = 94 and C[x] = 0 from
-x = 100.
+log posterior of the called state. C[0] = 255, C[16] = 94 and C[26] = 50.
+
+The table holds only x = 0 to 26, because -g never exceeds 26. The pairwise
+operator never decreases when one of its inputs grows: below the larger input
+the correction grows as the difference shrinks, and above it the maximum
+rises by one for each step while the rounded correction falls by at most one.
+So with the called state's sum s(c) the largest of the five, Z is at most
+LSE5 of five copies of s(c), which is s(c) + 26 (the example above), and
+-g(c) = Z - s(c) lies between 0 and 26. The posterior unit asserts this bound
+in simulation.
 
 Emission unit
 =============
@@ -187,7 +195,7 @@ is not used.
 
 The posterior of frame t is s(k) = a_t(k) + b_t(k), Z = LSE5(s) and g(k) =
 s(k) - Z. The called state is c = argmax s(k), the lowest k on a tie, and the
-frame's confidence is C[min(-g(c), 127)].
+frame's confidence is C[-g(c)].
 
 Pulse former
 ============
@@ -197,7 +205,7 @@ at least ``conf_min``. Every other frame is background. Frames reach the pulse
 former from t = 255 down to 0. A run is a maximal set of consecutive pulse
 frames of one base, and it gives a record unless its width is below
 ``width_min``. The record's start frame is the chunk's start frame plus the
-run's lowest frame, mod 65536, and its mean confidence is the sum of the
+run's lowest frame, mod 16384, and its mean confidence is the sum of the
 frames' confidences divided by the width, rounded down. Records leave in the
 order their runs end, which is descending start frame, and the last record of
 a chunk carries the end-of-chunk bit. A chunk without a record gives one
@@ -331,8 +339,10 @@ Top
 The router, the request arbiter and the pulse merge are described in the
 "Olandbridge-PPC interface". The pulse FIFO places entry i in bank i[0] at
 address i[8:1]. When a write meets a read on one bank, the read goes first and
-the write waits one cycle. The partition index of each entry is kept beside it
-in flops. Each partition's skid FIFO holds 4 records, the round trip of its 4
+the write waits one cycle. The partition index travels in the FIFO word itself:
+the partition leaves record bits 39:38 at 0, and the write stage fills them with
+the index of the skid FIFO that the record came from. ``pulse_tid`` is read back
+from those bits. Each partition's skid FIFO holds 4 records, the round trip of its 4
 record credits, and a ``pls_credit`` pulse goes back each time a record leaves
 it.
 
