@@ -14,7 +14,7 @@ module ppc_core (
   input  logic [59:0]  emi_ll,
   input  logic [7:0]   emi_frame,
   input  logic [20:0]  emi_well,
-  input  logic [15:0]  emi_start,
+  input  logic [13:0]  emi_start,
 
   output logic         bank0_en,
   output logic         bank1_en,
@@ -76,7 +76,7 @@ module ppc_core (
   logic posterior_pair;
   logic [7:0] posterior_frame;
   logic [20:0] backward_well;
-  logic [15:0] backward_start;
+  logic [13:0] backward_start;
 
   ppc_sequencer u_sequencer (
     .clk               (clk),
@@ -188,7 +188,7 @@ module ppc_core (
   logic former_busy;
   logic queue_busy;
   logic push;
-  logic [71:0] push_record;
+  logic [69:0] push_record;
 
   ppc_posterior u_posterior (
     .clk            (clk),

@@ -34,7 +34,7 @@ module ppc_emission #(
   output logic [59:0] emi_ll,
   output logic [7:0]  emi_frame,
   output logic [20:0] emi_well,
-  output logic [15:0] emi_start,
+  output logic [13:0] emi_start,
   output logic        front_idle
 );
 
@@ -55,7 +55,7 @@ module ppc_emission #(
   logic [7:0]         iv1    [2][STATES];
   logic signed [11:0] k      [2][1:STATES-1];
   logic [20:0]        well   [2];
-  logic [15:0]        start  [2];
+  logic [13:0]        start  [2];
   logic [1:0]         bank_clk;
 
   for (genvar b = 0; b < 2; b++) begin : g_bank
@@ -65,7 +65,7 @@ module ppc_emission #(
     logic [7:0]         bank_iv1   [STATES];
     logic signed [11:0] bank_k     [1:STATES-1];
     logic [20:0]        bank_well;
-    logic [15:0]        bank_start;
+    logic [13:0]        bank_start;
 
     ppc_clock_gate u_bank_gate (
       .clk         (clk),
@@ -78,7 +78,7 @@ module ppc_emission #(
       case (hdr_beat)
         3'd0: begin
           bank_well  <= hdr_data[36:16];
-          bank_start <= hdr_data[15:0];
+          bank_start <= hdr_data[13:0];
         end
         3'd1: bank_mu0[0] <= hdr_data[63:52];
         3'd2: bank_mu1[0] <= hdr_data[63:52];

@@ -120,7 +120,7 @@ module ppc_part #(
   logic [59:0] emi_ll;
   logic [7:0] emi_frame;
   logic [20:0] emi_well;
-  logic [15:0] emi_start;
+  logic [13:0] emi_start;
 
   ppc_chunk_input u_chunk_input (
     .clk           (clk),

@@ -110,8 +110,11 @@ module ppc_posterior (
     end
 
   // Level 3, ties to the lowest state
-  logic signed [15:0] z;
-  logic signed [12:0] smax;
+  // Z - s(c) lies between 0 and 26, so only the low five bits of Z and s(c) are kept.
+  logic signed [15:0] z_next;
+  logic signed [12:0] smax_next;
+  logic [4:0] z;
+  logic [4:0] smax;
   logic [2:0] state;
 
   logic signed [15:0] d3;
@@ -121,125 +124,53 @@ module ppc_posterior (
 
   ppc_lse_correction #(.WIDTH(16)) u_t3 (.difference(d3), .value(t3));
 
+  assign z_next = (d3[15] ? 16'(s4_3) : 16'(y)) + 16'(t3);
+  assign smax_next = (s4_3 > max03) ? s4_3 : max03;
+
   always_ff @(posedge clk)
     if (advance) begin
-      z <= (d3[15] ? 16'(s4_3) : 16'(y)) + 16'(t3);
-      smax <= (s4_3 > max03) ? s4_3 : max03;
+      z <= z_next[4:0];
+      smax <= smax_next[4:0];
       state <= (s4_3 > max03) ? 3'd4 : {1'b0, state03};
       tag[4] <= tag[3];
     end
 
-  // Confidence C[min(Z - s(c), 127)]
-  logic [15:0] gap;
-  logic [6:0] index;
+  // Confidence C[Z - s(c)]
+  // The default serves a gap of 26, the largest there is.
+  logic [4:0] gap;
   logic [7:0] confidence;
 
-  assign gap = 16'(z) - 16'(smax);
-  assign index = (gap > 16'd127) ? 7'd127 : gap[6:0];
+  assign gap = z - smax;
 
   always_comb
-    case (index)
-      7'd0: confidence = 8'd255;
-      7'd1: confidence = 8'd240;
-      7'd2: confidence = 8'd226;
-      7'd3: confidence = 8'd212;
-      7'd4: confidence = 8'd199;
-      7'd5: confidence = 8'd187;
-      7'd6: confidence = 8'd176;
-      7'd7: confidence = 8'd165;
-      7'd8: confidence = 8'd155;
-      7'd9: confidence = 8'd146;
-      7'd10: confidence = 8'd137;
-      7'd11: confidence = 8'd129;
-      7'd12: confidence = 8'd121;
-      7'd13: confidence = 8'd114;
-      7'd14: confidence = 8'd107;
-      7'd15: confidence = 8'd100;
-      7'd16: confidence = 8'd94;
-      7'd17: confidence = 8'd88;
-      7'd18: confidence = 8'd83;
-      7'd19: confidence = 8'd78;
-      7'd20: confidence = 8'd73;
-      7'd21: confidence = 8'd69;
-      7'd22: confidence = 8'd65;
-      7'd23: confidence = 8'd61;
-      7'd24: confidence = 8'd57;
-      7'd25: confidence = 8'd54;
-      7'd26: confidence = 8'd50;
-      7'd27: confidence = 8'd47;
-      7'd28: confidence = 8'd44;
-      7'd29: confidence = 8'd42;
-      7'd30: confidence = 8'd39;
-      7'd31: confidence = 8'd37;
-      7'd32: confidence = 8'd35;
-      7'd33: confidence = 8'd33;
-      7'd34: confidence = 8'd31;
-      7'd35: confidence = 8'd29;
-      7'd36: confidence = 8'd27;
-      7'd37: confidence = 8'd25;
-      7'd38: confidence = 8'd24;
-      7'd39: confidence = 8'd22;
-      7'd40: confidence = 8'd21;
-      7'd41: confidence = 8'd20;
-      7'd42: confidence = 8'd19;
-      7'd43: confidence = 8'd17;
-      7'd44: confidence = 8'd16;
-      7'd45: confidence = 8'd15;
-      7'd46: confidence = 8'd14;
-      7'd47: confidence = 8'd14;
-      7'd48: confidence = 8'd13;
-      7'd49: confidence = 8'd12;
-      7'd50: confidence = 8'd11;
-      7'd51: confidence = 8'd11;
-      7'd52: confidence = 8'd10;
-      7'd53: confidence = 8'd9;
-      7'd54: confidence = 8'd9;
-      7'd55: confidence = 8'd8;
-      7'd56: confidence = 8'd8;
-      7'd57: confidence = 8'd7;
-      7'd58: confidence = 8'd7;
-      7'd59: confidence = 8'd6;
-      7'd60: confidence = 8'd6;
-      7'd61: confidence = 8'd6;
-      7'd62: confidence = 8'd5;
-      7'd63: confidence = 8'd5;
-      7'd64: confidence = 8'd5;
-      7'd65: confidence = 8'd4;
-      7'd66: confidence = 8'd4;
-      7'd67: confidence = 8'd4;
-      7'd68: confidence = 8'd4;
-      7'd69: confidence = 8'd3;
-      7'd70: confidence = 8'd3;
-      7'd71: confidence = 8'd3;
-      7'd72: confidence = 8'd3;
-      7'd73: confidence = 8'd3;
-      7'd74: confidence = 8'd3;
-      7'd75: confidence = 8'd2;
-      7'd76: confidence = 8'd2;
-      7'd77: confidence = 8'd2;
-      7'd78: confidence = 8'd2;
-      7'd79: confidence = 8'd2;
-      7'd80: confidence = 8'd2;
-      7'd81: confidence = 8'd2;
-      7'd82: confidence = 8'd2;
-      7'd83: confidence = 8'd1;
-      7'd84: confidence = 8'd1;
-      7'd85: confidence = 8'd1;
-      7'd86: confidence = 8'd1;
-      7'd87: confidence = 8'd1;
-      7'd88: confidence = 8'd1;
-      7'd89: confidence = 8'd1;
-      7'd90: confidence = 8'd1;
-      7'd91: confidence = 8'd1;
-      7'd92: confidence = 8'd1;
-      7'd93: confidence = 8'd1;
-      7'd94: confidence = 8'd1;
-      7'd95: confidence = 8'd1;
-      7'd96: confidence = 8'd1;
-      7'd97: confidence = 8'd1;
-      7'd98: confidence = 8'd1;
-      7'd99: confidence = 8'd1;
-      default: confidence = 8'd0;
+    case (gap)
+      5'd0: confidence = 8'd255;
+      5'd1: confidence = 8'd240;
+      5'd2: confidence = 8'd226;
+      5'd3: confidence = 8'd212;
+      5'd4: confidence = 8'd199;
+      5'd5: confidence = 8'd187;
+      5'd6: confidence = 8'd176;
+      5'd7: confidence = 8'd165;
+      5'd8: confidence = 8'd155;
+      5'd9: confidence = 8'd146;
+      5'd10: confidence = 8'd137;
+      5'd11: confidence = 8'd129;
+      5'd12: confidence = 8'd121;
+      5'd13: confidence = 8'd114;
+      5'd14: confidence = 8'd107;
+      5'd15: confidence = 8'd100;
+      5'd16: confidence = 8'd94;
+      5'd17: confidence = 8'd88;
+      5'd18: confidence = 8'd83;
+      5'd19: confidence = 8'd78;
+      5'd20: confidence = 8'd73;
+      5'd21: confidence = 8'd69;
+      5'd22: confidence = 8'd65;
+      5'd23: confidence = 8'd61;
+      5'd24: confidence = 8'd57;
+      5'd25: confidence = 8'd54;
+      default: confidence = 8'd50;
     endcase
 
   always_ff @(posedge clk or negedge rst_n)
@@ -256,5 +187,10 @@ module ppc_posterior (
     end
 
   assign busy = (valid != 5'd0) || out_valid;
+
+  // The pairwise operator never decreases when an input grows, so Z is at most s(c) + 26
+  always_ff @(posedge clk)
+    assert ((rst_n && advance && valid[3] && (16'(z_next) - 16'(smax_next) > 16'd26)) !== 1'b1)
+      else $error("posterior gap above 26");
 
 endmodule

@@ -18,16 +18,16 @@ module ppc_pulse_former (
 
   // Context of the backward, which holds the chunk of frame 255 when that frame arrives here
   input  logic [20:0]  chunk_well_in,
-  input  logic [15:0]  chunk_start_in,
+  input  logic [13:0]  chunk_start_in,
 
   output logic         push,
-  output logic [71:0]  push_record,
+  output logic [69:0]  push_record,
   output logic         busy
 );
 
   typedef struct packed {
     logic [1:0] base;
-    logic [15:0] start;
+    logic [13:0] start;
     logic [7:0] width_minus_one;
     logic [7:0] minimum;
     logic [15:0] sum;
@@ -45,7 +45,7 @@ module ppc_pulse_former (
   logic pending_valid;
   run_record_t pending;
   logic [20:0] chunk_well;
-  logic [15:0] chunk_start;
+  logic [13:0] chunk_start;
   logic closing;
   logic finishing;
 
@@ -69,7 +69,7 @@ module ppc_pulse_former (
 
   assign close_now = (frame_step && run_breaks) || (advance && closing && run_active);
   assign keep_run = run_width >= {1'b0, width_min};
-  assign closed = '{base: run_base, start: chunk_start + 16'(run_low), width_minus_one: 8'(run_width - 9'd1),
+  assign closed = '{base: run_base, start: chunk_start + 14'(run_low), width_minus_one: 8'(run_width - 9'd1),
                     minimum: run_min, sum: run_sum};
 
   logic emit;

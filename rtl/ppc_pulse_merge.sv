@@ -1,7 +1,7 @@
 // Records from each partition are captured at the boundary into a four-entry skid FIFO, which returns one
 // pls_credit for every record it hands on. A round-robin arbiter moves records into a 512-entry FIFO kept
-// in two 256x64 macros, entry i in bank i[0] at word i[8:1], with the partition number in flops beside
-// each entry. A read that meets a write on the same bank goes first and the write waits a cycle. Two
+// in two 256x64 macros, entry i in bank i[0] at word i[8:1]. The write stage puts the partition number
+// into record bits 39:38, which the partition leaves at 0, so it travels in the FIFO word. A read that meets a write on the same bank goes first and the write waits a cycle. Two
 // prefetch registers, the first of which drives the pulse port, keep the stream at one record a cycle.
 
 module ppc_pulse_merge (
@@ -22,23 +22,21 @@ module ppc_pulse_merge (
 );
 
   logic [3:0]       record_valid;
-  logic [3:0][63:0] record_data;
+  logic [3:0][61:0] record_data;
   logic [3:0]       skid_filled;
-  logic [3:0][63:0] skid_head;
+  logic [3:0][61:0] skid_head;
   logic [3:0]       take;
   logic [1:0]       last_grant;
   logic [1:0]       grant;
   logic             grant_valid;
   logic             stage_valid;
   logic [63:0]      stage_data;
-  logic [1:0]       stage_tid;
   logic             stage_load;
   logic             stage_written;
   logic [9:0]       write_pointer;
   logic [9:0]       read_pointer;
   logic             stored;
   logic             full;
-  logic [1:0]       tid_store [512];
   logic             pop;
   logic [1:0]       occupancy;
   logic             read_issue;
@@ -49,12 +47,10 @@ module ppc_pulse_merge (
   logic [1:0][63:0] bank_rdata;
   logic             in_flight;
   logic             flight_bank;
-  logic [1:0]       flight_tid;
   logic [63:0]      arrive_data;
   logic             head_load;
   logic             spare_valid;
   logic [63:0]      spare_data;
-  logic [1:0]       spare_tid;
 
   // Boundary capture
   always_ff @(posedge clk or negedge rst_n) begin
@@ -68,7 +64,7 @@ module ppc_pulse_merge (
   always_ff @(posedge clk) begin
     for (int p = 0; p < 4; p++) begin
       if (pls_valid[p]) begin
-        record_data[p] <= pls_data[p];
+        record_data[p] <= {pls_data[p][63:40], pls_data[p][37:0]};
       end
     end
   end
@@ -130,8 +126,7 @@ module ppc_pulse_merge (
 
   always_ff @(posedge clk) begin
     if (stage_load) begin
-      stage_data <= skid_head[grant];
-      stage_tid <= grant;
+      stage_data <= {skid_head[grant][61:38], grant, skid_head[grant][37:0]};
     end
   end
 
@@ -187,13 +182,8 @@ module ppc_pulse_merge (
     end
   end
 
-  // Partition number beside each entry
   always_ff @(posedge clk) begin
-    if (stage_written) begin
-      tid_store[write_pointer[8:0]] <= stage_tid;
-    end
     flight_bank <= read_pointer[0];
-    flight_tid <= tid_store[read_pointer[8:0]];
   end
 
   // Prefetch registers
@@ -204,7 +194,6 @@ module ppc_pulse_merge (
     if (!rst_n) begin
       pulse_tvalid <= 1'b0;
       pulse_tdata <= 64'd0;
-      pulse_tid <= 2'd0;
       spare_valid <= 1'b0;
     end else begin
       if (head_load) begin
@@ -212,7 +201,6 @@ module ppc_pulse_merge (
       end
       if (head_load && (spare_valid || in_flight)) begin
         pulse_tdata <= spare_valid ? spare_data : arrive_data;
-        pulse_tid <= spare_valid ? spare_tid : flight_tid;
       end
       spare_valid <= head_load ? spare_valid && in_flight : spare_valid || in_flight;
     end
@@ -221,10 +209,10 @@ module ppc_pulse_merge (
   always_ff @(posedge clk) begin
     if (in_flight && (spare_valid || !head_load)) begin
       spare_data <= arrive_data;
-      spare_tid <= flight_tid;
     end
   end
 
+  assign pulse_tid = pulse_tdata[39:38];
   assign pulse_tlast = pulse_tdata[63];
 
   // Checks, held off while in reset because a random start state is only cleared by the first clock

@@ -7,7 +7,7 @@ module ppc_record_queue (
   input  logic         clk,
   input  logic         rst_n,
   input  logic         push,
-  input  logic [71:0]  push_record,
+  input  logic [69:0]  push_record,
   input  logic         credit,
   output logic         room_next,
   output logic         pls_valid,
@@ -18,7 +18,7 @@ module ppc_record_queue (
 );
 
   // Queue
-  logic [71:0] entry [4];
+  logic [69:0] entry [4];
   logic [1:0] head;
   logic [1:0] tail;
   logic [2:0] count;
@@ -57,7 +57,7 @@ module ppc_record_queue (
   // Divider: mean = floor(sum / width), two quotient bits a cycle
   logic dividing;
   logic [1:0] round;
-  logic [71:16] record;
+  logic [69:16] record;
   logic [16:0] remainder;
   logic [5:0] quotient;
 
@@ -96,7 +96,7 @@ module ppc_record_queue (
 
   always_ff @(posedge clk)
     if (pop) begin
-      record <= entry[head][71:16];
+      record <= entry[head][69:16];
       remainder <= {1'b0, entry[head][15:0]};
     end else if (dividing) begin
       remainder <= bit_low ? remainder_mid - trial_low : remainder_mid;
@@ -114,12 +114,17 @@ module ppc_record_queue (
       evt_chunk <= 1'b0;
     end else begin
       pls_valid <= done;
-      evt_chunk <= done && record[71];
+      evt_chunk <= done && record[69];
     end
+
+  // Bits 39:38 carry the partition number, which the top fills in
+  logic [61:0] pls_fields;
 
   always_ff @(posedge clk)
     if (done)
-      pls_data <= {record, quotient, bit_high, bit_low};
+      pls_fields <= {record, quotient, bit_high, bit_low};
+
+  assign pls_data = {pls_fields[61:38], 2'b00, pls_fields[37:0]};
 
   assign evt_record = pls_valid;
   assign busy = (count != 3'd0) || dividing || pls_valid;

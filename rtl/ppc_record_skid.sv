@@ -1,16 +1,16 @@
-// Four-record skid FIFO for one partition's pulse port
+// Four-record skid FIFO for one partition's pulse port, without record bits 39:38
 
 module ppc_record_skid (
   input  logic        clk,
   input  logic        rst_n,
   input  logic        push,
-  input  logic [63:0] push_data,
+  input  logic [61:0] push_data,
   input  logic        pop,
   output logic        filled,
-  output logic [63:0] head
+  output logic [61:0] head
 );
 
-  logic [63:0] entry [4];
+  logic [61:0] entry [4];
   logic [1:0]  write_index;
   logic [1:0]  read_index;
   logic [2:0]  count;

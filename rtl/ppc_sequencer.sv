@@ -15,7 +15,7 @@ module ppc_sequencer (
   input  logic [59:0]  emi_ll,
   input  logic [7:0]   emi_frame,
   input  logic [20:0]  emi_well,
-  input  logic [15:0]  emi_start,
+  input  logic [13:0]  emi_start,
 
   // Record side
   input  logic         room_next,
@@ -57,7 +57,7 @@ module ppc_sequencer (
   output logic         posterior_pair,
   output logic [7:0]   posterior_frame,
   output logic [20:0]  backward_well,
-  output logic [15:0]  backward_start,
+  output logic [13:0]  backward_start,
 
   output logic         idle
 );
@@ -73,7 +73,7 @@ module ppc_sequencer (
   logic frame_valid;
   logic [7:0] frame_number;
   logic [20:0] frame_well;
-  logic [15:0] frame_start;
+  logic [13:0] frame_start;
   logic frame_take;
 
   // Role state
@@ -82,14 +82,14 @@ module ppc_sequencer (
   logic forward_slot;
   logic forward_direction;
   logic [20:0] forward_well;
-  logic [15:0] forward_start;
+  logic [13:0] forward_start;
 
   logic recompute_active;
   logic [3:0] recompute_segment;
   logic recompute_slot;
   logic recompute_direction;
   logic [20:0] recompute_well;
-  logic [15:0] recompute_start;
+  logic [13:0] recompute_start;
 
   logic backward_active;
   logic [3:0] backward_segment;
