@@ -17,8 +17,9 @@ foreach {layer adjustment} $top_route_adjustments {
     set_global_routing_layer_adjustment $layer $adjustment
 }
 global_route
-detailed_route -output_drc $::env(RESULTS_DIR)/route_drc.rpt -bottom_routing_layer Metal1 -top_routing_layer TopMetal1 \
-    -verbose 1
+lassign [split $top_signal_layers -] bottom_layer top_layer
+detailed_route -output_drc $::env(RESULTS_DIR)/route_drc.rpt -bottom_routing_layer $bottom_layer \
+    -top_routing_layer $top_layer -verbose 1
 
 # Fill
 # Fill cells alone, because the kit's decap cells break rule M1.b.

@@ -24,7 +24,8 @@ set top_fifo_halo 10.0
 # Pins
 set top_pin_horizontal_layer Metal3
 set top_pin_vertical_layer Metal4
-set top_pin_min_distance 2.4
+# Four Metal3 tracks, so the 69 pulse pins fit on the east edge between the band's bottom and the FIFO macros
+set top_pin_min_distance 1.68
 set top_north_pins_clearance 40.0
 set top_north_pins_span 550.0
 
@@ -48,7 +49,9 @@ set top_scan_chains {4 clk 5 pclk}
 set top_scan_strip 40.0
 
 # Placement
-set top_signal_layers Metal1-TopMetal1
+# Signals start on Metal2. Signal wires on Metal1 beside abutting inv_1 and a22oi_1 pins in the band left
+# spacing faults that the detailed router could not clear.
+set top_signal_layers Metal2-TopMetal1
 set top_place_density 0.70
 
 # Clock tree
