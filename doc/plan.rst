@@ -426,19 +426,19 @@ since the swap comes after the floorplan.
 =========================================== ============ ==========================================
 item                                        area (um2)   basis
 =========================================== ============ ==========================================
-standard cells, flops as scan flops         572,411      first flow synthesis
-rows at 56% utilization                     1,022,163    572,411 / 0.56
+standard cells, flops as scan flops         567,813      synthesis of the 14-bit start field
+rows at 56% utilization                     1,013,952    567,813 / 0.56
 macros                                      236,850      2 x 93,180 + 50,489
 halos                                       30,173       see below
-core                                        1,289,186    rows, macros and halos
-core as placed, 1,506.72 x 858.06 um        1,292,856    snapped to sites and rows
+core                                        1,280,975    rows, macros and halos
+core as placed, 1,501.92 x 854.28 um        1,283,060    snapped to sites and rows
 =========================================== ============ ==========================================
 
 The core keeps the 1.76 : 1 aspect of the first estimate. With a margin of 5
-sites and one row on each side the partition is 1,511.52 x 865.62 um, which is
-the ``DIEAREA`` of the routed partition. At the floorplan the rows are 55.8%
-full. After scan stitching and the first repair the placed cells take
-596,566 um2, or 58.2%.
+sites and one row on each side the partition is 1,506.72 x 861.84 um
+(1,298,552 um2), which is the ``DIEAREA`` of the routed partition. The first
+netlist, with the 16-bit start field, gave 572,411 um2 of cells and a
+partition of 1,512.96 x 865.62 um.
 
 The three macros are stacked at the south-east corner, 784.48 um wide and
 362.76 um high:
@@ -472,35 +472,42 @@ the chunk pins in the west part and the pulse pins in the east part.
 Top and die
 -----------
 
-The partitions fix the 2 x 2 array, and the top's cells fix the height of the
-band along the north edge. A top synthesis against the routed partition's
-abstract gave 19,134 cells (4,412 flops), also far above the estimate of
-11,000. Most of it is flops: the register file holds 1,319 (the 24 counters
-alone are 768), the four skid FIFOs 1,052, the partition numbers beside the
-pulse FIFO entries 1,024, and the router 433. With their flops counted as scan
-flops these cells take 412,301 um2.
+The partitions fix the 2 x 2 array, and either the top's cells or the 1.5 : 1
+outline fix the height of the band along the north edge. A top synthesis
+against the routed partition's abstract gives 13,364 cells (3,340 flops), above
+the estimate of 11,000. Most of it is flops: the register file holds 1,319
+(the 24 counters alone are 768), the four skid FIFOs about 1,000 and the router
+433. With their flops counted as scan flops these cells take 304,117 um2.
+Before the partition number moved into the record (DR-17) the top had 19,133
+cells and 412,301 um2, and the cells set the band at 288.86 um.
 
-The band's rows must hold them at 60% beside the two FIFO macros and their
-10 um halos, and the die must be 1.5 : 1. With the array 3,063.04 x 1,771.24 um
-(two partitions and a 40 um channel each way) and a core margin of about 20 um,
-this asks for a band of 286.4 um, rounded up to whole rows.
+The band's rows must hold the cells at 60% beside the two FIFO macros and their
+10 um halos, which asks for 711,488 um2 of band and a band of 235.1 um. The die
+must also be 1.5 : 1 and at least as wide as the array, 3,053.44 x 1,763.68 um
+(two partitions and a 40 um channel each way), plus a core margin of about
+20 um on each side. That asks for a band of 253.5 um, so the outline sets it.
 
 ========================= ========================================= ==============
 dimension                 sum                                       um
 ========================= ========================================= ==============
-band rows                 412,301 / 0.60 + 2 x 794.48 x 128.78      891,795 um2
-band height               from band rows and the 1.5 : 1 outline    288.86
-die height                1,771.24 + 288.86 + 2 x 22.68             2,105.46
-die width                 1.5 x die height, on the site grid        3,158.40
+band from the cells       304,117 / 0.60 + 2 x 794.48 x 128.78      235.1
+band from the outline     (3,053.44 + 40.32) / 1.5 - 45.36 - array  253.5
+band height               the larger, rounded up to whole rows      254.84
+die height                1,763.68 + 254.84 + 2 x 22.68             2,063.88
+die width                 1.5 x die height, on the site grid        3,096.00
 channel between columns   40 rounded down to the site grid          39.84
 channel between rows      40 rounded down to the row grid           37.80
 ========================= ========================================= ==============
 
-The die is 1.50 : 1 and both channels stay under 40 um. The array is centred,
-with 27.36 um beyond the core margin on each side. The band has 83 rows
-(662,485 um2), 62.2% of which the top's cells fill after the scan swap. These
-figures come from the top floorplan script run on that synthesis with the
-routed partition's abstract, and the signed-off top has this outline.
+The die is 1.50 : 1 (6,389,772 um2) and both channels stay under 40 um. The
+array is centred, with 0.96 um beyond the core margin on each side. The band
+has 68 rows (540,678 um2), 56.2% of which the top's cells fill after the scan
+swap. These figures come from the top floorplan script run on that synthesis
+with the routed partition's abstract, and the routed top has this outline.
+
+The smaller band leaves 138 um of the east edge between the band's bottom and
+the FIFO macros for the 69 pulse pins, so pins on the side edges are four
+Metal3 tracks (1.68 um) apart.
 
 The chunk router sits at the west end of the band by the chunk pins, the APB
 register file and APB pins next to it, and the two FIFO macros side by side at
