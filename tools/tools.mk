@@ -15,6 +15,9 @@ synthesize = SYNTH_TOP=$(1) SYNTH_RTL="$(2)" SYNTH_SDC=$(3) SYNTH_OUT=$(4) \
 # One stage of the layout flow: $(call route_stage,script,log)
 route_stage = ROUTER_SETTINGS=tools/router_settings.tcl $(ROUTER_TOOL) -exit -no_init -no_splash -threads 4 $(1) > $(2) 2>&1 || { tail -30 $(2); exit 1; }
 
+# What every layout stage reads from this folder, for the stages' content stamps
+ROUTER_FILES := tools/router_settings.tcl
+
 # Simulation: $(call simulate,file list,top,seed,log), compiled and run at once in four states
 simulate = $(SIM_TOOL) sim -f $(1) --top $(2) --seed $(3) > $(4) 2>&1 || { tail -30 $(4); exit 1; }
 
