@@ -27,6 +27,7 @@ include tools/tools.mk
 # A stamp is rewritten only when its file's content changes, so stages restart from the one whose
 # inputs really changed.
 sum = $(addprefix $(STAMPS)/,$(addsuffix .sum,$(1)))
+.PRECIOUS: $(STAMPS)/%.sum
 $(STAMPS)/%.sum: % FORCE
 	@mkdir -p $(@D)
 	@md5sum $< > $@.new
@@ -54,7 +55,18 @@ export DESIGN_NAME := $(PART)
 export NETLIST := $(PART_BUILD)/synth/$(PART).v
 export SDC_FILE := $(PART_FUNC_SDC)
 
-SETUP := $(call sum,flow/common/setup.tcl flow/$(PART)/settings.tcl $(PART_FUNC_SDC)) $(KIT_VIEWS)
+SETUP := $(call sum,flow/common/setup.tcl flow/$(PART)/settings.tcl $(PART_FUNC_SDC) $(ROUTER_FILES)) $(KIT_VIEWS)
+
+# Stage scripts that both levels run, each with the common files it sources. A level adds its own hook where
+# a stage sources one.
+SWAP_SCRIPTS := flow/common/scan_swap.tcl flow/common/scan.tcl
+PLACE_SCRIPTS := flow/common/place.tcl
+STITCH_SCRIPTS := flow/common/scan_stitch.tcl flow/common/scan.tcl flow/common/supply.tcl
+CTS_SCRIPTS := flow/common/cts.tcl flow/common/supply.tcl
+GROUTE_SCRIPTS := flow/common/groute.tcl flow/common/supply.tcl
+ROUTE_SCRIPTS := flow/common/route.tcl flow/common/supply.tcl
+FINISH_SCRIPTS := flow/common/finish.tcl
+VIEW_SCRIPTS := flow/common/views.tcl
 
 $(PART_BUILD)/floorplan.odb: $(call sum,$(NETLIST) flow/$(PART)/floorplan.tcl) $(SETUP)
 	$(call route_stage,flow/$(PART)/floorplan.tcl,$(PART_BUILD)/floorplan.log)
@@ -62,18 +74,18 @@ $(PART_BUILD)/floorplan.odb: $(call sum,$(NETLIST) flow/$(PART)/floorplan.tcl) $
 $(PART_BUILD)/pins.odb: $(PART_BUILD)/floorplan.odb $(call sum,flow/$(PART)/pins.tcl flow/$(PART)/pins.order)
 	INPUT_DB=$< $(call route_stage,flow/$(PART)/pins.tcl,$(PART_BUILD)/pins.log)
 
-$(PART_BUILD)/scan.odb: $(PART_BUILD)/pins.odb $(call sum,flow/$(PART)/scan_swap.tcl flow/common/scan.tcl)
-	INPUT_DB=$< $(call route_stage,flow/$(PART)/scan_swap.tcl,$(PART_BUILD)/scan.log)
+$(PART_BUILD)/scan.odb: $(PART_BUILD)/pins.odb $(call sum,$(SWAP_SCRIPTS))
+	INPUT_DB=$< $(call route_stage,flow/common/scan_swap.tcl,$(PART_BUILD)/scan.log)
 
 $(PART_BUILD)/power.odb: $(PART_BUILD)/scan.odb $(call sum,flow/$(PART)/power.tcl flow/common/supply.tcl)
 	INPUT_DB=$< $(call route_stage,flow/$(PART)/power.tcl,$(PART_BUILD)/power.log)
 
-$(PART_BUILD)/global.odb: $(PART_BUILD)/power.odb $(call sum,flow/$(PART)/place.tcl)
-	INPUT_DB=$< $(call route_stage,flow/$(PART)/place.tcl,$(PART_BUILD)/place.log)
+$(PART_BUILD)/global.odb: $(PART_BUILD)/power.odb $(call sum,$(PLACE_SCRIPTS))
+	INPUT_DB=$< $(call route_stage,flow/common/place.tcl,$(PART_BUILD)/place.log)
 
-$(PART_BUILD)/place.def: $(PART_BUILD)/global.odb $(call sum,flow/$(PART)/scan_stitch.tcl flow/common/supply.tcl)
-	INPUT_DB=$< $(call route_stage,flow/$(PART)/scan_stitch.tcl,$(PART_BUILD)/stitch.log)
-	@grep -E "^(tns|worst slack)" $(PART_BUILD)/stitch.log
+$(PART_BUILD)/place.def: $(PART_BUILD)/global.odb $(call sum,$(STITCH_SCRIPTS) flow/$(PART)/scan_chains.tcl)
+	INPUT_DB=$< $(call route_stage,flow/common/scan_stitch.tcl,$(PART_BUILD)/stitch.log)
+	@grep -E "^(stitch|macros|tns|worst slack)" $(PART_BUILD)/stitch.log
 
 $(PART_BUILD)/place.png: $(PART_BUILD)/place.def $(call sum,flow/common/picture.tcl)
 	DEF_FILE=$< IMAGE_FILE=$@ QT_QPA_PLATFORM=offscreen openroad -exit -no_init -no_splash flow/common/picture.tcl \
@@ -89,20 +101,20 @@ STDCELL_GDS := $(KIT_ROOT)/sg13g2_stdcell/gds/sg13g2_stdcell.gds
 PART_VIEWS := $(PART_BUILD)/views
 PART_CORNERS := slow typ fast
 
-$(PART_BUILD)/cts.odb: $(PART_BUILD)/place.def $(call sum,flow/$(PART)/cts.tcl)
-	INPUT_DB=$(PART_BUILD)/place.odb $(call route_stage,flow/$(PART)/cts.tcl,$(PART_BUILD)/cts.log)
+$(PART_BUILD)/cts.odb: $(PART_BUILD)/place.def $(call sum,$(CTS_SCRIPTS))
+	INPUT_DB=$(PART_BUILD)/place.odb $(call route_stage,flow/common/cts.tcl,$(PART_BUILD)/cts.log)
 	@grep -E "^(tns|worst slack)" $(PART_BUILD)/cts.log
 
-$(PART_BUILD)/groute.odb: $(PART_BUILD)/cts.odb $(call sum,flow/$(PART)/groute.tcl)
-	INPUT_DB=$< $(call route_stage,flow/$(PART)/groute.tcl,$(PART_BUILD)/groute.log)
+$(PART_BUILD)/groute.odb: $(PART_BUILD)/cts.odb $(call sum,$(GROUTE_SCRIPTS) flow/$(PART)/antenna_diodes.tcl)
+	INPUT_DB=$< $(call route_stage,flow/common/groute.tcl,$(PART_BUILD)/groute.log)
 	@grep -E "^(tns|worst slack)|GRT-9011" $(PART_BUILD)/groute.log
 
-$(PART_BUILD)/route.odb: $(PART_BUILD)/groute.odb $(call sum,flow/$(PART)/route.tcl)
-	INPUT_DB=$< ROUTE_THREADS=$(ROUTE_THREADS) $(call route_stage,flow/$(PART)/route.tcl,$(PART_BUILD)/route.log)
+$(PART_BUILD)/route.odb: $(PART_BUILD)/groute.odb $(call sum,$(ROUTE_SCRIPTS))
+	INPUT_DB=$< ROUTE_THREADS=$(ROUTE_THREADS) $(call route_stage,flow/common/route.tcl,$(PART_BUILD)/route.log)
 	@grep -E "DRT-0199|ANT-0002" $(PART_BUILD)/route.log | tail -2
 
-$(PART_BUILD)/final.def $(PART_BUILD)/final.v &: $(PART_BUILD)/route.odb $(call sum,flow/$(PART)/finish.tcl)
-	INPUT_DB=$< $(call route_stage,flow/$(PART)/finish.tcl,$(PART_BUILD)/finish.log)
+$(PART_BUILD)/final.def $(PART_BUILD)/final.v &: $(PART_BUILD)/route.odb $(call sum,$(FINISH_SCRIPTS))
+	INPUT_DB=$< $(call route_stage,flow/common/finish.tcl,$(PART_BUILD)/finish.log)
 	@grep -E "^(tns|worst slack)" $(PART_BUILD)/finish.log
 
 $(PART_BUILD)/final.png: $(PART_BUILD)/final.def $(call sum,flow/common/picture.tcl)
@@ -120,9 +132,9 @@ $(PART_VIEWS)/$(PART).views.sdc: $(call sum,$(PART_FUNC_SDC))
 	@mkdir -p $(@D)
 	grep -v '^set_driving_cell' $(PART_FUNC_SDC) > $@
 
-$(PART_VIEWS)/$(PART).%.lib: $(PART_BUILD)/route.odb $(PART_VIEWS)/$(PART).views.sdc $(call sum,flow/$(PART)/views.tcl)
+$(PART_VIEWS)/$(PART).%.lib: $(PART_BUILD)/route.odb $(PART_VIEWS)/$(PART).views.sdc $(call sum,$(VIEW_SCRIPTS))
 	INPUT_DB=$< VIEW_CORNER=$* VIEWS_DIR=$(PART_VIEWS) SDC_FILE=$(PART_VIEWS)/$(PART).views.sdc \
-		$(call route_stage,flow/$(PART)/views.tcl,$(PART_VIEWS)/$*.log)
+		$(call route_stage,flow/common/views.tcl,$(PART_VIEWS)/$*.log)
 
 $(PART_VIEWS)/$(PART).lef: $(PART_VIEWS)/$(PART).slow.lib
 	@test -s $@ || { echo "views: the slow session wrote no abstract"; exit 1; }
@@ -143,7 +155,7 @@ eco-part:
 	INPUT_DB=$(ECO_PART_DIR)/route.odb RESULTS_DIR=$(ECO_PART_DIR) SDC_FILE=$(ECO_PART_SDC) \
 		PARASITICS_DIR=$(ECO_PART_PARASITICS) ROUTE_THREADS=$(ROUTE_THREADS) \
 		$(if $(ECO_HOLD_MARGIN),ECO_HOLD_MARGIN=$(ECO_HOLD_MARGIN)) \
-		$(call route_stage,flow/$(PART)/eco.tcl,$(ECO_PART_DIR)/eco.log)
+		$(call route_stage,flow/common/eco.tcl,$(ECO_PART_DIR)/eco.log)
 	@grep -E "^(eco:|tns|worst slack)" $(ECO_PART_DIR)/eco.log
 
 # Checks
@@ -167,23 +179,62 @@ include flow/equiv.mk
 check:
 	bash scripts/run_checks.sh
 
-# Hand-off views: GDS, LEF, Liberty, netlist, SPEF and SDC of each level. The netlists and parasitics are the
-# sign-off command's own, from its last whole run of the level.
+# Hand-off views
+# GDS, LEF and Liberty come from each level's build, and the netlists and parasitics from the sign-off
+# command's last whole run of the level (HANDOFF_PART_RUN and HANDOFF_TOP_RUN can name another run folder).
+# The constraints are the committed ones as the timer resolves them on the routed database with those
+# parasitics, so that they read without the sign-off command's procedures.
 HANDOFF := $(BUILD)/handoff
-.PHONY: handoff signoff
-handoff:
-	@mkdir -p $(HANDOFF)
+HANDOFF_PART_RUN ?= $(BUILD)/signoff/$(PART)
+HANDOFF_TOP_RUN ?= $(BUILD)/signoff/$(TOP)
+HANDOFF_MODES := func shift
+HANDOFF_PVTS := slow_1p08V_125C typ_1p20V_25C fast_1p32V_m40C
+HANDOFF_FILES := $(foreach level,$(PART) $(TOP),$(addprefix $(level).,gds lef v $(addsuffix .lib,$(PART_CORNERS)) \
+	$(addsuffix .spef,$(HANDOFF_PVTS)) $(addsuffix .sdc,$(HANDOFF_MODES))))
+HANDOFF_SDC := $(foreach mode,$(HANDOFF_MODES),$(PART_BUILD)/handoff/$(PART).$(mode).sdc \
+	$(TOP_BUILD)/handoff/$(TOP).$(mode).sdc)
+
+# Written constraints
+HANDOFF_SDC_SPEF = $(addprefix $(1)/parasitics/,slow_1p08V_125C.spef fast_1p32V_m40C.spef)
+
+$(PART_BUILD)/handoff/$(PART).%.sdc: $(PART_BUILD)/route.odb $(call HANDOFF_SDC_SPEF,$(HANDOFF_PART_RUN)) \
+		$(call sum,constraints/$(PART).%.sdc scripts/write_handoff_sdc.tcl flow/common/setup.tcl)
+	@mkdir -p $(@D)
+	INPUT_DB=$< SDC_FILE=constraints/$(PART).$*.sdc PARASITICS_DIR=$(HANDOFF_PART_RUN)/parasitics \
+		HANDOFF_SDC=$@ $(call route_stage,scripts/write_handoff_sdc.tcl,$(@D)/$*.log)
+	@grep "^handoff_sdc:" $(@D)/$*.log
+
+$(TOP_BUILD)/handoff/$(TOP).%.sdc: $(TOP_BUILD)/route.odb $(call HANDOFF_SDC_SPEF,$(HANDOFF_TOP_RUN)) \
+		$(call sum,constraints/$(TOP).%.sdc scripts/write_handoff_sdc.tcl flow/common/setup.tcl)
+	@mkdir -p $(@D)
+	$(TOP_ENV) INPUT_DB=$< SDC_FILE=constraints/$(TOP).$*.sdc PARASITICS_DIR=$(HANDOFF_TOP_RUN)/parasitics \
+		HANDOFF_SDC=$@ $(call route_stage,scripts/write_handoff_sdc.tcl,$(@D)/$*.log)
+	@grep "^handoff_sdc:" $(@D)/$*.log
+
+.PHONY: handoff handoff-sdc signoff
+handoff-sdc: $(HANDOFF_SDC)
+
+# The top's GDS must hold the four partitions as the partition's own layout, and every expected view must
+# stand in the folder before the 512x64 check.
+handoff: $(PART_BUILD)/final.gds $(TOP_BUILD)/final.gds views-part views-top $(HANDOFF_SDC)
+	rm -rf $(HANDOFF)
+	mkdir -p $(HANDOFF)
 	cp $(PART_BUILD)/final.gds $(HANDOFF)/$(PART).gds
-	cp $(PART_VIEWS)/$(PART).lef $(PART_VIEWS)/$(PART).*.lib $(HANDOFF)/
-	for level in $(PART) $(TOP); do \
-		cp $(BUILD)/signoff/$$level/layout/final.v $(HANDOFF)/$$level.v || exit 1; \
-		for spef in $(BUILD)/signoff/$$level/parasitics/*.spef; do \
-			cp $$spef $(HANDOFF)/$$level.$$(basename $$spef) || exit 1; \
-		done; \
-		cp constraints/$$level.func.sdc constraints/$$level.shift.sdc $(HANDOFF)/ || exit 1; \
-	done
 	cp $(TOP_BUILD)/final.gds $(HANDOFF)/$(TOP).gds
-	python3 scripts/check_no_512x64.py $(HANDOFF)
+	cp $(PART_VIEWS)/$(PART).lef $(addprefix $(PART_VIEWS)/$(PART).,$(addsuffix .lib,$(PART_CORNERS))) $(HANDOFF)/
+	cp $(TOP_VIEWS)/$(TOP).lef $(addprefix $(TOP_VIEWS)/$(TOP).,$(addsuffix .lib,$(PART_CORNERS))) $(HANDOFF)/
+	cp $(HANDOFF_SDC) $(HANDOFF)/
+	for run in $(PART):$(HANDOFF_PART_RUN) $(TOP):$(HANDOFF_TOP_RUN); do \
+		level=$${run%%:*}; folder=$${run#*:}; \
+		cp $$folder/layout/final.v $(HANDOFF)/$$level.v || exit 1; \
+		for pvt in $(HANDOFF_PVTS); do \
+			cp $$folder/parasitics/$$pvt.spef $(HANDOFF)/$$level.$$pvt.spef || exit 1; \
+		done; \
+	done
+	python3 scripts/check_gds_cells.py $(HANDOFF)/$(TOP).gds --top $(TOP) --cell $(PART) --count 4 \
+		--size $$(sed -n 's/^ *SIZE \([0-9.]*\) BY \([0-9.]*\) ;/\1 \2/p' $(HANDOFF)/$(PART).lef)
+	python3 scripts/check_no_512x64.py --expect $(HANDOFF_FILES) -- $(HANDOFF)
+	@ls -l $(HANDOFF)
 
 # Every level to GDS, the sign-off command at each, and the project's own checks
 signoff:

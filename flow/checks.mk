@@ -8,7 +8,8 @@ CHECK_SIM = SIM_CHECK='$(SIM_CHECK)' python3
 CHECK_RTL := $(sort $(wildcard rtl/*.sv))
 
 .PHONY: check-scan-part check-reset-part check-reset-top check-skew-part check-current check-current-cases check-ir \
-	check-flat check-floorplan-top check-scan-top check-skew-top
+	check-flat check-floorplan-top check-scan-top check-skew-top check-views-part check-views-top check-views-cases \
+	check-handoff-sdc check-512-cases handoff-timing
 
 # Scan shift and capture
 check-scan-part: $(PART_BUILD)/place.def
@@ -96,3 +97,79 @@ check-skew-top: $(TOP_BUILD)/route.odb
 	INPUT_DB=$< SDC_FILE=$(TOP_FUNC_SDC) SKEW_CORNER=fast \
 		$(call route_stage,scripts/clock_skew.tcl,$(CHECKS_DIR)/skew_top_fast.log)
 	@grep "^clock_skew:" $(CHECKS_DIR)/skew_top_fast.log
+
+# Abstract against the routed DEF and Liberty against the netlist, then each corner's views read and timed
+# around one copy of the block, one corner a session, as the level above reads them
+VIEW_OBSTRUCTED := Metal1 Metal2 Metal3 Metal4 Metal5 TopMetal1
+check_views = python3 scripts/check_views.py --top $(1) --lef $(2)/$(1).lef --def $(3)/final.def --netlist $(3)/final.v \
+	--lib $(foreach corner,$(PART_CORNERS),$(corner)=$(2)/$(1).$(corner).lib) --obs-layers $(VIEW_OBSTRUCTED)
+use_views = @mkdir -p $(CHECKS_DIR); for corner in $(PART_CORNERS); do \
+	VIEW_DESIGN=$(1) VIEW_CORNER=$$corner VIEWS_DIR=$(2) VIEW_WORK=$(CHECKS_DIR)/views_$(1) \
+		$(call route_stage,scripts/views_use.tcl,$(CHECKS_DIR)/views_$(1)_$$corner.log); \
+	grep "^views_use:" $(CHECKS_DIR)/views_$(1)_$$corner.log; \
+	done
+
+check-views-part: views-part $(PART_BUILD)/final.def
+	$(call check_views,$(PART),$(PART_VIEWS),$(PART_BUILD)) --power-layer TopMetal1
+	$(call use_views,$(PART),$(PART_VIEWS))
+
+check-views-top: views-top $(TOP_BUILD)/final.def
+	$(call check_views,$(TOP),$(TOP_VIEWS),$(TOP_BUILD)) --power-layer TopMetal2 --obs-whole
+	$(call use_views,$(TOP),$(TOP_VIEWS))
+
+# The top's abstract with one north pin moved to the south edge, in a folder of its own, must fail, and the
+# real one pass
+check-views-cases: views-top $(TOP_BUILD)/final.def
+	rm -rf $(CHECKS_DIR)/views_cases
+	mkdir -p $(CHECKS_DIR)/views_cases
+	python3 tests/cases/misplace_pin.py $(TOP_VIEWS)/$(TOP).lef 'apb_paddr[10]' $(CHECKS_DIR)/views_cases/$(TOP).lef
+	cp $(TOP_VIEWS)/$(TOP).*.lib $(CHECKS_DIR)/views_cases/
+	! $(call check_views,$(TOP),$(CHECKS_DIR)/views_cases,$(TOP_BUILD)) --power-layer TopMetal2 --obs-whole \
+		> $(CHECKS_DIR)/views_cases/check.log
+	grep "^FAIL" $(CHECKS_DIR)/views_cases/check.log
+	grep -q "^FAIL: every signal pin on its DEF edge: apb_paddr\[10\] on south, not north" \
+		$(CHECKS_DIR)/views_cases/check.log
+	$(call check_views,$(TOP),$(TOP_VIEWS),$(TOP_BUILD)) --power-layer TopMetal2 --obs-whole \
+		> $(CHECKS_DIR)/views_cases/real.log
+	tail -1 $(CHECKS_DIR)/views_cases/real.log
+
+# Written constraints against the committed ones on the hand-off's netlists and parasitics, with the
+# partitions as their Liberty views as in the top's own database
+check-handoff-sdc: $(KIT)/memories.mk
+	python3 scripts/compare_handoff_sdc.py --handoff $(HANDOFF) --kit $(KIT)/memories.tcl \
+		--work $(CHECKS_DIR)/handoff_sdc
+
+# The 512x64 check on a planted folder whose netlist, LEF and GDS name the macro, on the hand-off less one
+# view, and on the hand-off itself
+check-512-cases:
+	rm -rf $(CHECKS_DIR)/plant_512x64 $(CHECKS_DIR)/handoff_less_one
+	python3 tests/cases/plant_512x64.py $(CHECKS_DIR)/plant_512x64
+	! python3 scripts/check_no_512x64.py $(CHECKS_DIR)/plant_512x64 > $(CHECKS_DIR)/plant_512x64.log
+	cat $(CHECKS_DIR)/plant_512x64.log
+	test $$(grep -c "^FAIL: .* names RM_IHPSG13_1P_512x64" $(CHECKS_DIR)/plant_512x64.log) -eq 3
+	mkdir -p $(CHECKS_DIR)/handoff_less_one
+	for name in $(filter-out $(TOP).shift.sdc,$(HANDOFF_FILES)); do \
+		ln -s $(abspath $(HANDOFF))/$$name $(CHECKS_DIR)/handoff_less_one/$$name || exit 1; \
+	done
+	! python3 scripts/check_no_512x64.py --expect $(HANDOFF_FILES) -- $(CHECKS_DIR)/handoff_less_one \
+		> $(CHECKS_DIR)/handoff_less_one.log
+	cat $(CHECKS_DIR)/handoff_less_one.log
+	grep -q "^FAIL: .*/$(TOP).shift.sdc is missing or empty" $(CHECKS_DIR)/handoff_less_one.log
+	python3 scripts/check_no_512x64.py --expect $(HANDOFF_FILES) -- $(HANDOFF)
+
+# Timing of the top from the hand-off folder alone, one mode and corner a session. The partitions are timed
+# as their netlists with their own parasitics, or as their Liberty views with HANDOFF_TIMING_PARTS=liberty.
+HANDOFF_TIMING_SESSIONS := func.slow func.fast shift.slow shift.fast
+HANDOFF_TIMING_PARTS ?= netlist
+
+handoff-timing: $(KIT)/memories.mk
+	@mkdir -p $(CHECKS_DIR)/handoff_timing
+	@status=0; \
+	for session in $(HANDOFF_TIMING_SESSIONS); do \
+		log=$(CHECKS_DIR)/handoff_timing/$$session.log; \
+		HANDOFF_DIR=$(HANDOFF) KIT_TCL=$(KIT)/memories.tcl TIMING_LEVEL=$(TOP) TIMING_MODE=$${session%.*} \
+			TIMING_CORNER=$${session#*.} TIMING_PARTS=$(HANDOFF_TIMING_PARTS) sta -no_init -exit scripts/handoff_timing.tcl \
+			> $$log 2>&1 || status=1; \
+		grep -h "^handoff_timing: \($(TOP) \|parasitics\|FAIL\)" $$log || { echo "$$session: no result, see $$log"; status=1; }; \
+	done; \
+	exit $$status

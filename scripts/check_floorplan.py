@@ -256,7 +256,7 @@ def main():
     check(west == sorted(west) and east == sorted(east), "pins follow the written order from west to east")
 
     # Routing layers
-    top = settings["part_signal_layers"].split("-")[-1]
+    top = settings["signal_layers"].split("-")[-1]
     check(top == "Metal5", "signals route up to %s" % top)
     layers = {"Metal%d" % n: n for n in range(1, 6)}
     high = [name for name, (layer, place) in pins.items() if layer not in layers]

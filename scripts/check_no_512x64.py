@@ -1,6 +1,7 @@
 #!/usr/bin/env python3
-"""Fails if the withdrawn 512x64 SRAM appears in any netlist, LEF, DEF or GDS below the given folders."""
+"""Fails on the withdrawn 512x64 SRAM in any netlist, LEF, DEF or GDS below the folders, and on a missing view."""
 
+import argparse
 import gzip
 import os
 import sys
@@ -28,10 +29,29 @@ def contains(path):
             tail = block[-len(NAME):]
 
 
-def main(folders):
+def main():
+    parser = argparse.ArgumentParser(description=__doc__)
+    parser.add_argument("folders", nargs="*", default=["build"])
+    parser.add_argument("--expect", nargs="+", default=[], metavar="FILE",
+                        help="file names that must stand, not empty, in the one folder given")
+    args = parser.parse_args()
+    if args.expect and len(args.folders) != 1:
+        print("FAIL: --expect needs exactly one folder, got %s" % ", ".join(args.folders))
+        return 1
+
+    # Expected views
+    missing = []
+    for name in args.expect:
+        path = os.path.join(args.folders[0], name)
+        if not os.path.isfile(path) or os.path.getsize(path) == 0:
+            missing.append(path)
+    for path in missing:
+        print("FAIL: %s is missing or empty" % path)
+
+    # Views naming the macro
     scanned = 0
     found = []
-    for folder in folders:
+    for folder in args.folders:
         if not os.path.isdir(folder):
             continue
         for root, _, files in os.walk(folder):
@@ -45,11 +65,13 @@ def main(folders):
     for path in found:
         print("FAIL: %s names %s" % (path, NAME.decode()))
     if scanned == 0:
-        print("FAIL: no netlist, LEF, DEF or GDS found under %s" % ", ".join(folders))
+        print("FAIL: no netlist, LEF, DEF or GDS found under %s" % ", ".join(args.folders))
         return 1
+    if args.expect:
+        print("check_no_512x64: %d of %d expected files present" % (len(args.expect) - len(missing), len(args.expect)))
     print("check_no_512x64: %d views scanned, %d with the 512x64 macro" % (scanned, len(found)))
-    return 1 if found else 0
+    return 1 if found or missing else 0
 
 
 if __name__ == "__main__":
-    sys.exit(main(sys.argv[1:] or ["build"]))
+    sys.exit(main())

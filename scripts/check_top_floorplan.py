@@ -387,7 +387,7 @@ def check_pins(report, layout, pin_lists):
 
 
 def check_layers(report, layout, library, settings, routed):
-    signal_top = settings["top_signal_layers"].split("-")[-1]
+    signal_top = settings["signal_layers"].split("-")[-1]
     report.check(signal_top == "TopMetal1", "signals route up to %s" % signal_top)
     allowed = set(library.layers[:library.layers.index("TopMetal1") + 1])
     high = sorted(name for name, pin in layout.pins.items()
@@ -550,7 +550,7 @@ def main():
     check_layers(report, placed, library, settings, routed)
 
     # Scan chains
-    sync_instances = synchronizers(args.netlist, settings["top_scan_skip_modules"].split())
+    sync_instances = synchronizers(args.netlist, settings["scan_skip_modules"].split())
     for label, layout in layouts:
         check_scan(report, layout, library, settings, sync_instances, label)
 

@@ -40,12 +40,16 @@ step top-signoff level signoff/ppc_top.toml ppc_top
 
 # The project's own checks
 for check in check-512 check-floorplan check-floorplan-top check-scan-part check-scan-top check-reset-part \
-        check-reset-top check-skew-part check-skew-top check-flat check-current check-ir; do
+        check-reset-top check-skew-part check-skew-top check-flat check-current check-ir check-views-part \
+        check-views-top check-views-cases; do
     step "$check" make "$check"
 done
 
-# Hand-off views
+# Hand-off views, their checks and the top's timing from them alone
 step handoff make handoff
+step check-512-cases make check-512-cases
+step check-handoff-sdc make check-handoff-sdc
+step handoff-timing make handoff-timing
 
 echo
 for name in "${failures[@]}"; do

@@ -1,11 +1,15 @@
-# ECO on a level's routed database: repairs without a new placement, then an incremental route. The level's
-# own eco.tcl loads its setup and settings and names its layers, margins and cells in eco_* first.
+# ECO on a level's routed database: repairs without a new placement, then an incremental route
+
+set ::clock_tree_built 1
+set flow_corners {slow fast}
+source $::env(FLOW_DIR)/common/setup.tcl
+source $::env(FLOW_DIR)/$::env(DESIGN_NAME)/settings.tcl
+source $::env(FLOW_DIR)/common/supply.tcl
 
 if {[info exists ::env(ROUTE_THREADS)]} {
     set_thread_count $::env(ROUTE_THREADS)
 }
 set start_time [clock seconds]
-set block [ord::get_db_block]
 
 # Placement and connections of every cell and signal net
 proc layout_state {} {
@@ -58,8 +62,8 @@ report_tns
 remove_fillers
 lassign [layout_state] cells_before nets_before
 
-set_routing_layers -signal $eco_signal_layers -clock $eco_signal_layers
-foreach {layer adjustment} $eco_route_adjustments {
+set_routing_layers -signal $signal_layers -clock $signal_layers
+foreach {layer adjustment} $route_adjustments {
     set_global_routing_layer_adjustment $layer $adjustment
 }
 global_route -start_incremental
@@ -70,7 +74,6 @@ repair_timing -setup
 # Hold
 # The flow's margin covers the step from estimated to extracted wires. Where the sign-off parasitics are read,
 # ECO_HOLD_MARGIN can set a smaller one, so that endpoints that sign-off already passes get no buffers.
-set hold_margin $eco_hold_margin
 if {[info exists ::env(ECO_HOLD_MARGIN)]} {
     set hold_margin $::env(ECO_HOLD_MARGIN)
 }
@@ -147,41 +150,25 @@ global_route -end_incremental
 
 # Detailed route
 set drc_report $::env(RESULTS_DIR)/eco_drc.rpt
-detailed_route -output_drc $drc_report -bottom_routing_layer Metal1 -top_routing_layer $eco_top_layer -verbose 1
+detailed_route -output_drc $drc_report -bottom_routing_layer [lindex [split $signal_layers -] 0] -top_routing_layer $route_top_layer -verbose 1
 
 # Antennas
 # Rerouted long nets can break the antenna rules again, so diodes and routes are repeated up to three times.
 set antenna_rounds 0
 while {[check_antennas] > 0 && $antenna_rounds < 3} {
-    repair_antennas $eco_antenna_cell -ratio_margin $eco_antenna_margin
-    detailed_route -output_drc $drc_report -bottom_routing_layer Metal1 -top_routing_layer $eco_top_layer -verbose 1
+    repair_antennas $antenna_cell -ratio_margin $antenna_margin
+    detailed_route -output_drc $drc_report -bottom_routing_layer [lindex [split $signal_layers -] 0] -top_routing_layer $route_top_layer -verbose 1
     incr antenna_rounds
 }
 
-# Fill
-filler_placement $eco_fill_cells
-connect_supplies
-check_supplies
-check_placement -verbose
-
-# Final checks
-set drc_report $::env(RESULTS_DIR)/eco_final_drc.rpt
-detailed_route -check_only -output_drc $drc_report
-if {![file exists $drc_report] || [file size $drc_report] > 0} {
-    puts stderr "eco: the router's checker left markers, listed in $drc_report"
-    exit 1
-}
-if {[check_antennas -report_file $::env(RESULTS_DIR)/eco_antenna.rpt] > 0} {
-    puts stderr "eco: antenna violations after routing"
-    exit 1
-}
-check_grid
+# Fill and final checks
+fill_and_check eco eco_ $fill_cells
 
 # Outputs
 # The DEF goes out ahead of the extraction, which drops the router's patches.
 write_db $::env(RESULTS_DIR)/eco.odb
 write_def $::env(RESULTS_DIR)/eco.def
-write_verilog -remove_cells $eco_fill_cells $::env(RESULTS_DIR)/eco.v
+write_verilog -remove_cells $fill_cells $::env(RESULTS_DIR)/eco.v
 
 # Timing on the extracted wires
 extract_parasitics -ext_model_file $::env(FLOW_HOME)/platforms/ihp-sg13g2/rcx_patterns.rules -for_timing

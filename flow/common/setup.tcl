@@ -1,4 +1,4 @@
-# Libraries, netlist or database, constraints and wire values for every stage
+# Libraries, netlist or database, constraints and wire values for every stage of either level
 
 set_thread_count 4
 
@@ -6,15 +6,22 @@ set stdcell $::env(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_stdcell
 source $::env(KIT_TCL)
 
 # Physical views
-read_lef $stdcell/lef/sg13g2_tech.lef
-read_lef $stdcell/lef/sg13g2_stdcell.lef
-foreach lef $sram_lef {
-    read_lef $lef
+# A stage that starts from a database finds them in it. The top also reads the partition's abstract.
+if {![info exists ::env(INPUT_DB)]} {
+    read_lef $stdcell/lef/sg13g2_tech.lef
+    read_lef $stdcell/lef/sg13g2_stdcell.lef
+    foreach lef $sram_lef {
+        read_lef $lef
+    }
+    if {[info exists ::env(PART_LEF)]} {
+        read_lef $::env(PART_LEF)
+    }
 }
 
 # Timing views
 # Placement times the slow corner alone. From the clock tree on, a stage names its corners in flow_corners
-# before it sources this file, because the corners must be defined ahead of the first Liberty.
+# before it sources this file, because the corners must be defined ahead of the first Liberty. At the top the
+# partition's view of each corner lies beside the slow one that PART_LIB names.
 if {![info exists flow_corners]} {
     set flow_corners slow
 }
@@ -31,6 +38,9 @@ foreach corner $flow_corners {
     foreach lib [set sram_${corner}_lib] {
         read_liberty {*}$corner_option $lib
     }
+    if {[info exists ::env(PART_LIB)]} {
+        read_liberty {*}$corner_option [regsub {\.slow\.lib$} $::env(PART_LIB) ".$corner.lib"]
+    }
 }
 
 # Design
@@ -43,14 +53,17 @@ if {[info exists ::env(INPUT_DB)]} {
 
 # Constraints
 # A constraint that matches nothing only warns in the timer, so the messages of the read are caught and any
-# warning stops the stage.
-utl::redirectStringBegin
-read_sdc $::env(SDC_FILE)
-set sdc_messages [utl::redirectStringEnd]
-puts -nonewline $sdc_messages
-if {[regexp -line {^\[(WARNING|ERROR) .*$} $sdc_messages problem]} {
-    puts stderr "setup: the constraints did not read cleanly: $problem"
-    exit 1
+# warning stops the stage. A session that must read parasitics first sets flow_constraints to 0 and reads the
+# constraints itself.
+if {![info exists flow_constraints] || $flow_constraints} {
+    utl::redirectStringBegin
+    read_sdc $::env(SDC_FILE)
+    set sdc_messages [utl::redirectStringEnd]
+    puts -nonewline $sdc_messages
+    if {[regexp -line {^\[(WARNING|ERROR) .*$} $sdc_messages problem]} {
+        puts stderr "setup: the constraints did not read cleanly: $problem"
+        exit 1
+    }
 }
 
 source $::env(FLOW_HOME)/platforms/ihp-sg13g2/setRC.tcl
@@ -60,3 +73,6 @@ set_dont_use {sg13g2_lgcp_1 sg13g2_sighold}
 if {[info exists ::env(ROUTER_SETTINGS)]} {
     source $::env(ROUTER_SETTINGS)
 }
+
+set block [ord::get_db_block]
+set dbu [$block getDbUnitsPerMicron]

@@ -1,4 +1,6 @@
 # ppc_part flow settings
+# Names with the part_ prefix serve this level's own scripts. The stage scripts under flow/common read the
+# names without it, which the top's settings give too.
 
 # Floorplan
 set part_utilization 0.56
@@ -20,8 +22,9 @@ set part_pin_pitch 2.88
 set part_west_pins_start 20.0
 set part_east_pins_end 20.0
 
-# Routing
-set part_signal_layers Metal1-Metal5
+# Scan swap
+set scan_skip_modules {ppc_reset_sync ppc_sync}
+set scan_partitions {}
 
 # Power grid
 set part_rail_width 0.44
@@ -32,28 +35,40 @@ set part_supply_layer TopMetal1
 set part_supply_width 3.0
 set part_supply_pitch 75.6
 
-# Scan
-set part_scan_chains 4
-set part_scan_skip_modules {ppc_reset_sync ppc_sync}
-
 # Placement
-set part_place_density 0.65
+set signal_layers Metal1-Metal5
+set place_density 0.65
+
+# Scan stitching
+set part_scan_chains 4
+set scan_unread_drivers {*}
+set macro_orientations {R0 MX}
 
 # Clock tree
-set part_clock_cluster_size 8
-set part_clock_max_skew 0.20
-set part_clock_buffer sg13g2_buf_8
+# Liberty limits every fanout to 8, clock nets too, so the leaf clusters hold 8 sinks at most.
+set clock_cluster_size 8
+set clock_max_skew 0.20
+set clock_buffer sg13g2_buf_8
 
 # Timing repair
 # The SRAM inputs ask for the most hold at the slow corner, and a 0.1 ns margin keeps them met once the
 # wires are extracted.
-set part_hold_margin 0.10
+set hold_margin 0.10
 
 # Global route
 # Metal2 and Metal3 are kept for pin access and short hops, the upper layers carry the long wires.
-set part_route_adjustments {Metal2 0.65 Metal3 0.5 Metal4 0.15 Metal5 0.15}
-set part_antenna_cell sg13g2_antennanp
-set part_antenna_margin 10
+set route_adjustments {Metal2 0.65 Metal3 0.5 Metal4 0.15 Metal5 0.15}
+set antenna_cell sg13g2_antennanp
+set antenna_margin 10
+
+# Detailed route
+set route_top_layer Metal5
 
 # Fill
-set part_fill_cells {sg13g2_fill_8 sg13g2_fill_4 sg13g2_fill_2 sg13g2_fill_1}
+set fill_cells {sg13g2_fill_8 sg13g2_fill_4 sg13g2_fill_2 sg13g2_fill_1}
+
+# Views for the top
+# Shapes are bloated rather than whole layers blocked, so the TopMetal1 straps stand as pins with free tracks
+# between them, where the top routes its signals over the partition.
+set views_abstract_options {}
+set views_free_layers {}

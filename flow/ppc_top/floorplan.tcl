@@ -1,6 +1,6 @@
 # ppc_top floorplan: partition array, top band and FIFO macros
 
-source $::env(FLOW_DIR)/ppc_top/setup.tcl
+source $::env(FLOW_DIR)/common/setup.tcl
 source $::env(FLOW_DIR)/ppc_top/settings.tcl
 source $::env(FLOW_DIR)/common/scan.tcl
 

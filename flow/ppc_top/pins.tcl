@@ -1,6 +1,6 @@
 # ppc_top pins: chunk side west, pulse side east, APB, clocks, resets and scan north
 
-source $::env(FLOW_DIR)/ppc_top/setup.tcl
+source $::env(FLOW_DIR)/common/setup.tcl
 source $::env(FLOW_DIR)/ppc_top/settings.tcl
 
 proc bits {name width} {

@@ -1,6 +1,6 @@
 # ppc_top power grid
 
-source $::env(FLOW_DIR)/ppc_top/setup.tcl
+source $::env(FLOW_DIR)/common/setup.tcl
 source $::env(FLOW_DIR)/ppc_top/settings.tcl
 source $::env(FLOW_DIR)/common/supply.tcl
 

@@ -1,37 +1,23 @@
-# ppc_part global route, timing repair on the routes and antenna repair
+# Antenna diodes at the level's boundary, global route, repair on the routes and antenna repair
 
 # Port budgets count from the built tree's mean arrival, so the constraints must know of it as they are read.
 set ::clock_tree_built 1
 set flow_corners {slow fast}
 source $::env(FLOW_DIR)/common/setup.tcl
-source $::env(FLOW_DIR)/ppc_part/settings.tcl
+source $::env(FLOW_DIR)/$::env(DESIGN_NAME)/settings.tcl
 source $::env(FLOW_DIR)/common/supply.tcl
 
-set block [ord::get_db_block]
-
-# Diodes at the input pins
-# The top reaches these pins over long TopMetal1 wires that the partition's own antenna check never sees,
-# so every input gets a diode next to its pin.
-set diode_master [[ord::get_db] findMaster $part_antenna_cell]
-set row_top [[$block getCoreArea] yMax]
-set row_height [[[lindex [$block getRows] 0] getSite] getHeight]
-set diodes 0
-foreach term [$block getBTerms] {
-    if {[$term getIoType] ne "INPUT" || [$term getSigType] ne "SIGNAL"} continue
-    lassign [$term getFirstPinLocation] found x y
-    set name [regsub -all {[\[\]]} "port_diode_[$term getName]" _]
-    set diode [odb::dbInst_create $block $diode_master [string trimright $name _]]
-    [$diode findITerm A] connect [$term getNet]
-    $diode setLocation $x [expr {$row_top - $row_height}]
-    $diode setPlacementStatus PLACED
-    incr diodes
-}
-puts "antenna: $diodes diodes at input pins"
+# Diodes at the boundary
+# The checker sees the wires of one level only, so each level puts diodes where the other level's wires land.
+set diode_master [[ord::get_db] findMaster $antenna_cell]
+source $::env(FLOW_DIR)/$::env(DESIGN_NAME)/antenna_diodes.tcl
 detailed_placement
+connect_supplies
+check_supplies
 
 # Global route
-set_routing_layers -signal $part_signal_layers -clock $part_signal_layers
-foreach {layer adjustment} $part_route_adjustments {
+set_routing_layers -signal $signal_layers -clock $signal_layers
+foreach {layer adjustment} $route_adjustments {
     set_global_routing_layer_adjustment $layer $adjustment
 }
 global_route -congestion_report_file $::env(RESULTS_DIR)/congestion.rpt -verbose
@@ -46,12 +32,12 @@ report_tns
 global_route -start_incremental
 repair_design
 repair_timing -setup
-repair_timing -hold -hold_margin $part_hold_margin
+repair_timing -hold -hold_margin $hold_margin
 detailed_placement
 global_route -end_incremental
 
 # Antennas
-repair_antennas $part_antenna_cell -ratio_margin $part_antenna_margin
+repair_antennas $antenna_cell -ratio_margin $antenna_margin
 check_placement -verbose
 check_antennas
 

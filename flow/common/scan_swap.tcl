@@ -1,11 +1,11 @@
-# ppc_top scan insertion: the top's own flops become scan twins, the synchronizers' stay plain
+# Scan insertion: every flop but the synchronizers' becomes its scan twin, enabled by scan_en
 
-source $::env(FLOW_DIR)/ppc_top/setup.tcl
-source $::env(FLOW_DIR)/ppc_top/settings.tcl
+source $::env(FLOW_DIR)/common/setup.tcl
+source $::env(FLOW_DIR)/$::env(DESIGN_NAME)/settings.tcl
 source $::env(FLOW_DIR)/common/scan.tcl
 
 set db [ord::get_db]
-set skipped [scan_skipped_instances $::env(NETLIST) $top_scan_skip_modules]
+set skipped [scan_skipped_instances $::env(NETLIST) $scan_skip_modules]
 puts "scan: kept out of the chains: $skipped"
 
 set enable [[$block findBTerm scan_en] getNet]
@@ -14,11 +14,19 @@ if {$enable eq "NULL"} {
     exit 1
 }
 
-# Chains 0 to 3 through the partitions, wired in the netlist
-set part_order {u_part0 u_part1 u_part2 u_part3}
-for {set chain 0} {$chain < 4} {incr chain} {
+# Chains through the partitions
+# Each chain of a partition runs through every partition in the listed order, as the netlist wires them.
+set part_chains {}
+if {[llength $scan_partitions]} {
+    foreach iterm [[$block findInst [lindex $scan_partitions 0]] getITerms] {
+        if {[regexp {^scan_in\[(\d+)\]$} [[$iterm getMTerm] getName] -> chain]} {
+            lappend part_chains $chain
+        }
+    }
+}
+foreach chain [lsort -integer $part_chains] {
     set net [[$block findBTerm "scan_in\[$chain\]"] getNet]
-    foreach part $part_order {
+    foreach part $scan_partitions {
         set input [[$block findInst $part] findITerm "scan_in\[$chain\]"]
         if {[$input getNet] ne $net} {
             puts stderr "scan: chain $chain does not reach $part"
@@ -26,7 +34,7 @@ for {set chain 0} {$chain < 4} {incr chain} {
         }
         set net [[[$block findInst $part] findITerm "scan_out\[$chain\]"] getNet]
     }
-    if {[lsearch -exact [lmap term [$net getBTerms] {$term getName}] "scan_out\[$chain\]"] < 0} {
+    if {"scan_out\[$chain\]" ni [lmap term [$net getBTerms] {$term getName}]} {
         puts stderr "scan: chain $chain does not end on scan_out\[$chain\]"
         exit 1
     }

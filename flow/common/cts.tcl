@@ -1,23 +1,23 @@
-# ppc_top clock tree, balanced against the partitions' internal latency, then repair at both corners
+# Clock tree, then setup and hold repair at the slow and fast corners
 
 set flow_corners {slow fast}
-source $::env(FLOW_DIR)/ppc_top/setup.tcl
-source $::env(FLOW_DIR)/ppc_top/settings.tcl
+source $::env(FLOW_DIR)/common/setup.tcl
+source $::env(FLOW_DIR)/$::env(DESIGN_NAME)/settings.tcl
 source $::env(FLOW_DIR)/common/supply.tcl
 
-set_routing_layers -signal $top_signal_layers
+set_routing_layers -signal $signal_layers
 estimate_parasitics -placement
 
 # Port buffers
+# Each switching port gets a buffer of its own, so the level above sees one known load and driver at every pin.
 buffer_ports -inputs -outputs
 
 # Clock tree
-# The partition clock pins are sinks whose insertion delay is the max_clock_tree_path of the partition's view
-# (about 1.2 ns at the slow corner), so the top's own registers and the FIFO macros come out that much later.
-clock_tree_synthesis -sink_clustering_size $top_clock_cluster_size -max_skew $top_clock_max_skew
+clock_tree_synthesis -sink_clustering_size $clock_cluster_size -max_skew $clock_max_skew
 
 # Register clock pins without a tree cell ahead
-# The tree builder can leave a clock of ten registers or fewer as a bare wire, which counts as no tree.
+# The tree builder can leave a clock of ten registers or fewer as a bare wire, which counts as no tree. A
+# register behind a clock gate is on a tree.
 set bare {}
 foreach inst [$block getInsts] {
     set master [$inst getMaster]
@@ -32,7 +32,7 @@ foreach inst [$block getInsts] {
 foreach net $bare {
     set name [$net getName]
     puts "clock tree: buffering the bare clock net $name"
-    insert_buffer -net $name -buffer_cell $top_clock_buffer -buffer_name ${name}_tree -net_name ${name}_tree
+    insert_buffer -net $name -buffer_cell $clock_buffer -buffer_name ${name}_tree -net_name ${name}_tree
 }
 
 # Port budgets against the built tree
@@ -47,7 +47,7 @@ report_clock_latency -clocks clk
 # Repairs at both corners
 repair_design
 repair_timing -setup
-repair_timing -hold -hold_margin $top_hold_margin
+repair_timing -hold -hold_margin $hold_margin
 detailed_placement
 check_placement -verbose
 

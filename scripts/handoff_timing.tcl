@@ -1,0 +1,113 @@
+# Timing of one level, mode and corner from the hand-off folder alone, in a session of its own
+
+set dir $::env(HANDOFF_DIR)
+set level $::env(TIMING_LEVEL)
+set mode $::env(TIMING_MODE)
+set corner $::env(TIMING_CORNER)
+set parts $::env(TIMING_PARTS)
+set sdc $dir/$level.$mode.sdc
+if {[info exists ::env(TIMING_SDC)]} {
+    set sdc $::env(TIMING_SDC)
+}
+set part ppc_part
+
+proc fail {text} {
+    puts "handoff_timing: FAIL: $text"
+    exit 1
+}
+
+# Drivers without parasitics, in whole or in part
+proc unannotated {} {
+    sta::redirect_string_begin
+    report_parasitic_annotation
+    set text [sta::redirect_string_end]
+    if {![regexp {Found (\d+) unannotated drivers} $text -> missing]
+        || ![regexp {Found (\d+) partially unannotated drivers} $text -> partly]} {
+        fail "report_parasitic_annotation gave no counts: $text"
+    }
+    expr {$missing + $partly}
+}
+
+# Inputs
+set pvt [dict get {slow slow_1p08V_125C typ typ_1p20V_25C fast fast_1p32V_m40C} $corner]
+source $::env(KIT_TCL)
+set liberty [concat $::env(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_stdcell/lib/sg13g2_stdcell_$pvt.lib \
+    [set sram_${corner}_lib]]
+set netlists [list $dir/$level.v]
+set spefs [dict create {} $dir/$level.$pvt.spef]
+if {$level ne $part && $parts eq "netlist"} {
+    lappend netlists $dir/$part.v
+} elseif {$level ne $part} {
+    lappend liberty $dir/$part.$corner.lib
+}
+foreach file [concat $liberty $netlists [dict values $spefs] $sdc] {
+    if {![file isfile $file] || [file size $file] == 0} {
+        fail "missing input $file"
+    }
+}
+puts "handoff_timing: $level, $mode mode, $corner corner, partitions as $parts, constraints $sdc"
+
+foreach file $liberty {
+    read_liberty $file
+}
+foreach file $netlists {
+    read_verilog $file
+}
+if {[catch {link_design $level} message]} {
+    fail "the netlists do not link: $message"
+}
+
+# Parasitics, with each partition's own at its instance path
+# More than 1% of the drivers without parasitics means that a SPEF belongs to another layout.
+set drivers [unannotated]
+if {$level ne $part && $parts eq "netlist"} {
+    foreach cell [get_cells *] {
+        if {[get_property $cell ref_name] eq $part} {
+            dict set spefs [get_full_name $cell] $dir/$part.$pvt.spef
+        }
+    }
+    if {[dict size $spefs] < 2} {
+        fail "no $part instance in $level"
+    }
+}
+dict for {path file} $spefs {
+    read_spef {*}[expr {$path eq "" ? {} : [list -path $path]}] $file
+}
+set left [unannotated]
+puts "handoff_timing: parasitics on [expr {$drivers - $left}] of $drivers drivers"
+if {$left > 0.01 * $drivers} {
+    fail "$left of $drivers drivers lack parasitics"
+}
+
+# The first delay calculation reports on the parasitics. Its messages come ahead of the constraints, which
+# must read without any warning.
+report_worst_slack -max
+
+# Constraints
+# The committed constraints measure the mean clock arrival and need the tree marked as built. The written
+# ones ignore the flag.
+set ::clock_tree_built 1
+sta::redirect_string_begin
+set status [catch {read_sdc $sdc} message]
+set messages [sta::redirect_string_end]
+puts -nonewline $messages
+if {$status} {
+    fail "read_sdc $sdc: $message"
+}
+if {[regexp -line {^(Warning|Error).*$} $messages problem]} {
+    fail "$sdc did not read cleanly: $problem"
+}
+set_propagated_clock [all_clocks]
+
+# Slack
+set setup [worst_slack -max]
+set hold [worst_slack -min]
+foreach value [list $setup $hold] {
+    if {![string is double -strict $value] || abs($value) > 1e6} {
+        fail "slack $value is not a finite number, so nothing was timed"
+    }
+}
+report_checks -path_delay max -digits 4
+report_checks -path_delay min -digits 4
+puts [format "handoff_timing: %s %s %s setup %.4f ns, hold %.4f ns, setup tns %.4f ns, hold tns %.4f ns" \
+    $level $mode $corner $setup $hold [total_negative_slack -max] [total_negative_slack -min]]
