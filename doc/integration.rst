@@ -13,34 +13,50 @@ give what a chip integrator needs around it. Port behaviour is specified in the
 Hand-off views
 ==============
 
-Every view is built by ``make`` from a clean checkout into ``build/``. The
-partition views are what the top reads, and the top's own views are what the
-chip reads.
+``make handoff`` gathers the views of both levels into ``build/handoff``. The
+GDS, abstracts and Liberty views come from each level's build, and the
+netlists and parasitics from the sign-off command's last whole run of the
+level (``build/signoff/<level>``). The top's GDS holds the partition's own
+layout four times, and the hand-off checks that before it checks that every
+file below is present and that no view names the withdrawn 512x64 SRAM.
 
-=========================== ========= ============================================== =================
-view                        level     file                                           make target
-=========================== ========= ============================================== =================
-GDS                         partition ``build/ppc_part/final.gds``                   ``gds-part``
-netlist (routed, no fill)   partition ``build/ppc_part/final.v``                     ``gds-part``
-DEF                         partition ``build/ppc_part/final.def``                   ``route-part``
-LEF abstract                partition ``build/ppc_part/views/ppc_part.lef``          ``views-part``
-Liberty, slow, typ and fast partition ``build/ppc_part/views/ppc_part.<corner>.lib`` ``views-part``
-netlist (synthesized)       top       ``build/ppc_top/synth/ppc_top.v``              ``synth-top``
-DEF (placed)                top       ``build/ppc_top/place.def``                    ``place-top``
-SDC, functional mode        both      ``constraints/<level>.func.sdc``               in the repository
-SDC, shift mode             both      ``constraints/<level>.shift.sdc``              in the repository
-=========================== ========= ============================================== =================
+=============================== =============================================== ==============================
+view                            file                                            made by
+=============================== =============================================== ==============================
+GDS                             ``<level>.gds``                                 ``gds-part``, ``gds-top``
+LEF abstract                    ``<level>.lef``                                 ``views-part``, ``views-top``
+Liberty, slow, typ and fast     ``<level>.<corner>.lib``                        ``views-part``, ``views-top``
+netlist (routed, no fill)       ``<level>.v``                                   sign-off run
+parasitics of each corner       ``<level>.<pvt>.spef``                          sign-off run
+constraints, functional         ``<level>.func.sdc``                            ``handoff-sdc``
+constraints, scan shift         ``<level>.shift.sdc``                           ``handoff-sdc``
+=============================== =============================================== ==============================
 
-The partition's abstract shows its TopMetal1 supply straps as pins with free
-tracks between them, so a level above can route signals over it on TopMetal1.
-The Liberty views are written from the routed
-partition with the router's extraction, one corner a session, from the
-functional constraints less the driving cell of the slow library.
+Here ``<pvt>`` is ``slow_1p08V_125C``, ``typ_1p20V_25C`` or
+``fast_1p32V_m40C``. The partition's abstract shows its TopMetal1 supply
+straps as pins with free tracks between them, so the top routes signals over
+it on TopMetal1. The top's abstract obstructs Metal1 to TopMetal1 over the
+whole block and has its signal pins on the edges where they are placed, with
+its TopMetal2 supply straps as pins and nothing else on that layer. Each
+Liberty view is written from the routed level with the router's extraction,
+one corner a session, from the functional constraints less the driving cell
+of the slow library. ``make check-views-part`` and ``check-views-top`` hold
+each abstract to the routed DEF (outline, pin layers, edges and shapes, supply
+pins) and each Liberty view to the netlist's ports. They also require each
+corner to be faster than the one before it, and read and time every corner's
+view around one instance of the block.
 
-The top's flow ends at placement, so its routed netlist, GDS, abstract and
-Liberty are not built yet. Neither level writes SPEF yet. The SDC files take
-their port budgets from procedures that come with the sign-off command
-(``/opt/signoff/sdc.tcl``), which must be present where they are read.
+The committed constraints (``constraints/<level>.<mode>.sdc``) take their
+port budgets from procedures that come with the sign-off command. The
+hand-off carries them as the timer resolves them on the routed database with
+the signed-off parasitics, so they read in any timer without those
+procedures. Each port budget counts from a ``-reference_pin``, the register
+nearest the mean clock arrival at the slow and the fast corner together.
+``make check-handoff-sdc`` times the hand-off netlists and parasitics once with
+the committed and once with the written constraints, a level, mode and corner
+a session, and requires every worst setup and hold slack to agree within
+0.01 ns. ``make handoff-timing`` times the top from the hand-off folder alone,
+with the partitions as their netlists and their own parasitics.
 
 Clocks and resets
 =================
@@ -65,7 +81,7 @@ low, because each reset is seen and released through synchronizers in those
 clocks and its minimum length counts their cycles. Either reset may be asserted
 alone, and what each does is given in the interface, "Resets". The block builds
 its own clock trees, so the chip's tree ends at the ``clk`` and ``pclk`` pins and
-balances them with the insertion delay that the block's timing view will give.
+balances them with the insertion delay that the block's timing view gives.
 
 Chunk stream and requests
 =========================

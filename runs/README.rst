@@ -6,7 +6,8 @@ One line per run that reached a stage worth recording. Slack is at the slow corn
 corner for hold, in ns; area is standard-cell area. The records below the table give cause and fix for the
 runs that decided something. The project's own checks on the signed-off layouts are in
 `own_checks_1.rst`_, and the
-clean rebuild of both levels through ``make signoff`` in `clean_rebuild_1.rst`_.
+clean rebuild of both levels through ``make signoff`` in `clean_rebuild_1.rst`_. The rebuild after the two
+levels' stage scripts were merged, the top's views and the hand-off checks are in `flow_common_1.rst`_.
 
 .. list-table::
    :header-rows: 1
@@ -131,3 +132,4 @@ clean rebuild of both levels through ``make signoff`` in `clean_rebuild_1.rst`_.
 .. _top_signoff_1.rst: top_signoff_1.rst
 .. _own_checks_1.rst: own_checks_1.rst
 .. _clean_rebuild_1.rst: clean_rebuild_1.rst
+.. _flow_common_1.rst: flow_common_1.rst

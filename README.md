@@ -54,7 +54,12 @@ cell Liberty, which is about 5% slower than the copy the sign-off command loads.
   registers are clocked up to 0.23 ns before the top's and the port budgets count from the mean arrival.
 - Mutants still surviving: router credits of 7 in place of 8 (seen at no port), a partition's reset
   synchronizer flop without its reset, and two sequencer mutants that need a stall at one particular step.
-- The two levels' clock-tree, routing and finishing scripts repeat each other in large part.
+- The top's scan stitching leaves the two buffers that drove `scan_out[5:4]` before the chains were wired in
+  place with no load. The signed-off top carries them, and the flow keeps them (`scan_unread_drivers` in the
+  top's settings) until the top is signed off again.
+- The written hand-off constraints hold one reference pin for both corners, while the committed ones pick
+  the register nearest the mean in each session of one corner. Port paths at the corner that does not bind
+  can read up to 5 ps apart (`make check-handoff-sdc`).
 - Timing on SRAM paths rests on the kit's SRAM Liberty, and the static drops on ideal sources at each level's
   supply pins.
 
@@ -68,8 +73,12 @@ which is the project's sign-off: only its SIGNOFF PASS counts as signed off.
 |---|---|
 | `make check` | the test command: model self-test, testbench, mutants and coverage at both levels, the partition through global placement with the floorplan and 512x64 checks, equivalence of the placed netlist, early constraint checks at both levels |
 | `make signoff` | both levels from their sources to GDS, the sign-off command at the partition and then the top, the project's own checks and the hand-off views |
-| `make gds-part views-part`, `make gds-top` | each level's flow to GDS (stages `place-`, `route-`, `gds-`) and the partition's abstract and Liberty views |
-| `make handoff` | GDS, LEF, Liberty, netlist, SPEF and SDC of both levels under `build/handoff` |
-| `make check-flat`, `check-floorplan-top`, `check-scan-part`, `check-scan-top`, `check-reset-part`, `check-reset-top`, `check-skew-part`, `check-skew-top`, `check-current`, `check-ir` | the project's own checks of what the sign-off command does not measure |
+| `make gds-part views-part`, `make gds-top views-top` | each level's flow to GDS (stages `place-`, `route-`, `gds-`) and its abstract and Liberty views |
+| `make handoff` | GDS, LEF, Liberty, netlist, SPEF and written SDC of both levels under `build/handoff`, with the partition check of the top's GDS and the 512x64 check of every expected file |
+| `make handoff-timing` | the top's setup and hold of each mode from the hand-off folder alone, one corner a session |
+| `make check-flat`, `check-floorplan-top`, `check-scan-part`, `check-scan-top`, `check-reset-part`, `check-reset-top`, `check-skew-part`, `check-skew-top`, `check-current`, `check-ir`, `check-views-part`, `check-views-top`, `check-handoff-sdc` | the project's own checks of what the sign-off command does not measure |
+| `make check-current-cases`, `check-views-cases`, `check-512-cases` | those checks on a planted fault, which they must refuse, and on a good case |
 
 Each stage saves a database under `build/` and restarts from the stage whose inputs changed by content.
+The stages that both levels run are under `flow/common`. A level's folder holds its settings, its own
+floorplan, pin and grid stages, and the two hooks that differ by level (chain order and antenna diodes).
