@@ -159,8 +159,10 @@ check-512-cases:
 
 # Timing of the top from the hand-off folder alone, one mode and corner a session. The partitions are timed
 # as their netlists with their own parasitics, or as their Liberty views with HANDOFF_TIMING_PARTS=liberty.
+# HANDOFF_TIMING_LIBS names another folder of the cells' and SRAMs' Liberty, such as the flow platform's.
 HANDOFF_TIMING_SESSIONS := func.slow func.fast shift.slow shift.fast
 HANDOFF_TIMING_PARTS ?= netlist
+HANDOFF_TIMING_LIBS ?=
 
 handoff-timing: $(KIT)/memories.mk
 	@mkdir -p $(CHECKS_DIR)/handoff_timing
@@ -168,7 +170,8 @@ handoff-timing: $(KIT)/memories.mk
 	for session in $(HANDOFF_TIMING_SESSIONS); do \
 		log=$(CHECKS_DIR)/handoff_timing/$$session.log; \
 		HANDOFF_DIR=$(HANDOFF) KIT_TCL=$(KIT)/memories.tcl TIMING_LEVEL=$(TOP) TIMING_MODE=$${session%.*} \
-			TIMING_CORNER=$${session#*.} TIMING_PARTS=$(HANDOFF_TIMING_PARTS) sta -no_init -exit scripts/handoff_timing.tcl \
+			TIMING_CORNER=$${session#*.} TIMING_PARTS=$(HANDOFF_TIMING_PARTS) \
+			$(if $(HANDOFF_TIMING_LIBS),TIMING_LIB_DIR=$(HANDOFF_TIMING_LIBS)) sta -no_init -exit scripts/handoff_timing.tcl \
 			> $$log 2>&1 || status=1; \
 		grep -h "^handoff_timing: \($(TOP) \|parasitics\|FAIL\)" $$log || { echo "$$session: no result, see $$log"; status=1; }; \
 	done; \

@@ -33,6 +33,20 @@ set pvt [dict get {slow slow_1p08V_125C typ typ_1p20V_25C fast fast_1p32V_m40C} 
 source $::env(KIT_TCL)
 set liberty [concat $::env(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_stdcell/lib/sg13g2_stdcell_$pvt.lib \
     [set sram_${corner}_lib]]
+
+# Cell and SRAM Liberty from another copy of the kit's views, such as the flow platform's, which the
+# sign-off timing reads. The SRAMs' fast views there are named for -55 C.
+if {[info exists ::env(TIMING_LIB_DIR)]} {
+    set libdir $::env(TIMING_LIB_DIR)
+    set liberty [list $libdir/sg13g2_stdcell_$pvt.lib]
+    foreach macro {RM_IHPSG13_1P_256x64_c2_bm_bist RM_IHPSG13_1P_64x64_c2_bm_bist} {
+        set found [glob -nocomplain $libdir/${macro}_${corner}_*.lib]
+        if {[llength $found] != 1} {
+            fail "no single $corner view of $macro in $libdir"
+        }
+        lappend liberty [lindex $found 0]
+    }
+}
 set netlists [list $dir/$level.v]
 set spefs [dict create {} $dir/$level.$pvt.spef]
 if {$level ne $part && $parts eq "netlist"} {
