@@ -22,6 +22,9 @@ LOG_MAX = 2047
 CFG_WORDS = 31
 CFG_INIT = 25
 CFG_THRESH = 30
+START_BITS = 14
+START_MASK = (1 << START_BITS) - 1
+GAP_MAX = 26
 
 
 def round_half_up(x):
@@ -29,7 +32,7 @@ def round_half_up(x):
 
 
 CORRECTION = [round_half_up(16 * math.log1p(math.exp(-d / 16))) for d in range(64)]
-CONFIDENCE = [min(255, round_half_up(256 * math.exp(-x / 16))) for x in range(128)]
+CONFIDENCE = [min(255, round_half_up(256 * math.exp(-x / 16))) for x in range(GAP_MAX + 1)]
 NEUTRAL = [0] * STATES
 
 
@@ -198,16 +201,19 @@ class Config:
 # Posterior and records
 
 def posterior(a, b):
-    """Called state (ties to the lowest) and its 8-bit confidence."""
+    """Called state (ties to the lowest), its 8-bit confidence and the gap Z - s(c) that indexes it."""
     s = [a[k] + b[k] for k in range(STATES)]
     z = lse5(s)
     state = s.index(max(s))
-    conf = CONFIDENCE[min(z - s[state], 127)]
-    return state, conf
+    gap = z - s[state]
+    # Five equal sums give the largest gap, because the pairwise operator never falls when an input grows
+    if not 0 <= gap <= GAP_MAX:
+        raise ValueError(f"posterior gap {gap} outside 0..{GAP_MAX}")
+    return state, CONFIDENCE[gap], gap
 
 
-def pack_record(eoc, well, base, start, width, minimum, mean):
-    return ((eoc << 63) | (well << 42) | (base << 40) | (start << 24)
+def pack_record(eoc, well, base, start, width, minimum, mean, part=0):
+    return ((eoc << 63) | (well << 42) | (base << 40) | (part << 38) | ((start & START_MASK) << 24)
             | ((width - 1) << 16) | (minimum << 8) | mean)
 
 
@@ -216,11 +222,17 @@ def unpack_record(record):
         "eoc": field_of(record, 63, 1),
         "well": field_of(record, 42, 21),
         "base": field_of(record, 40, 2),
-        "start": field_of(record, 24, 16),
+        "part": field_of(record, 38, 2),
+        "start": field_of(record, 24, START_BITS),
         "width": field_of(record, 16, 8) + 1,
         "min": field_of(record, 8, 8),
         "mean": field_of(record, 0, 8),
     }
+
+
+def at_port(record, partition):
+    """A partition's record as it leaves the top, with the partition number in bits 39:38."""
+    return record | (partition << 38)
 
 
 def form_records(config, header, called):
@@ -231,7 +243,7 @@ def form_records(config, header, called):
     def close(run):
         base, low, width, minimum, total = run
         if width >= config.width_min:
-            start = (header.start + low) & 0xFFFF
+            start = (header.start + low) & START_MASK
             records.append(pack_record(0, header.well, base, start, width, minimum, total // width))
 
     for frame, state, conf in called:
@@ -281,8 +293,11 @@ def recompute(config, emissions, checkpoint, segment):
     return vectors
 
 
-def call_frames(config, emissions):
-    """(frame, state, conf) for t = 255 down to 0, in the order the pulse former sees them."""
+def call_frames(config, emissions, gaps=None):
+    """(frame, state, conf) for t = 255 down to 0, in the order the pulse former sees them.
+
+    gaps, a list of GAP_MAX + 1 counts, if given, counts the frames at each confidence gap.
+    """
     checkpoints = forward(config, emissions)
     called = []
     backward = list(NEUTRAL)
@@ -291,7 +306,9 @@ def call_frames(config, emissions):
         alphas = recompute(config, emissions, checkpoints[segment], segment)
         for i in reversed(range(SEGMENT)):
             t = segment * SEGMENT + i
-            state, conf = posterior(alphas[i], backward)
+            state, conf, gap = posterior(alphas[i], backward)
+            if gaps is not None:
+                gaps[gap] += 1
             called.append((t, state, conf))
             backward = step(backward, backward_weights(config.trans, emissions[t]))
     return called
@@ -308,8 +325,8 @@ def chunk_emissions(header, frame_beats):
     return emissions
 
 
-def call_chunk(config, header, frame_beats):
-    called = call_frames(config, chunk_emissions(header, frame_beats))
+def call_chunk(config, header, frame_beats, gaps=None):
+    called = call_frames(config, chunk_emissions(header, frame_beats), gaps)
     return form_records(config, header, called)
 
 
@@ -325,6 +342,7 @@ class Partition:
         self.err_long = 0
         self.mode = "header"
         self.beats = []
+        self.gaps = [0] * (GAP_MAX + 1)
 
     def feed(self, data, last):
         if self.mode == "drop":
@@ -366,7 +384,7 @@ class Partition:
         if last:
             if len(self.frame_beats) < FRAME_BEATS:
                 self.err_short += 1
-            self.records.extend(call_chunk(self.config, self.header, self.frame_beats))
+            self.records.extend(call_chunk(self.config, self.header, self.frame_beats, self.gaps))
             self.chunks += 1
             self.mode = "header"
 
@@ -391,5 +409,5 @@ class Top:
         self.partitions[partition].feed(data, last)
 
     def pulses(self, partition):
-        """(tdata, tid, tlast) of one partition, in the order they leave."""
-        return [(record, partition, record >> 63) for record in self.partitions[partition].records]
+        """(tdata, tid, tlast) of one partition, in the order they leave, with the partition in bits 39:38."""
+        return [(at_port(record, partition), partition, record >> 63) for record in self.partitions[partition].records]

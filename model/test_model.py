@@ -68,8 +68,8 @@ def test_tables():
     assert model.CORRECTION[56:] == [0] * 8
     assert model.CONFIDENCE[0] == 255
     assert model.CONFIDENCE[16] == 94
-    assert model.CONFIDENCE[99] == 1
-    assert model.CONFIDENCE[100:] == [0] * 28
+    assert model.CONFIDENCE[26] == 50
+    assert len(model.CONFIDENCE) == 27
 
 
 def test_lse():
@@ -86,6 +86,18 @@ def test_step():
     assert model.step([100] * 5, zero) == [26] * 5
     assert model.step([2047] * 5, [[2047] * 5] * 5) == [2047] * 5
     assert model.step([0, -2048, -2048, -2048, -2048], zero) == [0] * 5
+
+
+def test_largest_gap():
+    # Five equal sums give Z = s + 26, the largest gap the table serves
+    assert model.posterior([100] * 5, [-40] * 5) == (0, 50, 26)
+    assert model.posterior([0, 0, 0, 0, 2047], [0] * 5) == (4, 255, 0)
+    rng = random.Random(19)
+    for _ in range(2000):
+        a = [rng.randint(-2048, 2047) for _ in range(5)]
+        base = rng.randint(-2048, 2047)
+        b = [base + rng.randint(-12, 12) for _ in range(5)]
+        assert 0 <= model.posterior(a, b)[2] <= model.GAP_MAX
 
 
 def test_vector_word():
@@ -114,8 +126,8 @@ def test_dye256():
     assert len(records) == 1
     assert (records[0] >> 16) & 0xFF == 255
     fields = model.unpack_record(records[0])
-    assert fields["eoc"] == 1 and fields["base"] == 2 and fields["start"] == 65500
-    assert fields["well"] == 0x1ABCDE
+    assert fields["eoc"] == 1 and fields["base"] == 2 and fields["start"] == 65500 - 3 * 16384
+    assert fields["well"] == 0x1ABCDE and fields["part"] == 0
 
 
 # Behaviour
@@ -150,10 +162,22 @@ def test_record_order_and_thresholds():
     called[255 - 3] = (3, 1, 255)
     records = [model.unpack_record(r) for r in model.form_records(config, header, called)]
     # frame 22 is below conf_min, so frames 20-21 and 23 are two short runs and frame 3 is too short
-    assert [(r["base"], r["start"], r["width"]) for r in records] == [(3, (65530 + 5) & 0xFFFF, 3)]
+    assert [(r["base"], r["start"], r["width"]) for r in records] == [(3, (65530 + 5) % 16384, 3)]
     assert records[0]["min"] == 101 and records[0]["mean"] == 101 and records[0]["eoc"] == 1
     empty = model.form_records(config, header, [(t, 0, 255) for t in range(255, -1, -1)])
-    assert empty == [model.pack_record(1, 9, 0, 65530, 1, 0, 0)]
+    assert empty == [model.pack_record(1, 9, 0, 65530 % 16384, 1, 0, 0)]
+
+
+def test_start_wraps():
+    # A chunk at frame 16,380 with a pulse at its frame 10 gives start 6
+    config = cases.make_config(conf_min=100, width_min=1)
+    header = model.Header(well=3, start=16380, mu0=[0] * 5, mu1=[0] * 5, iv0=[0] * 5, iv1=[0] * 5, k=[0] * 5)
+    called = [(t, 2 if 10 <= t < 14 else 0, 200) for t in range(255, -1, -1)]
+    records = [model.unpack_record(r) for r in model.form_records(config, header, called)]
+    assert [(r["start"], r["width"], r["eoc"]) for r in records] == [(6, 4, 1)]
+    header.start = 0xFFFF
+    empty = model.form_records(config, header, [(t, 0, 255) for t in range(255, -1, -1)])
+    assert model.unpack_record(empty[0])["start"] == 0x3FFF
 
 
 def test_framing():
@@ -199,7 +223,10 @@ def test_top_drops_unrequested():
     for data, last in cases.chunk_beats(header, samples):
         top.beat(1, data, last)
     assert top.dropped == [0, 133, 0, 0]
-    assert top.pulses(1) == [(model.pack_record(1, 5, 0, 100, 1, 0, 0), 1, 1)]
+    # The top writes the partition into bits 39:38, which the partition leaves at 0
+    assert top.partitions[1].records == [model.pack_record(1, 5, 0, 100, 1, 0, 0)]
+    assert top.pulses(1) == [(model.pack_record(1, 5, 0, 100, 1, 0, 0, part=1), 1, 1)]
+    assert model.unpack_record(top.pulses(1)[0][0])["part"] == 1
 
 
 # Against floating point
