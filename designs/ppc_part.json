@@ -54,15 +54,15 @@
   "plusargs": [
    "+test=workload",
    "+test=random +seed=1",
-   "+test=slow_beat",
+   "+test=slow_beat,interleave",
    "+test=framing",
-   "+test=core_reset",
+   "+test=core_reset,clock_stop",
    "+test=apb_reset",
    "+test=both_resets +seed=3",
    "+test=crossing",
    "+test=apb",
    "+test=dye256",
-   "+test=saturate",
+   "+test=saturate,stalls",
    "+test=disable"
   ]
  },

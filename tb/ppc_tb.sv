@@ -146,8 +146,15 @@ module ppc_tb;
   bit random_timing = 1'b0;
   bit answer_all = 1'b0;
   bit hold [4] = '{1'b0, 1'b0, 1'b0, 1'b0};
+  bit requests_held = 1'b0;
   int chunk_limit [4] = '{0, 0, 0, 0};
   int beat_spacing [4] = '{1, 1, 1, 1};
+  int spacing_high [4] = '{0, 0, 0, 0};
+  int header_spacing = 0;
+  int delay_plan [MAX_CHUNKS];
+  int planned_chunks = 0;
+  int first_frame_delay [4] = '{0, 0, 0, 0};
+  int beat_in_chunk [4] = '{0, 0, 0, 0};
   int requests [4] = '{0, 0, 0, 0};
   int started [4] = '{0, 0, 0, 0};
   bit in_chunk [4] = '{1'b0, 1'b0, 1'b0, 1'b0};
@@ -172,8 +179,10 @@ module ppc_tb;
   logic [1:0] creq_waiting_dest = '0;
   bit core_armed = 1'b0;
   bit apb_armed = 1'b0;
-  logic [3:0] rst_n_history = 4'hF;
-  logic [1:0] presetn_history = 2'b11;
+  bit core_quiet = 1'b0;
+  bit apb_quiet = 1'b0;
+  bit clk_stopped = 1'b0;
+  bit pclk_stopped = 1'b0;
 
   // Expected records and counts since the last core reset
   int expect_queue [4][QUEUE_SIZE];
@@ -219,8 +228,8 @@ module ppc_tb;
   endtask
 
   function automatic string record_text(input logic [63:0] record);
-    return $sformatf("eoc %0d well %06h base %0d start %0d width-1 %0d min %0d mean %0d",
-                     record[63], record[62:42], record[41:40], record[39:24], record[23:16],
+    return $sformatf("eoc %0d well %06h base %0d part %0d start %0d width-1 %0d min %0d mean %0d",
+                     record[63], record[62:42], record[41:40], record[39:38], record[37:24], record[23:16],
                      record[15:8], record[7:0]);
   endfunction
 
@@ -339,6 +348,8 @@ module ppc_tb;
   task automatic start_chunk(input int p);
     int c;
     c = started[p] % chunk_count[p];
+    first_frame_delay[p] = started[p] < planned_chunks ? delay_plan[started[p]] : 0;
+    beat_in_chunk[p] = 0;
     started[p]++;
     requests[p]--;
     in_chunk[p] = 1'b1;
@@ -375,6 +386,7 @@ module ppc_tb;
       end else begin
         p = int'(pulse_tid);
         if (pulse_tlast != pulse_tdata[63]) report_error($sformatf("pulse_tlast %0d differs from record bit 63", pulse_tlast));
+        if (pulse_tdata[39:38] != pulse_tid) report_error($sformatf("record bits 39:38 hold %0d, pulse_tid %0d", pulse_tdata[39:38], pulse_tid));
         if (expect_head[p] == expect_tail[p]) begin
           report_error($sformatf("partition %0d: record nobody expects: %s", p, record_text(pulse_tdata)));
         end else begin
@@ -418,6 +430,15 @@ module ppc_tb;
     end
   endtask
 
+  // Cycles to a partition's next beat. The delay plan holds back the first frame beat of chosen
+  // chunks, counted from their last header beat.
+  function automatic int next_spacing(input int p);
+    if (beat_in_chunk[p] == HEADER_BEATS && first_frame_delay[p] > 0) return first_frame_delay[p];
+    if (header_spacing > 0 && (stream_last || beat_in_chunk[p] < HEADER_BEATS)) return header_spacing;
+    if (spacing_high[p] > beat_spacing[p]) return random_range(beat_spacing[p], spacing_high[p]);
+    return beat_spacing[p];
+  endfunction
+
   task automatic drive_stream();
     for (int p = 0; p < 4; p++) begin
       if (gap_left[p] > 0) gap_left[p]--;
@@ -433,7 +454,8 @@ module ppc_tb;
         stray_count[stray_dest]++;
       end else begin
         beat_next[current_part]++;
-        next_beat_cycle[current_part] = cycle + beat_spacing[current_part] - 1;
+        beat_in_chunk[current_part]++;
+        next_beat_cycle[current_part] = cycle + next_spacing(current_part) - 1;
         if (stream_last) begin
           in_chunk[current_part] = 1'b0;
           if (random_timing) gap_left[current_part] = random_range(1, 100);
@@ -472,7 +494,7 @@ module ppc_tb;
   endtask
 
   task automatic drive_readiness();
-    creq_ready_next = random_timing ? random_word() % 2 == 0 : 1'b1;
+    creq_ready_next = requests_held ? 1'b0 : random_timing ? random_word() % 2 == 0 : 1'b1;
     if (cycle < sink_stall_until) begin
       pulse_tready_next = 1'b0;
       last_progress = cycle;
@@ -522,28 +544,70 @@ module ppc_tb;
     pulse_tready = pulse_tready_next;
   end
 
-  // No port takes a transfer while the logic behind it is in reset. The check starts at the
-  // second edge of a reset and, for rst_n, ends at the second edge after it rises, since an
-  // edge that meets the assertion or release is a race.
+  // No port takes a transfer while the logic behind it is in reset. Each reset is asserted
+  // asynchronously, so its window opens 0.1 ns after the reset falls, between clock edges as
+  // well as at them, and it closes at the second edge of its clock after the reset rises.
+  always @(negedge rst_n) begin
+    #0.1;
+    if (!rst_n) core_quiet = 1'b1;
+  end
+
+  always @(posedge rst_n) begin
+    repeat (2) @(posedge clk);
+    if (rst_n) core_quiet = 1'b0;
+  end
+
+  always @(negedge presetn) begin
+    #0.1;
+    if (!presetn) apb_quiet = 1'b1;
+  end
+
+  always @(posedge presetn) begin
+    repeat (2) @(posedge pclk);
+    if (presetn) apb_quiet = 1'b0;
+  end
+
+  always @(core_quiet or chunk_tready or creq_valid or pulse_tvalid) begin
+    if (core_quiet && (chunk_tready !== 1'b0 || creq_valid !== 1'b0 || pulse_tvalid !== 1'b0)) begin
+      report_error($sformatf("core in reset, yet chunk_tready %b creq_valid %b pulse_tvalid %b",
+                             chunk_tready, creq_valid, pulse_tvalid));
+    end
+  end
+
+  always @(apb_quiet or apb_pready) begin
+    if (apb_quiet && apb_pready !== 1'b0) report_error("apb_pready is not 0 during presetn");
+  end
+
+`ifdef PARTITION_PORTS
+  // Partition ports by hierarchical name, left out of the sign-off build
+  logic [3:0] part_busy;
+
+  assign part_busy[0] = |{dut.u_part0.chk_valid, dut.u_part0.cfg_wr, dut.u_part0.pls_credit, dut.u_part0.chk_credit,
+                          dut.u_part0.chk_req, dut.u_part0.pls_valid, dut.u_part0.evt_chunk, dut.u_part0.evt_record,
+                          dut.u_part0.evt_err_mark, dut.u_part0.evt_err_short, dut.u_part0.evt_err_long};
+  assign part_busy[1] = |{dut.u_part1.chk_valid, dut.u_part1.cfg_wr, dut.u_part1.pls_credit, dut.u_part1.chk_credit,
+                          dut.u_part1.chk_req, dut.u_part1.pls_valid, dut.u_part1.evt_chunk, dut.u_part1.evt_record,
+                          dut.u_part1.evt_err_mark, dut.u_part1.evt_err_short, dut.u_part1.evt_err_long};
+  assign part_busy[2] = |{dut.u_part2.chk_valid, dut.u_part2.cfg_wr, dut.u_part2.pls_credit, dut.u_part2.chk_credit,
+                          dut.u_part2.chk_req, dut.u_part2.pls_valid, dut.u_part2.evt_chunk, dut.u_part2.evt_record,
+                          dut.u_part2.evt_err_mark, dut.u_part2.evt_err_short, dut.u_part2.evt_err_long};
+  assign part_busy[3] = |{dut.u_part3.chk_valid, dut.u_part3.cfg_wr, dut.u_part3.pls_credit, dut.u_part3.chk_credit,
+                          dut.u_part3.chk_req, dut.u_part3.pls_valid, dut.u_part3.evt_chunk, dut.u_part3.evt_record,
+                          dut.u_part3.evt_err_mark, dut.u_part3.evt_err_short, dut.u_part3.evt_err_long};
+
+  always @(core_quiet or part_busy) begin
+    if (core_quiet && part_busy !== 4'b0) report_error($sformatf("core in reset, yet partition ports busy %b", part_busy));
+  end
+`endif
+
   always @(posedge clk) begin
-    rst_n_history = {rst_n_history[2:0], rst_n};
-    if (rst_n_history[1:0] == 2'b00 || rst_n_history[2:1] == 2'b00 || rst_n_history[3:2] == 2'b00) begin
-      if (chunk_tready !== 1'b0 || creq_valid !== 1'b0 || pulse_tvalid !== 1'b0) begin
-        report_error($sformatf("core in reset, yet chunk_tready %b creq_valid %b pulse_tvalid %b",
-                               chunk_tready, creq_valid, pulse_tvalid));
-      end
-    end else if (core_armed && $isunknown({chunk_tready, creq_valid, pulse_tvalid})) begin
+    if (core_armed && !core_quiet && $isunknown({chunk_tready, creq_valid, pulse_tvalid})) begin
       report_error("unknown control output in the core clock domain");
     end
   end
 
   always @(posedge pclk) begin
-    presetn_history = {presetn_history[0], presetn};
-    if (presetn_history == 2'b00) begin
-      if (apb_pready !== 1'b0) report_error("apb_pready is not 0 during presetn");
-    end else if (apb_armed && $isunknown(apb_pready)) begin
-      report_error("apb_pready unknown");
-    end
+    if (apb_armed && !apb_quiet && $isunknown(apb_pready)) report_error("apb_pready unknown");
   end
 
   // APB master
@@ -1342,6 +1406,169 @@ module ppc_tb;
     apb_check(REG_TRANS, 32'h0000_0321, "TRANS(0) written once every partition is idle");
   endtask
 
+  // rst_n asserted with clk stopped, while every top stream offers a transfer and, in the build
+  // with the partition ports, partition `part` offers or takes one too
+  task automatic reset_stopped_clock(input int part);
+    bit wanted;
+    requests_held = 1'b1;
+    sink_stall_until = cycle + STALL_LIMIT;
+    do begin
+      @(posedge clk);
+      #(period_ns / 4.0);
+      wanted = creq_valid === 1'b1 && pulse_tvalid === 1'b1 && chunk_tready === 1'b1;
+`ifdef PARTITION_PORTS
+      wanted = wanted && part_busy[part];
+`endif
+    end while (!wanted);
+
+    // Between edges
+    clk_stopped = 1'b1;
+    @(negedge clk);
+    #(period_ns);
+    rst_n = 1'b0;
+    #(100.0);
+    clk_stopped = 1'b0;
+    #(RESET_NS);
+    @(posedge clk);
+    #(period_ns * random_range(10, 40) / 100.0);
+    rst_n = 1'b1;
+    requests_held = 1'b0;
+    sink_stall_until = 0;
+    wait_core_ready();
+  endtask
+
+  task automatic test_clock_stop();
+    logic [31:0] rdata;
+    bit error;
+    bit cut;
+    int waits;
+
+    power_on();
+    for (int p = 0; p < 4; p++) begin
+      run_case("steady", MAX_CHUNKS);
+      wait (got_records[p] >= 1);
+      reset_stopped_clock(p);
+    end
+
+    // presetn while apb_pready is high and pclk is stopped
+    fork
+      apb_access(1'b0, REG_CTRL, '0, rdata, error, cut, waits);
+      begin
+        wait (apb_pready === 1'b1);
+        pclk_stopped = 1'b1;
+        @(negedge pclk);
+        #(PCLK_NS / 4.0);
+        presetn = 1'b0;
+        #(100.0);
+        pclk_stopped = 1'b0;
+        #(RESET_NS);
+        @(posedge pclk);
+        #(PCLK_NS * random_range(10, 90) / 100.0);
+        presetn = 1'b1;
+      end
+    join
+    first_cycle_read(REG_CTRL, '0, "CTRL after presetn with pclk stopped");
+
+    // Traffic after it all
+    run_case("steady", 2);
+    wait_traffic();
+    check_counters();
+  endtask
+
+  // A stream shared by four partitions, where header beats wait behind the others' frame beats
+  task automatic test_interleave();
+    longint cycles;
+    int frames;
+    int figure;
+    power_on();
+    header_spacing = 8;
+    for (int p = 0; p < 4; p++) begin
+      beat_spacing[p] = 4;
+      spacing_high[p] = 5;
+    end
+    run_case("steady", MAX_CHUNKS);
+    wait_traffic();
+    check_counters();
+    for (int p = 0; p < 4; p++) begin
+      figure = cycles_per_kframe(p, got_chunks[p]);
+      cycles = eoc_cycle[p][got_chunks[p] - 2] - eoc_cycle[p][1];
+      frames = (got_chunks[p] - 3) * FRAMES_PER_CHUNK;
+      $display("partition %0d with late header beats: %0d cycles for %0d frames (%0d per 1000)", p, cycles, frames, figure);
+      if (cycles * 1000 > frames * KFRAME_LIMIT + MERGE_JITTER * 1000) report_error($sformatf("partition %0d falls behind with late header beats", p));
+    end
+  endtask
+
+  task automatic test_stalls();
+    power_on();
+
+    // Forward waits at every odd step, checkpoint steps included
+    for (int p = 0; p < 4; p++) beat_spacing[p] = 7;
+    run_case("stalls", 3);
+    wait_traffic();
+    check_counters();
+    for (int p = 0; p < 4; p++) beat_spacing[p] = 1;
+
+    // Groups of a late chunk, one on time and one whose frame 0 reaches the forward in the first,
+    // second or third cycle of the last step before its boundary. Each partition runs alone,
+    // because on a shared stream a beat waits a varying number of cycles for its turn.
+    drain();
+    for (int c = 0; c < 9; c++) delay_plan[c] = c % 3 == 0 ? 70 : c % 3 == 1 ? 0 : 31 + c / 3;
+    planned_chunks = 9;
+    for (int p = 0; p < 4; p++) begin
+      started[p] = 0;
+      chunk_limit[p] = 0;
+    end
+    set_enables(case_partitions());
+    for (int p = 0; p < 4; p++) begin
+      chunk_limit[p] = planned_chunks;
+      wait_traffic();
+    end
+    check_counters();
+    planned_chunks = 0;
+  endtask
+
+  // Settings that a test may change, restored before the next test of a chained run
+  task automatic bench_defaults();
+    for (int p = 0; p < 4; p++) begin
+      hold[p] = 1'b0;
+      chunk_limit[p] = 0;
+      started[p] = 0;
+      beat_spacing[p] = 1;
+      spacing_high[p] = 0;
+      creq_barred_from[p] = -1;
+    end
+    header_spacing = 0;
+    planned_chunks = 0;
+    answer_all = 1'b0;
+    random_timing = 1'b0;
+    requests_held = 1'b0;
+    sink_stall_until = 0;
+    creq_logged = 0;
+    longest_block = 0;
+    full_width_records = 0;
+  endtask
+
+  task automatic run_test(input string name);
+    case (name)
+      "workload": test_workload();
+      "random": test_random();
+      "slow_beat": test_slow_beat();
+      "framing": test_framing();
+      "core_reset": test_core_reset();
+      "apb_reset": test_apb_reset();
+      "both_resets": test_both_resets();
+      "crossing": test_crossing();
+      "apb": test_apb();
+      "dye256": test_dye256();
+      "saturate": test_saturate();
+      "disable": test_disable();
+      "clock_stop": test_clock_stop();
+      "interleave": test_interleave();
+      "stalls": test_stalls();
+      default: finish_fail({"unknown test ", name});
+    endcase
+  endtask
+
   // Main
 
   initial begin
@@ -1358,29 +1585,33 @@ module ppc_tb;
     end
     $display("test %s seed %0d clk %0.3f ns pclk start %0.2f ns", test_name, seed, period_ns, pclk_start_ns);
 
+    // A stopped clock falls at its next half period and stays low
     fork
-      forever #(period_ns / 2.0) clk = ~clk;
+      forever begin
+        #(period_ns / 2.0);
+        clk = clk_stopped ? 1'b0 : ~clk;
+      end
       begin
         #(pclk_start_ns);
-        forever #(PCLK_NS / 2.0) pclk = ~pclk;
+        forever begin
+          #(PCLK_NS / 2.0);
+          pclk = pclk_stopped ? 1'b0 : ~pclk;
+        end
       end
     join_none
 
-    case (test_name)
-      "workload": test_workload();
-      "random": test_random();
-      "slow_beat": test_slow_beat();
-      "framing": test_framing();
-      "core_reset": test_core_reset();
-      "apb_reset": test_apb_reset();
-      "both_resets": test_both_resets();
-      "crossing": test_crossing();
-      "apb": test_apb();
-      "dye256": test_dye256();
-      "saturate": test_saturate();
-      "disable": test_disable();
-      default: finish_fail({"unknown test ", test_name});
-    endcase
+    // A run can chain tests, such as +test=core_reset,clock_stop, each from its own power-on reset
+    begin
+      int first;
+      first = 0;
+      for (int i = 0; i <= test_name.len(); i++) begin
+        if (i == test_name.len() || test_name[i] == ",") begin
+          if (first > 0) bench_defaults();
+          run_test(test_name.substr(first, i - 1));
+          first = i + 1;
+        end
+      end
+    end
 
     if (error_count > 0) finish_fail("errors found");
     $display("%0d records checked in %0d cycles", checked_records, cycle);
