@@ -47,6 +47,8 @@ module ppc_tb;
   localparam int MAX_ERRORS = 10;
   localparam int KFRAME_LIMIT = 3000;
   localparam int MERGE_JITTER = 8;
+  localparam int EOC_JITTER = 10;
+  localparam int WORKLOAD_PASSES = 8;
 
   // Ports
   logic clk = 1'b0;
@@ -859,13 +861,32 @@ module ppc_tb;
     return int'((cycles * 1000 + (chunks - 3) * FRAMES_PER_CHUNK / 2) / ((chunks - 3) * FRAMES_PER_CHUNK));
   endfunction
 
+  // Cycles per 1000 frames of one partition, from its second chunk to the last but one, taken at
+  // the nearest whole cycle per chunk. An end-of-chunk record reaches the port a few cycles late,
+  // by a varying amount, and rounding absorbs any span error under half a cycle per chunk. That is
+  // why the workload needs more than 4*EOC_JITTER chunks.
+  function automatic int sustained_cycles_per_kframe(input int part, input int chunks);
+    longint span;
+    longint per_chunk;
+    int intervals;
+    intervals = chunks - 3;
+    span = eoc_cycle[part][chunks - 2] - eoc_cycle[part][1];
+    per_chunk = (2 * span + intervals - 1) / (2 * intervals);
+    return int'((per_chunk * 1000 + FRAMES_PER_CHUNK / 2) / FRAMES_PER_CHUNK);
+  endfunction
+
   // Tests
 
   task automatic test_workload();
     int slowest;
     int figure;
     power_on();
-    run_case("steady", MAX_CHUNKS);
+
+    // The case over and over, so the span is long against the end-of-chunk jitter
+    load_case("steady");
+    configure();
+    for (int p = 0; p < 4; p++) chunk_limit[p] = started[p] + WORKLOAD_PASSES * chunk_count[p];
+    set_enables(case_partitions());
     wait_traffic();
     check_counters();
 
@@ -881,9 +902,12 @@ module ppc_tb;
 
     slowest = 0;
     for (int p = 0; p < 4; p++) begin
-      if (got_chunks[p] < 5) finish_fail($sformatf("partition %0d called %0d chunks, too few to measure", p, got_chunks[p]));
-      figure = cycles_per_kframe(p, got_chunks[p]);
-      $display("partition %0d: %0d cycles per 1000 frames", p, figure);
+      if (got_chunks[p] <= 4 * EOC_JITTER + 3 || got_chunks[p] > MAX_EOC) begin
+        finish_fail($sformatf("partition %0d called %0d chunks, out of range to measure", p, got_chunks[p]));
+      end
+      figure = sustained_cycles_per_kframe(p, got_chunks[p]);
+      $display("partition %0d: %0d cycles over %0d chunks, %0d cycles per 1000 frames", p,
+               eoc_cycle[p][got_chunks[p] - 2] - eoc_cycle[p][1], got_chunks[p] - 3, figure);
       if (figure > slowest) slowest = figure;
     end
     $display("FIGURE sustained_cycles_per_kframe %0d", slowest);
