@@ -183,6 +183,8 @@ module ppc_tb;
   bit apb_armed = 1'b0;
   bit core_quiet = 1'b0;
   bit apb_quiet = 1'b0;
+  bit core_started = 1'b0;
+  bit apb_started = 1'b0;
   bit clk_stopped = 1'b0;
   bit pclk_stopped = 1'b0;
 
@@ -549,22 +551,29 @@ module ppc_tb;
   // No port takes a transfer while the logic behind it is in reset. Each reset is asserted
   // asynchronously, so its window opens 0.1 ns after the reset falls, between clock edges as
   // well as at them, and it closes at the second edge of its clock after the reset rises.
+  // The power-on window opens 0.1 ns after the first clock edge in reset instead. From a random
+  // start state a synchronizer output can already be low, so no falling edge reaches the flops
+  // behind it and an edge-triggered simulation clears them only at that clock edge.
   always @(negedge rst_n) begin
+    if (!core_started) @(posedge clk);
     #0.1;
     if (!rst_n) core_quiet = 1'b1;
   end
 
   always @(posedge rst_n) begin
+    core_started = 1'b1;
     repeat (2) @(posedge clk);
     if (rst_n) core_quiet = 1'b0;
   end
 
   always @(negedge presetn) begin
+    if (!apb_started) @(posedge pclk);
     #0.1;
     if (!presetn) apb_quiet = 1'b1;
   end
 
   always @(posedge presetn) begin
+    apb_started = 1'b1;
     repeat (2) @(posedge pclk);
     if (presetn) apb_quiet = 1'b0;
   end
@@ -603,13 +612,13 @@ module ppc_tb;
 `endif
 
   always @(posedge clk) begin
-    if (core_armed && !core_quiet && $isunknown({chunk_tready, creq_valid, pulse_tvalid})) begin
+    if (core_armed && core_started && !core_quiet && $isunknown({chunk_tready, creq_valid, pulse_tvalid})) begin
       report_error("unknown control output in the core clock domain");
     end
   end
 
   always @(posedge pclk) begin
-    if (apb_armed && !apb_quiet && $isunknown(apb_pready)) report_error("apb_pready unknown");
+    if (apb_armed && apb_started && !apb_quiet && $isunknown(apb_pready)) report_error("apb_pready unknown");
   end
 
   // APB master
