@@ -50,6 +50,10 @@ step handoff make handoff
 step check-512-cases make check-512-cases
 step check-handoff-sdc make check-handoff-sdc
 step handoff-timing make handoff-timing
+# The same with the partitions as their views and the flow platform's copy of the kit's Liberty, as the
+# sign-off timing reads them
+step handoff-timing-views make handoff-timing HANDOFF_TIMING_PARTS=liberty \
+    HANDOFF_TIMING_LIBS="$FLOW_HOME/platforms/ihp-sg13g2/lib"
 
 echo
 for name in "${failures[@]}"; do
