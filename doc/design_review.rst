@@ -26,8 +26,12 @@ is a case that failed on the plan as it stood, with the fix now in the
      - serious
      - 8-beat chunk FIFO with credit flow, so the next header and first frame
        beat are resident in time.
-     - ``test=workload`` (``FIGURE sustained_cycles_per_kframe`` at most 3000)
-       and ``test=slow_beat`` (one beat for a partition every 4 cycles)
+     - ``test=workload`` (``FIGURE sustained_cycles_per_kframe`` at most 3000),
+       ``test=slow_beat`` (one beat for a partition every 4 cycles) and
+       ``test=interleave`` (header beats 8 cycles apart, where 7 credits give
+       3075 to 3113). With every beat at random 4 to 6 cycles even 8 credits
+       give 3075 to 3137, so the fix holds for late header beats only (see the
+       specification, "Chunk input").
    * - DR-2
      - With a ready registered on both sides of the partition boundary, a
        FIFO with three entries free keeps ready high for three more cycles and
