@@ -122,6 +122,56 @@ levels' stage scripts were merged, the top's views and the hand-off checks are i
      - 0
      - 455,200
      - `top_signoff_1.rst`_
+   * - DR-17 netlist, signals from Metal1
+     - top
+     - detailed route
+     - n/a
+     - n/a
+     - n/a
+     - 497
+     - 31 (router, Metal1 spacing)
+     - 304,117 (synthesis, scan flops)
+     - `review_fixes_1.rst`_
+   * - DR-17 netlist, signals from Metal2
+     - top
+     - GDS
+     - +0.45 (flow)
+     - 0
+     - +0.10 (flow)
+     - 2,734
+     - 0 (router)
+     - 56.2% of the band rows
+     - `review_fixes_1.rst`_
+   * - fourth full sign-off, SIGNOFF PASS
+     - partition
+     - sign-off
+     - +0.851
+     - 0
+     - +0.047
+     - 0
+     - 0
+     - 612,150
+     - `partition_signoff_4.rst`_
+   * - second full sign-off, SIGNOFF PASS
+     - top
+     - sign-off
+     - +0.442
+     - 0
+     - +0.074
+     - 0
+     - 0
+     - 344,840
+     - `top_signoff_2.rst`_
+   * - release run, ``make signoff`` on a fresh clone
+     - both
+     - sign-off
+     - +0.851 / +0.442
+     - 0
+     - +0.047 / +0.074
+     - 0
+     - 0
+     - 612,150 / 344,840
+     - `release_1.rst`_
 
 .. _partition_floorplan.rst: partition_floorplan.rst
 .. _partition_route.rst: partition_route.rst
@@ -133,3 +183,7 @@ levels' stage scripts were merged, the top's views and the hand-off checks are i
 .. _own_checks_1.rst: own_checks_1.rst
 .. _clean_rebuild_1.rst: clean_rebuild_1.rst
 .. _flow_common_1.rst: flow_common_1.rst
+.. _review_fixes_1.rst: review_fixes_1.rst
+.. _partition_signoff_4.rst: partition_signoff_4.rst
+.. _top_signoff_2.rst: top_signoff_2.rst
+.. _release_1.rst: release_1.rst

@@ -13,53 +13,57 @@ The specification is in `doc/plan.rst`, the ports and registers in `doc/interfac
 
 ## Status
 
-Both levels give SIGNOFF PASS in their whole sign-off runs (records `runs/partition_signoff_3.rst` and
-`runs/top_signoff_1.rst`), and the project's own checks pass on those layouts (`runs/own_checks_1.rst`).
-`make signoff` on a fresh clone rebuilt both levels to GDS and repeated both passes with every own check
-(`runs/clean_rebuild_1.rst`). `signoff/pending` is empty.
+Release 1.0. Both levels give SIGNOFF PASS, and the project's own checks pass on the same layouts, in the
+release run: `make signoff` on a fresh clone of commit 490e024 with an empty build folder (record
+`runs/release_1.rst`). The figures below are that run's. Later commits up to the tag `v1.0` change only
+documents and run records. `signoff/pending` is empty.
 
-The RTL is frozen at commit c6f5cf3 ("Open the configuration clock gates during reset"). A later RTL change
-needs a reason from a report, a review or a failing test, named in its commit.
+The RTL is frozen at commit 8bd8f98, which carries the partition number in the record (DR-17) and sizes the
+confidence table to its reachable gaps. A later RTL change needs a reason from a report, a review or a
+failing test, named in its commit.
 
 | target | limit | partition | top | run |
 |---|---|---|---|---|
-| setup slack, slow corner, 8.62 ns | >= 0 | +0.710 ns | +0.682 ns (flat +0.427 ns) | sign-off runs; flat timing check |
-| hold slack, fast corner | >= 0 | +0.081 ns | +0.104 ns (flat +0.064 ns) | same |
-| throughput, slowest partition | <= 3000 cycles / 1000 frames | 3000 | 3000 | testbench `test=workload` |
-| cells (estimates 17,000 and 11,000) | ceilings 34,000 and 22,000 | 33,691 at synthesis, `EMIT_LANES` = 2 | 19,133 at synthesis | sign-off runs |
-| outline, 1.5:1 | | 1,512.96 x 865.62 um, 56% at the start, 66.2% routed | die 3,158.40 x 2,105.46 um | floorplans, third sign-off run |
+| setup slack, slow corner, 8.62 ns | >= 0 | +0.851 ns | +0.442 ns (flat +0.447 ns) | sign-off runs; flat timing check |
+| hold slack, fast corner | >= 0 | +0.047 ns | +0.074 ns (flat +0.032 ns) | same |
+| throughput, slowest partition | <= 3000 cycles / 1000 frames | 3000 | 3000 | testbench `test=workload`, 64 chunks a partition |
+| cells at synthesis (estimates 17,000 and 11,000) | planned sizes 34,000 and 22,000; the check allows 1.5 times | 33,390, `EMIT_LANES` = 2 | 13,358 | sign-off runs |
+| outline, 1.5:1 | die goals 1,310,000 and 6,650,000 um2 | 1,506.72 x 861.84 um, 56% at the start, 58.3% placed | die 3,096.00 x 2,063.88 um, band rows 59.7% placed | floorplans, sign-off goals |
 | channels between partitions | <= 40 um | | 39.84 and 37.80 um | `check-floorplan-top` |
-| static IR drop, 2% + 1% | 3% | 0.090% | 0.077%, 0.167% together | sign-off runs, `check-ir` |
-| power, sustained workload | | 38.6 mW | 180 mW with the partitions | sign-off runs |
+| static IR drop, 2% + 1% | 3% | 0.090% | 0.080%, 0.170% together | sign-off runs, `check-ir` |
+| power, sustained workload, typical corner | | 42.2 mW | 188.7 mW for the whole block | sign-off runs |
 | DRC, LVS | clean | clean | clean | sign-off runs |
-| coverage, lines and branches | 90% | met (100% / 99.5% with two exclusions) | met (100% / 99.6%) | sign-off runs |
-| mutants caught, all / control | 85% / 70% | 96.7% / 95% | 93.3% / 90% | function runs |
-| grid current density | technology LEF DC limits | worst 12.4% | worst 11.5% | `check-current` |
-| 512x64 views in any netlist, LEF or GDS | none | none | none | `make check-512` |
+| coverage, lines and branches | 90% | 100% / 99.5%, no exclusion | 100% / 99.6%, no exclusion | sign-off runs |
+| mutants caught, all / control | 85% / 70% | 96.7% / 95% | 93.3% / 100% | sign-off runs |
+| grid current density | technology LEF DC limits | worst 10.8% | worst 10.5% | `check-current` |
+| 512x64 views in any netlist, LEF or GDS | none | none | none | `check-512`, and on the hand-off folder |
 
-The figures come from the runs recorded in `runs/`, at the commits that made them. SRAM timing rests on the
-kit's Liberty models. The static drops are fed at each level's own supply pins (TopMetal1 for the partition,
-TopMetal2 for the top) as ideal sources, since the block has no bumps of its own. Flat timing reads the kit's
-cell Liberty, which is about 5% slower than the copy the sign-off command loads.
+SRAM timing rests on the kit's Liberty models. The static drops are fed at each level's own supply pins
+(TopMetal1 for the partition, TopMetal2 for the top) as ideal sources, since the block has no bumps of its
+own. Flat timing reads the kit's cell Liberty, which is about 5% slower than the copy the sign-off command
+loads. The hand-off views and their checks are listed in `doc/integration.rst`.
 
 ## Known weaknesses
 
 - The sustained workload measures exactly 3000 cycles per 1000 frames against a limit of 3000. The
   recursion sets that rate, so there is no margin, and a forward that misses a segment boundary by one cycle
-  waits a whole segment (48 cycles).
-- Each partition has 33,691 cells against the 17,000 of the first estimate, and the top 19,133 against
+  waits a whole segment (48 cycles). The figure is rounded to whole cycles per chunk over 61 chunks, so it
+  cannot see a loss of less than half a cycle per chunk.
+- With header beats more than 9 cycles apart, or every beat at random 4 to 6 cycles apart, a partition no
+  longer keeps one frame per three cycles (specification, "Chunk input").
+- Each partition has 33,390 cells against the 17,000 of the first estimate, and the top 13,358 against
   11,000. The emission unit's multipliers, the array and the flops of the FIFOs, banks and skid buffers cost
-  more than estimated. Both stay under their ceilings.
-- Flat timing leaves +0.064 ns of hold at the fast corner on the chunk inputs, because the partitions'
-  registers are clocked up to 0.23 ns before the top's and the port budgets count from the mean arrival.
-- Mutants still surviving: router credits of 7 in place of 8 (seen at no port), a partition's reset
-  synchronizer flop without its reset, and two sequencer mutants that need a stall at one particular step.
-- The top's scan stitching leaves the two buffers that drove `scan_out[5:4]` before the chains were wired in
-  place with no load. The signed-off top carries them, and the flow keeps them (`scan_unread_drivers` in the
-  top's settings) until the top is signed off again.
+  more than estimated. Both stay under their planned sizes.
+- The thinnest hold margins are at SRAM inputs: +0.047 ns at a partition's checkpoint store and +0.032 ns
+  there in flat timing with the kit's Liberty.
+- Four mutants survive and were shown equivalent at the ports: a partition's reset synchronizer flop without
+  its reset (caught only by the bench's `-DPARTITION_PORTS` build), `forward_begin` inverted in the slot
+  direction, a constant bit in the emission unit's bank capture, and one bit of the array's saturation test
+  (`tb/README.rst`).
 - The written hand-off constraints hold one reference pin for both corners, while the committed ones pick
   the register nearest the mean in each session of one corner. Port paths at the corner that does not bind
   can read up to 5 ps apart (`make check-handoff-sdc`).
+- The ECO stage has been run on copies of the routed databases but has no sign-off run of its own.
 - Timing on SRAM paths rests on the kit's SRAM Liberty, and the static drops on ideal sources at each level's
   supply pins.
 
