@@ -58,10 +58,38 @@ a session, and requires every worst setup and hold slack to agree within
 0.01 ns. ``make handoff-timing`` times the top from the hand-off folder alone,
 with the partitions as their netlists and their own parasitics.
 
+Outline and pins
+================
+
+The block is a rectangle of 3,096.00 x 2,063.88 um (1.5 : 1), with the four
+partitions in a 2 x 2 array in the south and the top's band, with its two FIFO
+macros, along the north edge. Every signal pin lies in the band's height or on
+the north edge, in the order below. Side pins are on Metal3 at a 1.92 um
+pitch and north pins on Metal4 at 1.68 um. The supply pins are described under
+"Power".
+
+========= ======================================================= ========================= =====
+edge      pins, in order                                          span (um)                 count
+========= ======================================================= ========================= =====
+west      ``chunk_tvalid``, ``chunk_tready``, ``chunk_tlast``,    y = 1,860.48 to 1,998.72  73
+          ``chunk_tdest[1:0]``, ``chunk_tdata[0]`` to
+          ``chunk_tdata[63]``, ``creq_valid``, ``creq_ready``,
+          ``creq_dest[1:0]``, north to south
+east      ``pulse_tvalid``, ``pulse_tready``, ``pulse_tlast``,    y = 1,791.36 to 1,921.92  69
+          ``pulse_tid[1:0]``, ``pulse_tdata[0]`` to
+          ``pulse_tdata[63]``, north to south
+north     ``clk``, ``rst_n``, ``scan_en``, ``scan_in[5:0]``,      x = 907.20 to 1,070.16    98
+          ``scan_out[5:0]``, ``pclk``, ``presetn``, the APB
+          controls, ``apb_paddr``, ``apb_pwdata``,
+          ``apb_prdata``, west to east
+south     none
+========= ======================================================= ========================= =====
+
+The top's abstract obstructs Metal1 to TopMetal1 over the whole block, so the
+chip routes over it on TopMetal2 only, between the supply straps.
+
 Clocks and resets
 =================
-
-The clock and reset pins are on the north edge of the block.
 
 =========== ============================================================================
 port        requirement
@@ -78,10 +106,53 @@ port        requirement
 
 Both clocks must run while ``rst_n`` is low, and ``pclk`` while ``presetn`` is
 low, because each reset is seen and released through synchronizers in those
-clocks and its minimum length counts their cycles. Either reset may be asserted
-alone, and what each does is given in the interface, "Resets". The block builds
-its own clock trees, so the chip's tree ends at the ``clk`` and ``pclk`` pins and
-balances them with the insertion delay that the block's timing view gives.
+clocks and its minimum length counts their cycles. The two resets may be
+asserted and released in any order and either may be asserted alone. After
+the core reset rises, ``STATUS`` reads without ``apb_pslverr`` about 4
+``pclk`` cycles later, and after ``presetn`` rises the slave takes transfers
+again after about 4 ``pclk`` cycles. What each reset clears is given in the
+interface, "Resets".
+
+The block builds its own clock trees from the ``clk`` and ``pclk`` pins. The
+chip's tree ends at those pins and balances them with the insertion delay
+below, measured on the signed-off layouts with extracted parasitics: ``clk``
+by the flat timing check (``make check-flat``, kit Liberty) and ``pclk`` by
+``make check-skew-top``, both in the release run.
+
+============================================ ================== ==================
+clock insertion from the pin, ns              slow corner        fast corner
+============================================ ================== ==================
+``clk``, every register of the block          1.636 to 2.001     0.721 to 0.935
+``clk``, the top's own registers              1.907 to 2.001     0.800 to 0.889
+``clk``, the partitions' registers            1.636 to 1.980     0.721 to 0.935
+``pclk``, every register                      0.364 to 0.423     0.156 to 0.184
+============================================ ================== ==================
+
+The partitions' registers are clocked up to 0.26 ns (slow) and 0.09 ns (fast)
+ahead of the top's on average, which the flat timing check includes.
+
+Port budgets
+============
+
+The budgets are what the block's constraints leave outside the block. Each
+counts from the mean clock arrival at the registers, so the chip's tree must
+deliver ``clk`` and ``pclk`` with the latency above.
+
+================================= ======= ============== =============== ==================
+ports                             clock   input (ns)     output (ns)     mode
+================================= ======= ============== =============== ==================
+chunk stream and requests         clk     3.9            3.9             functional
+pulse stream                      clk     3.45           3.45            functional
+APB                               pclk    10.0           10.0            functional
+scan chains 0 to 4, ``scan_en``    clk     3.45           3.45            functional
+scan chain 5                      pclk    8.0            8.0             functional
+every port                        both    16.0           16.0            shift, 40 ns clocks
+================================= ======= ============== =============== ==================
+
+Minimum input and output delays are 0 throughout. The inputs are driven by
+``sg13g2_buf_4`` and the outputs load 20 fF in the constraints. The resets
+have no budget. Their assertion is bounded to one ``clk`` period inside the
+block, and their release is retimed by the synchronizers.
 
 Chunk stream and requests
 =========================
@@ -147,11 +218,19 @@ Power
 The block has one supply, ``VDD`` and ``VSS``. Its supply pins are horizontal
 TopMetal2 straps, 6 um wide on a 60 um pitch, in VDD and VSS pairs across the
 whole block. The chip's grid must reach them from above or at their ends. The
-block routes signals on Metal1 to TopMetal1, so TopMetal2 over it is taken
-by these straps alone. The block's 3% static IR drop limit is counted from its
+block routes signals on Metal2 to TopMetal1 in the top and Metal1 to Metal5
+inside the partitions, so TopMetal2 over it is taken by these straps alone.
+
+On the sustained workload at the typical corner (1.20 V) the block draws
+188.7 mW, about 157 mA, of which each partition takes
+42.2 mW and the top's own logic 19.8 mW (sign-off power
+checks of the release run). The static IR drop limit of 3% is counted from the
 TopMetal2 pins, with 2% inside the partitions and 1% in the top's grid down to
-the partitions' TopMetal1 pins. Drop in the chip's grid up to the TopMetal2
-pins is outside that budget.
+the partitions' TopMetal1 pins. The release run measured 0.090% in a
+partition and 0.080% in the top, 0.170% together (``make check-ir``),
+each with ideal sources at the level's own supply pins. The chip's grid from
+its bumps to the TopMetal2 pins is outside this budget and must be planned by
+the chip. Of the 3%, 2.83% is left unused by the block.
 
 Scan
 ====
@@ -163,28 +242,41 @@ chains 4 and 5 hold the top's own flops.
 ======= ==================================================== ======== ===============
 chain   path                                                 clock    flops
 ======= ==================================================== ======== ===============
-0 to 3  ``scan_in[i]`` -> ``u_part0`` -> ``u_part1`` ->      ``clk``  4,836 to 4,840
+0 to 3  ``scan_in[i]`` -> ``u_part0`` -> ``u_part1`` ->      ``clk``  4,788 to 4,792
         ``u_part2`` -> ``u_part3`` -> ``scan_out[i]``
-4       ``scan_in[4]`` -> ``scan_out[4]``                    ``clk``  4,337
+4       ``scan_in[4]`` -> ``scan_out[4]``                    ``clk``  3,265
 5       ``scan_in[5]`` -> ``scan_out[5]``                    ``pclk`` 63
 ======= ==================================================== ======== ===============
 
-The counts come from the first placed partition (1,209 or 1,210 flops a chain
-in each) and the first top placement. For shift, the tester drives
-``scan_en`` high, runs both clocks at 40 ns and holds ``rst_n`` and ``presetn``
-high. While ``scan_en`` is high every reset synchronizer holds its output
-released and every clock gate is open, so the chains never reset themselves
-and every flop shifts. In functional mode ``scan_en`` is timed as a ``clk``
-input and must be held low.
+Each partition holds 1,197 or 1,198 flops of each of its four chains. The
+counts come from the scan stitching of the release run, and ``make
+check-scan-part`` and ``check-scan-top`` shift a pattern through every chain
+and check one capture cycle. For shift, the tester drives ``scan_en`` high, runs
+both clocks at 40 ns and holds ``rst_n`` and ``presetn`` high. While
+``scan_en`` is high every reset synchronizer holds its output released and
+every clock gate is open, so the chains never reset themselves and every flop
+shifts. In functional mode ``scan_en`` must be held low. The scan ports are
+then timed as the table under "Port budgets" gives.
 
-Open results
-============
+SRAM timing
+===========
 
-Both levels pass their whole sign-off runs, and the project's own checks (flat
-timing across the hierarchy, scan shift, four-state reset, floorplan, skew,
-current density and the combined static drop) pass on the same layouts. Timing
-on every path into or out of an SRAM rests on the kit's SRAM Liberty. The
-static drops were taken with ideal sources on each level's own supply pins, so
-the chip's bump plan adds its share. Anything that falls short later stands in
-``signoff/pending`` with its figure, and the README gives the current status
-against the targets.
+Every path into or out of the 14 SRAMs (two 256x64 FIFO banks in the top, two
+256x64 emission banks and one 64x64 checkpoint store in each partition) is
+timed on the kit's SRAM Liberty at the slow, typical and fast corners. Those
+figures are only as good as that model, so the SRAM paths are estimates until
+the kit's SRAM views are confirmed. The worst such paths in the release run
+are the hold paths into the checkpoint store's address pins (+0.047 ns
+in a partition) and into the FIFO banks' data pins (+0.074 ns in the top).
+
+Status
+======
+
+Both levels give SIGNOFF PASS in the release run, and the project's own
+checks (flat timing across the hierarchy, scan shift and capture, four-state
+reset, floorplans, skew, current density, the combined static drop, the views
+and the 512x64 check of the hand-off) pass on the same layouts. The figures in
+these notes come from that run, recorded in the runs folder as the release
+record. Timing on every path into or out of an SRAM rests on the kit's SRAM
+Liberty (see "SRAM timing"), and the static drops on ideal sources at each
+level's own supply pins.
