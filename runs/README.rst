@@ -172,6 +172,16 @@ levels' stage scripts were merged, the top's views and the hand-off checks are i
      - 0
      - 612,150 / 344,840
      - `release_1.rst`_
+   * - antenna deck with diodes counted per layer, release GDS
+     - both
+     - DRC (antenna only)
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - 0 / 0
+     - n/a
+     - `antenna_strict_1.rst`_
 
 .. _partition_floorplan.rst: partition_floorplan.rst
 .. _partition_route.rst: partition_route.rst
@@ -187,3 +197,4 @@ levels' stage scripts were merged, the top's views and the hand-off checks are i
 .. _partition_signoff_4.rst: partition_signoff_4.rst
 .. _top_signoff_2.rst: top_signoff_2.rst
 .. _release_1.rst: release_1.rst
+.. _antenna_strict_1.rst: antenna_strict_1.rst

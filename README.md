@@ -14,7 +14,7 @@ The specification is in `doc/plan.rst`, the ports and registers in `doc/interfac
 ## Status
 
 Release 1.0. Both levels give SIGNOFF PASS, and the project's own checks pass on the same layouts, in the
-release run: `make signoff` on a fresh clone of commit 490e024 with an empty build folder (record
+release run: `make signoff` on a fresh clone of commit 0361221 with an empty build folder (record
 `runs/release_1.rst`). The figures below are that run's. Later commits up to the tag `v1.0` change only
 documents and run records. `signoff/pending` is empty.
 
@@ -63,6 +63,8 @@ loads. The hand-off views and their checks are listed in `doc/integration.rst`.
 - The written hand-off constraints hold one reference pin for both corners, while the committed ones pick
   the register nearest the mean in each session of one corner. Port paths at the corner that does not bind
   can read up to 5 ps apart (`make check-handoff-sdc`).
+- At the partition, the sign-off command's `rtl` item compares 321 of 15,279 points (registers of the
+  log-sum-exp array) on 20,000 random cycles rather than by a full proof, and says so in a note.
 - The ECO stage has been run on copies of the routed databases but has no sign-off run of its own.
 - Timing on SRAM paths rests on the kit's SRAM Liberty, and the static drops on ideal sources at each level's
   supply pins.
