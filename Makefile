@@ -61,11 +61,11 @@ SETUP := $(call sum,flow/common/setup.tcl flow/$(PART)/settings.tcl $(PART_FUNC_
 # a stage sources one.
 SWAP_SCRIPTS := flow/common/scan_swap.tcl flow/common/scan.tcl
 PLACE_SCRIPTS := flow/common/place.tcl
-STITCH_SCRIPTS := flow/common/scan_stitch.tcl flow/common/scan.tcl flow/common/supply.tcl
-CTS_SCRIPTS := flow/common/cts.tcl flow/common/supply.tcl
-GROUTE_SCRIPTS := flow/common/groute.tcl flow/common/supply.tcl
+STITCH_SCRIPTS := flow/common/scan_stitch.tcl flow/common/scan.tcl flow/common/supply.tcl flow/common/report.tcl
+CTS_SCRIPTS := flow/common/cts.tcl flow/common/supply.tcl flow/common/report.tcl
+GROUTE_SCRIPTS := flow/common/groute.tcl flow/common/supply.tcl flow/common/report.tcl
 ROUTE_SCRIPTS := flow/common/route.tcl flow/common/supply.tcl
-FINISH_SCRIPTS := flow/common/finish.tcl
+FINISH_SCRIPTS := flow/common/finish.tcl flow/common/report.tcl
 VIEW_SCRIPTS := flow/common/views.tcl
 
 $(PART_BUILD)/floorplan.odb: $(call sum,$(NETLIST) flow/$(PART)/floorplan.tcl) $(SETUP)

@@ -4,6 +4,7 @@ set flow_corners {slow fast}
 source $::env(FLOW_DIR)/common/setup.tcl
 source $::env(FLOW_DIR)/$::env(DESIGN_NAME)/settings.tcl
 source $::env(FLOW_DIR)/common/supply.tcl
+source $::env(FLOW_DIR)/common/report.tcl
 
 set_routing_layers -signal $signal_layers
 estimate_parasitics -placement
@@ -57,13 +58,7 @@ check_supplies
 
 # Timing after the tree
 estimate_parasitics -placement
-set timing_report $::env(RESULTS_DIR)/cts_timing.rpt
-report_checks -path_delay max -group_path_count 5 -format full_clock_expanded -fields {slew cap fanout} > $timing_report
-report_checks -path_delay min -group_path_count 5 -format full_clock_expanded >> $timing_report
-report_check_types -max_slew -max_capacitance -max_fanout -violators >> $timing_report
-report_worst_slack -max
-report_worst_slack -min
-report_tns
+report_stage_timing cts
 report_check_types -max_slew -max_capacitance -max_fanout -violators
 
 write_db $::env(RESULTS_DIR)/cts.odb

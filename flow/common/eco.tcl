@@ -5,6 +5,7 @@ set flow_corners {slow fast}
 source $::env(FLOW_DIR)/common/setup.tcl
 source $::env(FLOW_DIR)/$::env(DESIGN_NAME)/settings.tcl
 source $::env(FLOW_DIR)/common/supply.tcl
+source $::env(FLOW_DIR)/common/report.tcl
 
 if {[info exists ::env(ROUTE_THREADS)]} {
     set_thread_count $::env(ROUTE_THREADS)
@@ -172,16 +173,8 @@ write_verilog -remove_cells $fill_cells $::env(RESULTS_DIR)/eco.v
 
 # Timing on the extracted wires
 extract_parasitics -ext_model_file $::env(FLOW_HOME)/platforms/ihp-sg13g2/rcx_patterns.rules -for_timing
-set timing_report $::env(RESULTS_DIR)/eco_timing.rpt
-report_checks -path_delay max -group_path_count 5 -format full_clock_expanded -fields {slew cap fanout} \
-    > $timing_report
-report_checks -path_delay min -group_path_count 5 -format full_clock_expanded >> $timing_report
-report_check_types -max_slew -max_capacitance -max_fanout -violators >> $timing_report
 puts "eco: timing after"
-report_worst_slack -max
-report_worst_slack -min
-report_tns
-report_check_types -max_slew -max_capacitance -max_fanout -violators
+report_stage_timing eco
 
 puts "eco: cells added [llength $added], removed [llength $removed], resized [llength $resized], moved [llength $moved]"
 puts "eco: nets rerouted $rerouted, antenna rounds $antenna_rounds"

@@ -6,6 +6,7 @@ set flow_corners {slow fast}
 source $::env(FLOW_DIR)/common/setup.tcl
 source $::env(FLOW_DIR)/$::env(DESIGN_NAME)/settings.tcl
 source $::env(FLOW_DIR)/common/supply.tcl
+source $::env(FLOW_DIR)/common/report.tcl
 
 # Diodes at the boundary
 # The checker sees the wires of one level only, so each level puts diodes where the other level's wires land.
@@ -47,14 +48,6 @@ check_supplies
 
 # Timing on the routes
 estimate_parasitics -global_routing
-set timing_report $::env(RESULTS_DIR)/groute_timing.rpt
-report_checks -path_delay max -group_path_count 5 -format full_clock_expanded -fields {slew cap fanout} > $timing_report
-report_checks -path_delay min -group_path_count 5 -format full_clock_expanded >> $timing_report
-report_check_types -max_slew -max_capacitance -max_fanout -violators >> $timing_report
-report_clock_skew >> $timing_report
-report_worst_slack -max
-report_worst_slack -min
-report_tns
-report_check_types -max_slew -max_capacitance -max_fanout -violators
+report_stage_timing groute
 
 write_db $::env(RESULTS_DIR)/groute.odb

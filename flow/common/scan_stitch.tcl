@@ -3,6 +3,7 @@
 source $::env(FLOW_DIR)/common/setup.tcl
 source $::env(FLOW_DIR)/$::env(DESIGN_NAME)/settings.tcl
 source $::env(FLOW_DIR)/common/supply.tcl
+source $::env(FLOW_DIR)/common/report.tcl
 source $::env(FLOW_DIR)/common/scan.tcl
 
 # Chain order
@@ -85,13 +86,7 @@ if {[string trim $timing_setup] ne ""} {
     puts stderr "stitch: the timing setup is not clean"
     exit 1
 }
-set timing_report $::env(RESULTS_DIR)/place_timing.rpt
-report_checks -path_delay max -group_path_count 5 -format full_clock_expanded -fields {slew cap fanout} > $timing_report
-report_checks -path_delay min -group_path_count 3 >> $timing_report
-report_tns >> $timing_report
-report_worst_slack -max
-report_worst_slack -min
-report_tns
+report_stage_timing place
 
 write_db $::env(RESULTS_DIR)/place.odb
 write_def $::env(RESULTS_DIR)/place.def
