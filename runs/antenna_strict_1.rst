@@ -10,7 +10,8 @@ level's ``antenna_diodes.tcl``). This run checks that they serve.
 
 We ran a copy of the kit's antenna deck, edited at run time outside the repository, in which a diode
 counts for a layer's ratio only when it is joined through that layer or those below it. Both GDS files
-came from the release run (``release_1.rst``, commit 0361221). KLayout 0.30.8 in batch mode, one run
+came from the first release run (``release_1.rst``, commit 0361221). They are equal byte for byte to those of
+the second release run, at commit 058bc1e. KLayout 0.30.8 in batch mode, one run
 per level, side by side:
 
 ========= ======================= ========== ===========

@@ -1,40 +1,47 @@
 Release run
 ===========
 
-This is the run behind release 1.0. ``make signoff`` was started on a fresh clone of commit 0361221 with
+This is the run behind release 1.0. ``make signoff`` was started on a fresh clone of commit 058bc1e with
 no build folder, in an environment that held only ``PATH``, ``PDK_ROOT``, ``FLOW_HOME``, ``PYTHON_EXE`` and
 an empty ``HOME``. It rebuilt both levels from their sources to GDS, ran the sign-off command at the
-partition and then at the top, ran the project's own checks and built the hand-off. It took 79 minutes of
+partition and then at the top, ran the project's own checks and built the hand-off. It took 62 minutes of
 wall time on 15 cores (sign-off at 8 jobs, layout stages at 4 threads).
 
 ::
 
-    PASS part-layout (119 s)
-    PASS part-signoff (2054 s)
-    PASS top-layout (90 s)
-    PASS top-signoff (1697 s)
-    PASS check-512 (2 s)
-    PASS check-floorplan (1 s)
+    PASS part-layout (108 s)
+    PASS part-signoff (1574 s)
+    PASS top-layout (46 s)
+    PASS top-signoff (1261 s)
+    PASS check-512 (1 s)
+    PASS check-floorplan (2 s)
     PASS check-floorplan-top (5 s)
-    PASS check-scan-part (4 s)
-    PASS check-scan-top (11 s)
-    PASS check-reset-part (2 s)
+    PASS check-scan-part (3 s)
+    PASS check-scan-top (10 s)
+    PASS check-reset-part (1 s)
     PASS check-reset-top (2 s)
-    PASS check-skew-part (5 s)
-    PASS check-skew-top (6 s)
-    PASS check-flat (24 s)
+    PASS check-skew-part (4 s)
+    PASS check-skew-top (4 s)
+    PASS check-flat (19 s)
     PASS check-current (12 s)
-    PASS check-ir (1 s)
+    PASS check-ir (0 s)
     PASS check-views-part (1 s)
-    PASS check-views-top (12 s)
+    PASS check-views-top (9 s)
     PASS check-views-cases (2 s)
-    PASS handoff (11 s)
+    PASS handoff (10 s)
     PASS check-512-cases (1 s)
-    PASS check-handoff-sdc (276 s)
-    PASS handoff-timing (362 s)
-    PASS handoff-timing-views (42 s)
+    PASS check-handoff-sdc (249 s)
+    PASS handoff-timing (350 s)
+    PASS handoff-timing-views (37 s)
 
     24 passed, 0 failed
+
+An earlier run of the same command on a fresh clone of commit 0361221 also passed 24 of 24 steps, in
+79 minutes, with the same verdicts and figures. Between the two commits, the only change to what ``make signoff`` runs
+is that five copies of the stages' timing-report commands became one procedure (``flow/common/report.tcl``).
+The other commits between them change the CI entry and run records. The
+second run's GDS files are equal byte for byte to the first run's, and so are the hand-off file sizes and
+the outputs of the timing, skew, scan, current and drop checks.
 
 Verdicts
 --------
@@ -164,6 +171,14 @@ copy, so it reads lower: func setup +0.297 ns at the slow corner and hold +0.032
 (inside a partition, at the checkpoint SRAM), shift setup +2.168 ns. This second session is not within 1%
 of the signed-off setup slack, and we do not claim it is. It shows the margin an integrator has who times
 the block flat with the kit's own Liberty.
+
+CI
+--
+
+``.ci/run`` ran on a fresh clone of commit 058bc1e under ``env -i`` with an empty ``HOME``. It passed
+10 of 10 steps in 17 minutes. On the same kind of clone of 0361221 it had stopped at the partition's
+floorplan, because ``FLOW_HOME`` was unset (``can't read "::env(FLOW_HOME)"``). Since commit 3ba6fd5 the
+entry falls back to the installed flow scripts, in the same way as for ``PDK_ROOT``.
 
 Not checked
 -----------

@@ -14,7 +14,7 @@ The specification is in `doc/plan.rst`, the ports and registers in `doc/interfac
 ## Status
 
 Release 1.0. Both levels give SIGNOFF PASS, and the project's own checks pass on the same layouts, in the
-release run: `make signoff` on a fresh clone of commit 0361221 with an empty build folder (record
+release run: `make signoff` on a fresh clone of commit 058bc1e with an empty build folder (record
 `runs/release_1.rst`). The figures below are that run's. Later commits up to the tag `v1.0` change only
 documents and run records. `signoff/pending` is empty.
 
