@@ -250,7 +250,8 @@ requested and the partitions have called it.
 Access types:
 
 * rw: read and write at any time.
-* ro: a write is ignored and completes without error.
+* ro: a write completes with ``apb_pslverr`` and changes nothing. Release 1.0
+  ignored such a write and completed it without an error.
 * rw1c: writing 1 clears a bit. An event in the same cycle as the clearing
   write leaves its bit set, so no error is lost.
 * rw*: a write takes effect only while ``STATUS[4]`` is 1. At any other time it

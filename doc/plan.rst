@@ -378,7 +378,9 @@ a four-phase request and acknowledge, with both signals passed through
 1. The ``pclk`` side latches address, write and data into hold registers and
    raises req.
 2. The ``clk`` side sees req, does the access, latches read data and error into
-   a hold register and raises ack.
+   a hold register and raises ack. The error is set for an unmapped address, for
+   a table write while the tables are closed, and for a write to a read-only
+   register. Release 1.0 took a read-only write without an error.
 3. The ``pclk`` side sees ack, completes the transfer (``apb_pready`` for one
    cycle) and drops req.
 4. The ``clk`` side sees req low and drops ack. The ``pclk`` side takes a new
