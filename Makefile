@@ -239,3 +239,6 @@ handoff: $(PART_BUILD)/final.gds $(TOP_BUILD)/final.gds views-part views-top $(H
 # Every level to GDS, the sign-off command at each, and the project's own checks
 signoff:
 	bash scripts/signoff_all.sh
+
+# Release 1.1, an ECO on the routed top
+include flow/ppc_top_eco/eco.mk
