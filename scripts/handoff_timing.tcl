@@ -125,3 +125,25 @@ report_checks -path_delay max -digits 4
 report_checks -path_delay min -digits 4
 puts [format "handoff_timing: %s %s %s setup %.4f ns, hold %.4f ns, setup tns %.4f ns, hold tns %.4f ns" \
     $level $mode $corner $setup $hold [total_negative_slack -max] [total_negative_slack -min]]
+
+# Worst functional path of the logic itself
+# In functional mode the scan ports are static, and a scan flop's scan data and enable pins carry no function,
+# so the worst setup path that touches none of them shows the margin of the design's own logic.
+if {$mode eq "func"} {
+    set scan_pins {^(scan_(in|out)\[\d+\]|scan_en|.*/(SCD|SCE)|u_part\d/scan_(in\[\d+\]|en))$}
+    set logic_path ""
+    foreach path [find_timing_paths -path_delay max -group_path_count 5000 -endpoint_path_count 1 -sort_by_slack] {
+        set start [get_full_name [get_property $path startpoint]]
+        set end [get_full_name [get_property $path endpoint]]
+        if {[regexp $scan_pins $start] || [regexp $scan_pins $end]} continue
+        set logic_path $path
+        break
+    }
+    if {$logic_path eq ""} {
+        fail "no functional path among the worst 5000 endpoints"
+    }
+    set logic_slack [get_property $logic_path slack]
+    report_checks -path_delay max -through [get_pins $end] -digits 4
+    puts [format "handoff_timing: %s %s %s logic setup %.4f ns from %s to %s" $level $mode $corner \
+        $logic_slack $start $end]
+}

@@ -1,5 +1,5 @@
 #!/usr/bin/env bash
-# Checks run at every landing: function at both levels, the partition through global placement,
+# Checks run at every landing: function at both levels and of the ECO, the partition through global placement,
 # equivalence of its placed netlist, early constraint checks and the floorplan checks
 set -uo pipefail
 cd "$(dirname "$0")/.."
@@ -52,6 +52,11 @@ step model python3 model/test_model.py
 # Function: lock, design, bench, mutants and coverage at both levels (coverage since the RTL freeze)
 step part-function signoff_only signoff/ppc_part.toml lock,design,bench,mutants,coverage build/ci-part-function
 step top-function signoff_only signoff/ppc_top.toml lock,design,bench,mutants,coverage build/ci-top-function
+
+# Release 1.1 on its patched copy: lock, design and bench. Its mutants and coverage run in make signoff,
+# because with them this run would pass its time.
+step eco-src make eco-src
+step eco-function signoff_only signoff/ppc_top_eco.toml lock,design,bench build/ci-eco-function
 
 # Partition through global placement, with the flow's own checks
 step place-part make place-part

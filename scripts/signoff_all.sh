@@ -1,5 +1,6 @@
 #!/usr/bin/env bash
-# Every level from its sources to GDS, the sign-off command at each level, then the project's own checks
+# Every level from its sources to GDS, the release 1.1 ECO, the sign-off command at each level and on the ECO,
+# and the project's own checks
 set -uo pipefail
 cd "$(dirname "$0")/.."
 
@@ -54,6 +55,20 @@ step handoff-timing make handoff-timing
 # sign-off timing reads them
 step handoff-timing-views make handoff-timing HANDOFF_TIMING_PARTS=liberty \
     HANDOFF_TIMING_LIBS="$FLOW_HOME/platforms/ihp-sg13g2/lib"
+
+# Release 1.1: the ECO on the routed top, its sign-off, the own checks on its layout and its hand-off, which
+# ends with the 512x64 check
+step eco-layout make gds-eco views-eco
+step eco-signoff level signoff/ppc_top_eco.toml ppc_top_eco
+for check in check-flat-eco check-floorplan-eco check-scan-eco check-reset-eco check-skew-eco check-current-eco \
+        check-ir-eco; do
+    step "$check" make "$check"
+done
+step handoff-eco make handoff-eco
+step check-handoff-sdc-eco make check-handoff-sdc-eco
+step handoff-timing-eco make handoff-timing-eco HANDOFF_TIMING_PARTS=liberty \
+    HANDOFF_TIMING_LIBS="$FLOW_HOME/platforms/ihp-sg13g2/lib"
+step check-512-eco make check-512-eco
 
 echo
 for name in "${failures[@]}"; do
