@@ -27,3 +27,17 @@ ppc_top,setup_slack_ns,0.441748
 ppc_top,synth_cells,13358
 ppc_top,timed_endpoints,19376
 ppc_top,wire_length_um,1.72712e+06
+ppc_top_eco,bench_sustained_cycles_per_kframe,3000
+ppc_top_eco,cell_area_um2,344848
+ppc_top_eco,core_area_um2,785432
+ppc_top_eco,die_area_um2,6.38977e+06
+ppc_top_eco,excepted_endpoints,2478
+ppc_top_eco,exceptions,12
+ppc_top_eco,hold_slack_ns,0.07388
+ppc_top_eco,max_delays_ns,8.62
+ppc_top_eco,period_ns,8.62
+ppc_top_eco,power_mw,188.657
+ppc_top_eco,setup_slack_ns,0.441685
+ppc_top_eco,synth_cells,13388
+ppc_top_eco,timed_endpoints,19376
+ppc_top_eco,wire_length_um,1.72737e+06

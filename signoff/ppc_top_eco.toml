@@ -35,3 +35,9 @@ max = 0
 [[goal]]
 figure = "nets_rerouted"
 max = 26
+
+# The 1.1 change undone in the patched copy: the bench must see read-only writes complete without an error
+[[fault]]
+name = "read_only_error_dropped"
+build = 'sed -i "s/ || (hold_write && read_only);/;/" build/ppc_top_eco/src/rtl/ppc_core_regs.sv'
+fails = "bench"
