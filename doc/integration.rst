@@ -58,6 +58,29 @@ a session, and requires every worst setup and hold slack to agree within
 0.01 ns. ``make handoff-timing`` times the top from the hand-off folder alone,
 with the partitions as their netlists and their own parasitics.
 
+Release 1.1
+-----------
+
+Release 1.1 refuses APB writes to the read-only registers with ``apb_pslverr``
+(interface, "APB registers"). It is an ECO on the 1.0 top's routed database,
+and ``make handoff-eco`` gathers its views into ``build/handoff-1.1`` by the
+same rules as above. Between the two hand-offs:
+
+=============================== ===============================================================
+view                            change from 1.0 to 1.1
+=============================== ===============================================================
+``ppc_part.*``                  none, the same files
+``ppc_top.lef``                 none, equal byte for byte, so pins, outline and obstructions
+                                stay
+``ppc_top.<corner>.lib``        same pins and arcs; delays and constraints move by at most
+                                2.1 ps at the slow and 0.9 ps at the fast corner
+``ppc_top.gds``, ``.v``,        three new gates and two removed ones beside the register file,
+``.spef``                       with the nets that they touch rerouted
+``ppc_top.<mode>.sdc``          written again on the ECO database, same commands
+=============================== ===============================================================
+
+The figures are from the release run of 1.1 (``runs/eco_1.rst``).
+
 Outline and pins
 ================
 

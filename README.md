@@ -77,11 +77,14 @@ which is the project's sign-off: only its SIGNOFF PASS counts as signed off.
 
 | command | what it does |
 |---|---|
-| `make check` | the test command: model self-test, testbench, mutants and coverage at both levels, the partition through global placement with the floorplan and 512x64 checks, equivalence of the placed netlist, early constraint checks at both levels |
-| `make signoff` | both levels from their sources to GDS, the sign-off command at the partition and then the top, the project's own checks and the hand-off views |
+| `make check` | the test command: model self-test, testbench, mutants and coverage at both levels, lock, design and testbench of the 1.1 ECO top, the partition through global placement with the floorplan and 512x64 checks, equivalence of the placed netlist, early constraint checks at both levels |
+| `make signoff` | both levels from their sources to GDS, the sign-off command at the partition and then the top, the project's own checks and the hand-off views, then the 1.1 ECO with its sign-off (mutants and coverage of the patched RTL included), own checks and hand-off, ending with the 512x64 check on that hand-off |
 | `make gds-part views-part`, `make gds-top views-top` | each level's flow to GDS (stages `place-`, `route-`, `gds-`) and its abstract and Liberty views |
 | `make handoff` | GDS, LEF, Liberty, netlist, SPEF and written SDC of both levels under `build/handoff`, with the partition check of the top's GDS and the 512x64 check of every expected file |
-| `make handoff-timing` | the top's setup and hold of each mode from the hand-off folder alone, one corner a session |
+| `make handoff-timing` | the top's setup and hold of each mode from the hand-off folder alone, one corner a session, and in functional mode the worst setup path that touches no scan port or scan pin |
+| `make gds-eco views-eco` | release 1.1: the patched copy of RTL and testbench (`eco/*.patch`), its synthesis, the changed cones, the ECO stage on the routed 1.0 top, GDS and views |
+| `make handoff-eco` | the 1.1 hand-off under `build/handoff-1.1`, with the partition files of 1.0 and the top from the ECO |
+| `make check-flat-eco`, `check-floorplan-eco`, `check-scan-eco`, `check-reset-eco`, `check-skew-eco`, `check-current-eco`, `check-ir-eco`, `check-handoff-sdc-eco`, `handoff-timing-eco`, `check-512-eco` | the project's own checks on the ECO layout and its hand-off |
 | `make check-flat`, `check-floorplan-top`, `check-scan-part`, `check-scan-top`, `check-reset-part`, `check-reset-top`, `check-skew-part`, `check-skew-top`, `check-current`, `check-ir`, `check-views-part`, `check-views-top`, `check-handoff-sdc` | the project's own checks of what the sign-off command does not measure |
 | `make check-current-cases`, `check-views-cases`, `check-512-cases` | those checks on a planted fault, which they must refuse, and on a good case |
 
