@@ -143,7 +143,8 @@ if {$mode eq "func"} {
         fail "no functional path among the worst 5000 endpoints"
     }
     set logic_slack [get_property $logic_path slack]
-    report_checks -path_delay max -through [get_pins $end] -digits 4
+    set logic_end [get_property $logic_path endpoint]
+    report_checks -path_delay max -to $logic_end -digits 4
     puts [format "handoff_timing: %s %s %s logic setup %.4f ns from %s to %s" $level $mode $corner \
         $logic_slack $start $end]
 }
