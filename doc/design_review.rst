@@ -168,3 +168,13 @@ is a case that failed on the plan as it stood, with the fix now in the
        the FIFO.
      - ``test=workload`` and ``test=random`` check bits 39:38 against
        ``pulse_tid``; top synthesis and placement figures in the runs table
+   * - DR-18
+     - No record showed the margin of the top's own functional logic, because
+       the worst functional setup path starts at the ``scan_en`` port, which
+       is static in functional mode.
+     - minor
+     - No constraint change. The hand-off timing session also reports the
+       worst functional setup path that touches no scan port or scan pin
+       (+0.573 ns at the slow corner, FIFO read data to the skid register,
+       in 1.0 and 1.1).
+     - ``make handoff-timing``, ``handoff-timing-eco``; ``runs/eco_1.rst``
