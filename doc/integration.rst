@@ -76,7 +76,10 @@ view                            change from 1.0 to 1.1
                                 2.1 ps at the slow and 0.9 ps at the fast corner
 ``ppc_top.gds``, ``.v``,        three new gates and two removed ones beside the register file,
 ``.spef``                       with the nets that they touch rerouted
-``ppc_top.<mode>.sdc``          written again on the ECO database, same commands
+``ppc_top.<mode>.sdc``          written again on the ECO database, same commands and budgets;
+                                the ``pclk`` ports count from ``u_apb_regs.hold_wdata[8]`` in
+                                place of ``u_apb_regs.apb_prdata[6]``, now the register nearest
+                                the mean ``pclk`` arrival
 =============================== ===============================================================
 
 The figures are from the release run of 1.1 (``runs/eco_1.rst``).

@@ -182,6 +182,26 @@ levels' stage scripts were merged, the top's views and the hand-off checks are i
      - 0 / 0
      - n/a
      - `antenna_strict_1.rst`_
+   * - release 1.1 ECO, first whole sign-off (``--record``)
+     - ECO top
+     - sign-off
+     - +0.442
+     - 0
+     - +0.074
+     - 0
+     - 0
+     - 344,848
+     - `eco_1.rst`_
+   * - release 1.1 run, ``make signoff`` on a fresh clone
+     - partition, 1.0 top, ECO top
+     - sign-off
+     - +0.851 / +0.442 / +0.442
+     - 0
+     - +0.047 / +0.074 / +0.074
+     - 0
+     - 0
+     - 612,150 / 344,836 / 344,848
+     - `release_1_1.rst`_
 
 .. _partition_floorplan.rst: partition_floorplan.rst
 .. _partition_route.rst: partition_route.rst
@@ -198,3 +218,5 @@ levels' stage scripts were merged, the top's views and the hand-off checks are i
 .. _top_signoff_2.rst: top_signoff_2.rst
 .. _release_1.rst: release_1.rst
 .. _antenna_strict_1.rst: antenna_strict_1.rst
+.. _eco_1.rst: eco_1.rst
+.. _release_1_1.rst: release_1_1.rst

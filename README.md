@@ -13,21 +13,41 @@ The specification is in `doc/plan.rst`, the ports and registers in `doc/interfac
 
 ## Status
 
-Release 1.0. Both levels give SIGNOFF PASS, and the project's own checks pass on the same layouts, in the
-release run: `make signoff` on a fresh clone of commit 058bc1e with an empty build folder (record
-`runs/release_1.rst`). The figures below are that run's. Later commits up to the tag `v1.0` change only
-documents and run records. `signoff/pending` is empty.
+Release 1.1. A write to a read-only register now completes with `apb_pslverr` (interface, "APB
+registers"). The change is a functional ECO on the 1.0 top's routed database: the patched RTL and testbench
+are `eco/rtl.patch` and `eco/tb.patch`, applied to a copy under `build/`, and the stage adds three gates,
+removes two and locks every other cell (`runs/eco_1.rst`). The partitions did not change. In the release
+run, `make signoff` on a fresh clone of commit 616f077 with an empty build folder, the partition, the 1.0
+top and the ECO top all give SIGNOFF PASS, and the project's own checks pass on the 1.0 and ECO layouts
+(`runs/release_1_1.rst`):
 
-The RTL is frozen at commit 8bd8f98, which carries the partition number in the record (DR-17) and sizes the
-confidence table to its reachable gaps. A later RTL change needs a reason from a report, a review or a
-failing test, named in its commit.
+    SIGNOFF PASS ppc_part: 30 passed; not applicable: frozen, rebuilt, levels, faults
+    SIGNOFF PASS ppc_top: 31 passed; not applicable: frozen, rebuilt, faults
+    SIGNOFF PASS ppc_top_eco: 33 passed; not applicable: rebuilt
 
-| target | limit | partition | top | run |
+| ECO figure | goal | result |
+|---|---|---|
+| cells added | <= 6 | 3 |
+| cells removed | <= 3 | 2 (listed under `except` of `[frozen]`) |
+| cells resized, moved | 0, 0 | 0, 0 |
+| nets rerouted | <= 26 | 16 |
+| `[frozen]` ports, pins, pin order, outline, clock tree, placement | unchanged | unchanged |
+
+Release 1.0 (record `runs/release_1.rst`, commit 058bc1e) is still rebuilt by `make`, because the RTL under
+`rtl/` (frozen at commit 8bd8f98) and the 1.0 flow scripts stay as released. CI runs the ECO top's lock,
+design and testbench items. Its mutants and coverage on the patched RTL run in `make signoff`, because with
+them CI would run well past its 20 minutes (it took 22 minutes without them, beside the release run).
+`signoff/pending` is empty.
+
+The table gives the targets in the release run of 1.1. The top's figures hold for both 1.0 and the ECO top
+unless the column shows two values.
+
+| target | limit | partition | top, 1.0 / 1.1 | run |
 |---|---|---|---|---|
-| setup slack, slow corner, 8.62 ns | >= 0 | +0.851 ns | +0.442 ns (flat +0.447 ns) | sign-off runs; flat timing check |
+| setup slack, slow corner, 8.62 ns | >= 0 | +0.851 ns | +0.442 ns (flat +0.447 ns); without scan ports and pins +0.573 ns | sign-off runs; flat timing check; hand-off timing |
 | hold slack, fast corner | >= 0 | +0.047 ns | +0.074 ns (flat +0.032 ns) | same |
 | throughput, slowest partition | <= 3000 cycles / 1000 frames | 3000 | 3000 | testbench `test=workload`, 64 chunks a partition |
-| cells at synthesis (estimates 17,000 and 11,000) | planned sizes 34,000 and 22,000; the check allows 1.5 times | 33,390, `EMIT_LANES` = 2 | 13,358 | sign-off runs |
+| cells at synthesis (estimates 17,000 and 11,000) | planned sizes 34,000 and 22,000; the check allows 1.5 times | 33,390, `EMIT_LANES` = 2 | 13,358 / 13,388 (the patched RTL resynthesized) | sign-off runs |
 | outline, 1.5:1 | die goals 1,310,000 and 6,650,000 um2 | 1,506.72 x 861.84 um, 56% at the start, 58.3% placed | die 3,096.00 x 2,063.88 um, band rows 59.7% placed | floorplans, sign-off goals |
 | channels between partitions | <= 40 um | | 39.84 and 37.80 um | `check-floorplan-top` |
 | static IR drop, 2% + 1% | 3% | 0.090% | 0.080%, 0.170% together | sign-off runs, `check-ir` |
@@ -65,7 +85,15 @@ loads. The hand-off views and their checks are listed in `doc/integration.rst`.
   can read up to 5 ps apart (`make check-handoff-sdc`).
 - At the partition, the sign-off command's `rtl` item compares 321 of 15,279 points (registers of the
   log-sum-exp array) on 20,000 random cycles rather than by a full proof, and says so in a note.
-- The ECO stage has been run on copies of the routed databases but has no sign-off run of its own.
+- The release 1.1 ECO finds its changed cones by simulating both netlists on 65,536 random values, not by
+  proof. The sign-off `equiv` check of the ECO netlist against the resynthesized one is the proof.
+- The shift-mode setup path from the APB hold address into the configuration bus lost 37 ps in the ECO
+  (+2.370 to +2.334 ns), because the new gates load two address-decode nets.
+- The read data of a refused read-only write is the register's contents, as for other writes, and the
+  testbench leaves it unchecked. A write in the first `pclk` cycle after `presetn` is refused by the
+  core-in-reset flag in both releases, so that step cannot tell them apart.
+- The timing ECO stage (`flow/common/eco.tcl`) still has no sign-off run of its own. The functional ECO
+  stage of release 1.1 (`flow/ppc_top_eco/patch.tcl`) has one.
 - Timing on SRAM paths rests on the kit's SRAM Liberty, and the static drops on ideal sources at each level's
   supply pins.
 
