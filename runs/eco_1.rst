@@ -26,8 +26,9 @@ output, and every endpoint is compared (register, macro and kept-module inputs, 
 
 The changed cone is taken from the new netlist back to the first nets whose values some net of the 1.0
 netlist also has. That leaves three gates (``sg13g2_o21ai_1``, ``sg13g2_a221oi_1``, ``sg13g2_nand2_1``)
-joined to eight nets that the layout already has. This is the patch's synthesized size, and the goals below
-were derived from it before the release run.
+joined to eight nets that the layout already has. This is the patch's synthesized size. The goals below
+follow from it by the formulas in the table. They were written after a trial of the stage on a copy of the
+database, whose figures they then bounded, and before the first whole ECO sign-off run.
 
 The ECO stage
 -------------
@@ -44,7 +45,7 @@ pins changed::
     eco: fill cleared 32, fill placed 39
     eco: nets rewired 11
     eco: antenna rounds 0
-    eco: runtime 4 s
+    eco: runtime 5 s
 
 The router's first pass left 7 spacing and short markers on Metal2 and Metal3 and the second cleared them.
 The removed gates are the 1.0 next-state cone of ``error_hold`` (``_20452_`` fed ``_20454_``, which fed the
@@ -133,6 +134,11 @@ What failed on the way
 - ``check-floorplan-eco`` at first failed ("2 plain, 2 off the chains") because it named the synchronizers
   from the resynthesized netlist, where one reset synchronizer module carries another name
   (``ppc_reset_sync$1``). The layout keeps the 1.0 cells, so the check reads the 1.0 netlist.
+- The hand-off timing session's new report of the worst functional path first crashed the timer, because
+  it read the path's slack after printing the path, and then stopped at a path that ends at the
+  partition's ``pls_data`` output port. That second fault stopped the first start of the release run
+  (``release_1_1.rst``). The session now reads every property before the report and reports to the
+  endpoint object.
 - ``cones.py`` was seen to refuse two equal netlists ("cones: no endpoint changed", exit 1).
 
 Not checked
