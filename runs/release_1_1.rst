@@ -136,8 +136,10 @@ The 512x64 check ended the run::
     check_no_512x64: 22 of 22 expected files present
     check_no_512x64: 6 views scanned, 0 with the 512x64 macro
 
-Not run
--------
+Other runs
+----------
 
-The strict antenna deck (``antenna_strict_1.rst``) was not run on the 1.1 GDS. The CI entry was run on a
-clean clone of commit 545aae6, in a bare environment and beside this run: 12 passed, 0 failed, in 22 minutes.
+The strict antenna deck of ``antenna_strict_1.rst`` was run on the 1.1 top GDS of this run, by hand and
+outside ``make signoff``. It found 0 violations in 30 minutes, as on the 1.0 GDS. The CI entry was run on
+clean clones in a bare environment: at commit 545aae6, beside this run, 12 passed and 0 failed in 22
+minutes, and at commit 118ed4c, beside the antenna run, 12 passed and 0 failed in 22 minutes.
