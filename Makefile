@@ -2,7 +2,6 @@
 
 PART := ppc_part
 BUILD := build
-PART_BUILD := $(BUILD)/$(PART)
 KIT := $(BUILD)/kit
 STAMPS := $(BUILD)/stamps
 
@@ -18,6 +17,26 @@ PART_FUNC_SDC := constraints/$(PART).func.sdc
 
 include tools/tools.mk
 -include $(KIT)/memories.mk
+
+# Speed grade
+# The 116 MHz grade of releases 1.0 and 1.1 needs no setting. GRADE=133 builds the 7.5 ns grade of release 1.2
+# in folders of its own, from the 1.1 sources, with the grade's flow settings read after each level's own.
+GRADE ?=
+ifeq ($(GRADE),)
+GRADE_SUFFIX :=
+GRADE_HANDOFF := handoff
+unexport CLK_PERIOD FLOW_GRADE
+else ifeq ($(GRADE),133)
+GRADE_SUFFIX := _133
+GRADE_HANDOFF := handoff-1.2
+export CLK_PERIOD := 7.5
+export FLOW_GRADE := 133
+else
+$(error GRADE names no speed grade: $(GRADE))
+endif
+GRADE_SETTINGS = $(if $(GRADE),flow/$(1)/grade_$(GRADE).tcl)
+PART_LEVEL := $(PART)$(GRADE_SUFFIX)
+PART_BUILD := $(BUILD)/$(PART_LEVEL)
 
 .PHONY: synth-part floorplan-part place-part route-part gds-part views-part check-floorplan check-512 clean FORCE
 .DELETE_ON_ERROR:
@@ -55,7 +74,8 @@ export DESIGN_NAME := $(PART)
 export NETLIST := $(PART_BUILD)/synth/$(PART).v
 export SDC_FILE := $(PART_FUNC_SDC)
 
-SETUP := $(call sum,flow/common/setup.tcl flow/$(PART)/settings.tcl $(PART_FUNC_SDC) $(ROUTER_FILES)) $(KIT_VIEWS)
+SETUP := $(call sum,flow/common/setup.tcl flow/$(PART)/settings.tcl $(call GRADE_SETTINGS,$(PART)) $(PART_FUNC_SDC) \
+	$(ROUTER_FILES)) $(KIT_VIEWS)
 
 # Stage scripts that both levels run, each with the common files it sources. A level adds its own hook where
 # a stage sources one.
@@ -132,7 +152,8 @@ $(PART_VIEWS)/$(PART).views.sdc: $(call sum,$(PART_FUNC_SDC))
 	@mkdir -p $(@D)
 	grep -v '^set_driving_cell' $(PART_FUNC_SDC) > $@
 
-$(PART_VIEWS)/$(PART).%.lib: $(PART_BUILD)/route.odb $(PART_VIEWS)/$(PART).views.sdc $(call sum,$(VIEW_SCRIPTS))
+$(PART_VIEWS)/$(PART).%.lib: $(PART_BUILD)/route.odb $(PART_VIEWS)/$(PART).views.sdc \
+		$(call sum,$(VIEW_SCRIPTS) flow/$(PART)/settings.tcl $(call GRADE_SETTINGS,$(PART)))
 	INPUT_DB=$< VIEW_CORNER=$* VIEWS_DIR=$(PART_VIEWS) SDC_FILE=$(PART_VIEWS)/$(PART).views.sdc \
 		$(call route_stage,flow/common/views.tcl,$(PART_VIEWS)/$*.log)
 
@@ -148,7 +169,7 @@ views-part: $(addprefix $(PART_VIEWS)/$(PART).,$(addsuffix .lib,$(PART_CORNERS))
 # as they are. ECO_PART_DIR and ECO_PART_SDC point it at a copy of the database and other constraints.
 ECO_PART_DIR ?= $(PART_BUILD)
 ECO_PART_SDC ?= $(PART_FUNC_SDC)
-ECO_PART_PARASITICS ?= $(BUILD)/signoff/$(PART)/parasitics
+ECO_PART_PARASITICS ?= $(BUILD)/signoff/$(PART_LEVEL)/parasitics
 .PHONY: eco-part
 eco-part:
 	@test -s $(ECO_PART_DIR)/route.odb || { echo "eco: no routed database in $(ECO_PART_DIR)"; exit 1; }
@@ -184,9 +205,9 @@ check:
 # command's last whole run of the level (HANDOFF_PART_RUN and HANDOFF_TOP_RUN can name another run folder).
 # The constraints are the committed ones as the timer resolves them on the routed database with those
 # parasitics, so that they read without the sign-off command's procedures.
-HANDOFF := $(BUILD)/handoff
-HANDOFF_PART_RUN ?= $(BUILD)/signoff/$(PART)
-HANDOFF_TOP_RUN ?= $(BUILD)/signoff/$(TOP)
+HANDOFF := $(BUILD)/$(GRADE_HANDOFF)
+HANDOFF_PART_RUN ?= $(BUILD)/signoff/$(PART_LEVEL)
+HANDOFF_TOP_RUN ?= $(BUILD)/signoff/$(TOP_LEVEL)
 HANDOFF_MODES := func shift
 HANDOFF_PVTS := slow_1p08V_125C typ_1p20V_25C fast_1p32V_m40C
 HANDOFF_FILES := $(foreach level,$(PART) $(TOP),$(addprefix $(level).,gds lef v $(addsuffix .lib,$(PART_CORNERS)) \

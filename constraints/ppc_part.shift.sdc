@@ -8,8 +8,11 @@ set_clock_uncertainty -setup 0.260 [get_clocks clk]
 set_clock_uncertainty -hold 0.050 [get_clocks clk]
 
 # Test mode
-# Shifting runs with scan_en high throughout.
-set_case_analysis 1 [get_ports scan_en]
+if {![info exists ::env(SCAN_CAPTURE)] || $::env(SCAN_CAPTURE) ne "shift"} {
+    # Shifting runs with scan_en high throughout. Where the capture cycle also runs on the shift clock
+    # (SCAN_CAPTURE=shift), scan_en is left free instead, so that its change is timed here.
+    set_case_analysis 1 [get_ports scan_en]
+}
 # The core reset stays inactive during shift so that the chains hold their data.
 set_case_analysis 1 [get_ports rst_n]
 
@@ -32,6 +35,10 @@ set_input_delay {*}$outside -max $port_delay [get_ports {scan_in[*]}]
 set_input_delay {*}$outside -min 0.000 [get_ports {scan_in[*]}]
 set_output_delay {*}$outside -max $port_delay [get_ports {scan_out[*]}]
 set_output_delay {*}$outside -min 0.000 [get_ports {scan_out[*]}]
+if {[info exists ::env(SCAN_CAPTURE)] && $::env(SCAN_CAPTURE) eq "shift"} {
+    set_input_delay {*}$outside -max $port_delay [get_ports scan_en]
+    set_input_delay {*}$outside -min 0.000 [get_ports scan_en]
+}
 
 # Functional ports
 # The scan multiplexers ignore these in shift, but the flops' setup arcs are not conditional, so they keep

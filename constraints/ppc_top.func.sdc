@@ -1,7 +1,14 @@
 # ppc_top, functional mode
 
 # Clocks
-create_clock -name clk -period 8.62 [get_ports clk]
+# The 116 MHz grade runs at 8.62 ns, and a faster grade gives its period in CLK_PERIOD. The port budgets are
+# the neighbours' own delays and stay as they are.
+if {[info exists ::env(CLK_PERIOD)]} {
+    set clk_period $::env(CLK_PERIOD)
+} else {
+    set clk_period 8.62
+}
+create_clock -name clk -period $clk_period [get_ports clk]
 create_clock -name pclk -period 20.0 [get_ports pclk]
 set_clock_uncertainty -setup 0.26 [all_clocks]
 set_clock_uncertainty -hold 0.05 [all_clocks]
@@ -61,21 +68,26 @@ set_output_delay {*}$apb -min 0.0 [get_ports {scan_out[5]}]
 # scan_en is left free here, so the shift paths it selects are timed and hold-repaired with the functional ones.
 set_input_delay {*}$core -max 3.45 [get_ports scan_en]
 set_input_delay {*}$core -min 0.0 [get_ports scan_en]
+if {[info exists ::env(SCAN_CAPTURE)] && $::env(SCAN_CAPTURE) eq "shift"} {
+    # The capture cycle runs on the shift clock, so the shift mode times the enable's change and this mode
+    # holds it low. The layout flow leaves SCAN_CAPTURE unset, so that shift paths still get hold repair.
+    set_case_analysis 0 [get_ports scan_en]
+}
 
 # Resets
 set_input_delay {*}$core 0.0 [get_ports rst_n]
 set_input_delay {*}$apb 0.0 [get_ports presetn]
 # Both resets are asserted asynchronously and released through synchronizers. Their paths are bounded to one
 # core clock period, so an assertion reaches every flop within a cycle.
-set_max_delay 8.62 -ignore_clock_latency -from [get_ports {rst_n presetn}]
+set_max_delay $clk_period -ignore_clock_latency -from [get_ports {rst_n presetn}]
 # The release is retimed by the reset synchronizers, so the reset ports have no hold requirement.
 set_false_path -hold -from [get_ports {rst_n presetn}]
 
 # Crossings between clk and pclk
 # The APB request and acknowledge cross through two-flop synchronizers, and the hold registers stay stable while
 # they do. Each crossing is therefore bounded to one core clock period instead of being timed as a synchronous path.
-set_max_delay 8.62 -ignore_clock_latency -from [get_clocks clk] -to [get_clocks pclk]
-set_max_delay 8.62 -ignore_clock_latency -from [get_clocks pclk] -to [get_clocks clk]
+set_max_delay $clk_period -ignore_clock_latency -from [get_clocks clk] -to [get_clocks pclk]
+set_max_delay $clk_period -ignore_clock_latency -from [get_clocks pclk] -to [get_clocks clk]
 # The receiving side samples only after the synchronized handshake, so no hold check applies across the clocks.
 set_false_path -hold -from [get_clocks clk] -to [get_clocks pclk]
 set_false_path -hold -from [get_clocks pclk] -to [get_clocks clk]

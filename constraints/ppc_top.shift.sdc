@@ -13,8 +13,11 @@ set_timing_derate -late 1.05 -cell_delay
 set_timing_derate -late 1.05 -net_delay
 
 # Test controls
-# Shifting holds the enable high for the whole pattern.
-set_case_analysis 1 [get_ports scan_en]
+if {![info exists ::env(SCAN_CAPTURE)] || $::env(SCAN_CAPTURE) ne "shift"} {
+    # Shifting holds the enable high for the whole pattern. Where the capture cycle also runs on the shift
+    # clock (SCAN_CAPTURE=shift), scan_en is left free instead, so that its change is timed here.
+    set_case_analysis 1 [get_ports scan_en]
+}
 # The tester keeps both resets inactive while it shifts, so the reset synchronizers never clear a chain.
 set_case_analysis 1 [get_ports {rst_n presetn}]
 
@@ -39,6 +42,10 @@ set_input_delay {*}$apb -max 16.0 [get_ports {scan_in[5]}]
 set_input_delay {*}$apb -min 0.0 [get_ports {scan_in[5]}]
 set_output_delay {*}$apb -max 16.0 [get_ports {scan_out[5]}]
 set_output_delay {*}$apb -min 0.0 [get_ports {scan_out[5]}]
+if {[info exists ::env(SCAN_CAPTURE)] && $::env(SCAN_CAPTURE) eq "shift"} {
+    set_input_delay {*}$core -max 16.0 [get_ports scan_en]
+    set_input_delay {*}$core -min 0.0 [get_ports scan_en]
+}
 
 # Functional ports
 # The tester holds them while it shifts, and they keep the same 40% share of the shift period.
@@ -56,10 +63,15 @@ set_output_delay {*}$apb -max 16.0 $apb_out
 set_output_delay {*}$apb -min 0.0 $apb_out
 
 # Crossings between clk and pclk
+if {[info exists ::env(CLK_PERIOD)]} {
+    set core_period $::env(CLK_PERIOD)
+} else {
+    set core_period 8.62
+}
 # No chain mixes the clocks. The functional crossings still pass two-flop synchronizers with the data held stable,
-# so each keeps its functional bound of one core clock period.
-set_max_delay 8.62 -ignore_clock_latency -from [get_clocks clk] -to [get_clocks pclk]
-set_max_delay 8.62 -ignore_clock_latency -from [get_clocks pclk] -to [get_clocks clk]
+# so each keeps its functional bound of one core clock period (8.62 ns, or the grade's CLK_PERIOD).
+set_max_delay $core_period -ignore_clock_latency -from [get_clocks clk] -to [get_clocks pclk]
+set_max_delay $core_period -ignore_clock_latency -from [get_clocks pclk] -to [get_clocks clk]
 # The receiving side samples only after the synchronized handshake, so no hold check applies across the clocks.
 set_false_path -hold -from [get_clocks clk] -to [get_clocks pclk]
 set_false_path -hold -from [get_clocks pclk] -to [get_clocks clk]

@@ -1,11 +1,11 @@
 # Project checks that the sign-off command leaves to the project
 
-CHECKS_DIR := $(BUILD)/checks
+CHECKS_DIR := $(BUILD)/checks$(GRADE_SUFFIX)
 SIGNOFF_DIR := $(BUILD)/signoff
 CHECK_PART_NETLIST ?= $(PART_BUILD)/place.v
-CHECK_TOP_NETLIST ?= $(BUILD)/ppc_top/synth/ppc_top.v
+CHECK_TOP_NETLIST ?= $(TOP_NETLIST)
 CHECK_SIM = SIM_CHECK='$(SIM_CHECK)' python3
-CHECK_RTL := $(sort $(wildcard rtl/*.sv))
+CHECK_RTL := $(sort $(filter-out $(TOP_RTL),$(wildcard rtl/*.sv)) $(TOP_SOURCES))
 
 .PHONY: check-scan-part check-reset-part check-reset-top check-skew-part check-current check-current-cases check-ir \
 	check-flat check-floorplan-top check-scan-top check-skew-top check-views-part check-views-top check-views-cases \
@@ -23,8 +23,8 @@ check-reset-part: $(PART_BUILD)/place.def
 		--work $(CHECKS_DIR)/reset_part_netlist
 
 check-reset-top: $(CHECK_TOP_NETLIST) $(PART_BUILD)/place.def
-	$(CHECK_SIM) scripts/reset_xsim.py --top ppc_top --rtl $(CHECK_RTL) --work $(CHECKS_DIR)/reset_top_rtl
-	$(CHECK_SIM) scripts/reset_xsim.py --top ppc_top --netlist $(CHECK_TOP_NETLIST) $(CHECK_PART_NETLIST) \
+	$(CHECK_SIM) scripts/reset_xsim.py --top $(TOP) --rtl $(CHECK_RTL) --work $(CHECKS_DIR)/reset_top_rtl
+	$(CHECK_SIM) scripts/reset_xsim.py --top $(TOP) --netlist $(CHECK_TOP_NETLIST) $(CHECK_PART_NETLIST) \
 		--work $(CHECKS_DIR)/reset_top_netlist
 
 # Clock insertion delay and skew on the routed partition, one corner a session
@@ -37,10 +37,10 @@ check-skew-part: $(PART_BUILD)/route.odb
 
 # Supply grid current density, from the sign-off runs' current reports
 check-current:
-	python3 scripts/current_density.py --current $(SIGNOFF_DIR)/$(PART)/ir/*.current.csv \
+	python3 scripts/current_density.py --current $(SIGNOFF_DIR)/$(PART_LEVEL)/ir/*.current.csv \
 		--def $(PART_BUILD)/final.def --lef $(TECH_LEF) --block-lef $(SRAM_LEF)
-	python3 scripts/current_density.py --current $(SIGNOFF_DIR)/ppc_top/ir/*.current.csv \
-		--def $(BUILD)/ppc_top/final.def --lef $(TECH_LEF) --block-lef $(SRAM_LEF) $(PART_BUILD)/views/$(PART).lef
+	python3 scripts/current_density.py --current $(SIGNOFF_DIR)/$(TOP_LEVEL)/ir/*.current.csv \
+		--def $(TOP_BUILD)/final.def --lef $(TECH_LEF) --block-lef $(SRAM_LEF) $(PART_BUILD)/views/$(PART).lef
 
 # The current check on a grid of our own, once within its limits and once over
 check-current-cases:
@@ -51,12 +51,12 @@ check-current-cases:
 
 # Static drop of both levels together
 check-ir:
-	python3 scripts/ir_total.py $(SIGNOFF_DIR)/$(PART)/report.json $(SIGNOFF_DIR)/ppc_top/report.json
+	python3 scripts/ir_total.py $(SIGNOFF_DIR)/$(PART_LEVEL)/report.json $(SIGNOFF_DIR)/$(TOP_LEVEL)/report.json
 
 # Flat timing of the top with the partitions' own netlists and parasitics, one mode and corner a session.
 # Every session runs, and the summary gathers them before the verdict.
-FLAT_TOP_DIR ?= $(SIGNOFF_DIR)/$(TOP)
-FLAT_PART_DIR ?= $(SIGNOFF_DIR)/$(PART)
+FLAT_TOP_DIR ?= $(SIGNOFF_DIR)/$(TOP_LEVEL)
+FLAT_PART_DIR ?= $(SIGNOFF_DIR)/$(PART_LEVEL)
 FLAT_SDC_DIR ?= constraints
 FLAT_SESSIONS := func.slow func.fast shift.slow shift.fast
 FLAT_RESULTS := $(addprefix $(CHECKS_DIR)/flat/,$(addsuffix .txt,$(FLAT_SESSIONS)))

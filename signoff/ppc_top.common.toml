@@ -1,27 +1,13 @@
-# Top-level sign-off settings of release 1.0 and of the release 1.1 ECO
+# Top-level sign-off settings of every release and speed grade
 
 # Four partitions and the top in one layout: the decks and extraction take several times a partition's time
 patience = 3
-
-[[mode]]
-name = "func"
-sdc = ["constraints/ppc_top.func.sdc"]
-
-[[mode]]
-name = "shift"
-sdc = ["constraints/ppc_top.shift.sdc"]
 
 [[macro]]
 name = "RM_IHPSG13_1P_256x64_c2_bm_bist"
 
 [[macro]]
 name = "RM_IHPSG13_1P_64x64_c2_bm_bist"
-
-[[macro]]
-name = "ppc_part"
-lef = "build/ppc_part/views/ppc_part.lef"
-gds = "build/ppc_part/final.gds"
-lib = { slow = "build/ppc_part/views/ppc_part.slow.lib", typical = "build/ppc_part/views/ppc_part.typ.lib", fast = "build/ppc_part/views/ppc_part.fast.lib" }
 
 [platform]
 lef = ["$PDK_ROOT/ihp-sg13g2/libs.ref/sg13g2_stdcell/lef/sg13g2_tech.lef", "$PDK_ROOT/ihp-sg13g2/libs.ref/sg13g2_stdcell/lef/sg13g2_stdcell.lef"]

@@ -1,5 +1,5 @@
 # Top-level sign-off configuration
-include = ["signoff/ppc_top.limits.toml", "signoff/ppc_top.common.toml"]
+include = ["signoff/ppc_top.limits.toml", "signoff/ppc_top.common.toml", "signoff/ppc_top.grade_116.toml"]
 design = "design.json"
 
 [files]

@@ -1,5 +1,5 @@
 # Release 1.1: the read-only write error as a functional ECO on the 1.0 top's routed database
-include = ["signoff/ppc_top.limits.toml", "signoff/ppc_top.common.toml"]
+include = ["signoff/ppc_top.limits.toml", "signoff/ppc_top.common.toml", "signoff/ppc_top.grade_116.toml"]
 design = "designs/ppc_top_eco.json"
 
 [files]

@@ -47,7 +47,7 @@ report_clock_latency -clocks clk
 
 # Repairs at both corners
 repair_design
-repair_timing -setup
+repair_timing -setup -setup_margin $setup_margin
 repair_timing -hold -hold_margin $hold_margin
 detailed_placement
 check_placement -verbose

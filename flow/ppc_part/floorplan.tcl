@@ -76,6 +76,10 @@ set core_area [expr {$cell_area / $part_utilization + $blocked_area}]
 set aspect [expr {$part_start_width / $part_start_height}]
 set core_width [snap_up [expr {sqrt($core_area * $aspect)}] $site_width]
 set core_height [snap_up [expr {$core_area / $core_width}] $row_height]
+# A grade that keeps an earlier outline names its core size.
+if {[info exists part_core_size]} {
+    lassign $part_core_size core_width core_height
+}
 set least_width [expr {$macro_width + 2 * $halo + 100.0}]
 set least_height [expr {$stack_height + 2 * $halo + 100.0}]
 if {$core_width < $least_width || $core_height < $least_height} {

@@ -54,6 +54,7 @@ set clock_buffer sg13g2_buf_8
 # The SRAM inputs ask for the most hold at the slow corner, and a 0.1 ns margin keeps them met once the
 # wires are extracted.
 set hold_margin 0.10
+set setup_margin 0.0
 
 # Global route
 # Metal2 and Metal3 are kept for pin access and short hops, the upper layers carry the long wires.
@@ -72,3 +73,9 @@ set fill_cells {sg13g2_fill_8 sg13g2_fill_4 sg13g2_fill_2 sg13g2_fill_1}
 # between them, where the top routes its signals over the partition.
 set views_abstract_options {}
 set views_free_layers {}
+
+# Speed grade
+# A faster grade of the same design keeps these settings and changes some of them in a file of its own.
+if {[info exists ::env(FLOW_GRADE)]} {
+    source $::env(FLOW_DIR)/ppc_part/grade_$::env(FLOW_GRADE).tcl
+}

@@ -55,6 +55,10 @@ set band_area [expr {$cell_area / $top_band_utilization + $fifo_area}]
 set width_base [expr {$top_aspect * (2 * $core_bottom + $array_height) - 2 * $core_left}]
 set band_height [expr {(sqrt($width_base ** 2 + 4 * $top_aspect * $band_area) - $width_base) / (2 * $top_aspect)}]
 set band_height [expr {max($band_height, ($array_width + 2 * $core_left) / $top_aspect - 2 * $core_bottom - $array_height)}]
+# A grade that keeps an earlier outline names its die height, and the band takes what the array leaves.
+if {[info exists top_die_height]} {
+    set band_height [expr {$top_die_height - 2 * $core_bottom - $array_height}]
+}
 set core_height [snap_up [expr {$array_height + $band_height}] $top_row_height]
 set band_height [expr {$core_height - $array_height}]
 set die_height [expr {2 * $core_bottom + $core_height}]

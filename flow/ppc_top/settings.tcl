@@ -73,6 +73,7 @@ set clock_buffer sg13g2_buf_8
 # Timing repair
 # The FIFO macros ask for the most hold at the slow corner, and 0.1 ns keeps them met once extracted.
 set hold_margin 0.10
+set setup_margin 0.0
 
 # Global route
 # TopMetal1 carries the long wires over the partitions. Metal2 and Metal3 are kept for pin access in the band.
@@ -92,3 +93,9 @@ set fill_cells {sg13g2_fill_8 sg13g2_fill_4 sg13g2_fill_2 sg13g2_fill_1}
 # TopMetal2 straps are the supply pins, and the chip may route between them.
 set views_abstract_options {-bloat_occupied_layers}
 set views_free_layers {TopMetal2}
+
+# Speed grade
+# A faster grade of the same design keeps these settings and changes some of them in a file of its own.
+if {[info exists ::env(FLOW_GRADE)]} {
+    source $::env(FLOW_DIR)/ppc_top/grade_$::env(FLOW_GRADE).tcl
+}

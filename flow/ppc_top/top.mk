@@ -1,11 +1,14 @@
 # ppc_top build rules, included by the Makefile after tools/tools.mk
 
 TOP := ppc_top
-TOP_BUILD := $(BUILD)/$(TOP)
+TOP_LEVEL := $(TOP)$(GRADE_SUFFIX)
+TOP_BUILD := $(BUILD)/$(TOP_LEVEL)
 TOP_RTL := $(addprefix rtl/,ppc_top.sv ppc_chunk_router.sv ppc_chunk_requests.sv ppc_pulse_merge.sv \
 	ppc_record_skid.sv ppc_apb_regs.sv ppc_core_regs.sv ppc_reset_sync.sv ppc_sync.sv ppc_sram_256x64.sv \
 	ppc_clock_gate.sv)
 TOP_FUNC_SDC := constraints/$(TOP).func.sdc
+# A faster grade implements release 1.1, so it reads the patched copy that the ECO's rules make.
+TOP_SOURCES := $(if $(GRADE),$(addprefix $(BUILD)/ppc_top_eco/src/,$(TOP_RTL)),$(TOP_RTL))
 TOP_NETLIST := $(TOP_BUILD)/synth/$(TOP).v
 
 # Partition views
@@ -31,9 +34,9 @@ $(addprefix $(TOP_BUILD)/placeholder/$(PART).,lef slow.lib typ.lib fast.lib v) &
 # Synthesis, with the partitions as instances of their timing view
 synth-top: $(TOP_NETLIST)
 
-$(TOP_NETLIST): $(call sum,$(TOP_RTL) $(TOP_FUNC_SDC) tools/synth.tcl $(TOP_PART_LIB) $(TOP_PART_LEF)) $(KIT_VIEWS)
+$(TOP_NETLIST): $(call sum,$(TOP_SOURCES) $(TOP_FUNC_SDC) tools/synth.tcl $(TOP_PART_LIB) $(TOP_PART_LEF)) $(KIT_VIEWS)
 	@mkdir -p $(@D)
-	SYNTH_TOP=$(TOP) SYNTH_RTL="$(TOP_RTL)" SYNTH_SDC=$(TOP_FUNC_SDC) SYNTH_OUT=$(@D) \
+	SYNTH_TOP=$(TOP) SYNTH_RTL="$(TOP_SOURCES)" SYNTH_SDC=$(TOP_FUNC_SDC) SYNTH_OUT=$(@D) \
 		SYNTH_LIBS="$(STDCELL_SLOW_LIB) $(SRAM_SLOW_LIB) $(TOP_PART_LIB)" SYNTH_TECH_LEF=$(TECH_LEF) \
 		SYNTH_LEFS="$(STDCELL_LEF) $(SRAM_LEF) $(TOP_PART_LEF)" \
 		$(SYNTH_TOOL) tools/synth.tcl > $(TOP_BUILD)/synth.log 2>&1 || { tail -30 $(TOP_BUILD)/synth.log; exit 1; }
@@ -42,7 +45,7 @@ $(TOP_NETLIST): $(call sum,$(TOP_RTL) $(TOP_FUNC_SDC) tools/synth.tcl $(TOP_PART
 TOP_ENV = DESIGN_NAME=$(TOP) RESULTS_DIR=$(TOP_BUILD) KIT_TCL=$(KIT)/memories.tcl NETLIST=$(TOP_NETLIST) \
 	SDC_FILE=$(TOP_FUNC_SDC) PART_LEF=$(TOP_PART_LEF) PART_LIB=$(TOP_PART_LIB)
 TOP_PART_LIBS := $(foreach corner,$(PART_CORNERS),$(subst .slow.lib,.$(corner).lib,$(TOP_PART_LIB)))
-TOP_SETUP := $(call sum,flow/common/setup.tcl flow/ppc_top/settings.tcl $(TOP_FUNC_SDC) $(TOP_PART_LEF) \
+TOP_SETUP := $(call sum,flow/common/setup.tcl flow/ppc_top/settings.tcl $(call GRADE_SETTINGS,$(TOP)) $(TOP_FUNC_SDC) $(TOP_PART_LEF) \
 	$(TOP_PART_LIBS) $(ROUTER_FILES)) $(KIT_VIEWS)
 
 $(TOP_BUILD)/floorplan.odb: $(call sum,$(TOP_NETLIST) flow/ppc_top/floorplan.tcl flow/common/scan.tcl) $(TOP_SETUP)
@@ -123,7 +126,8 @@ $(TOP_VIEWS)/$(TOP).views.sdc: $(call sum,$(TOP_FUNC_SDC))
 	@mkdir -p $(@D)
 	grep -v '^set_driving_cell' $(TOP_FUNC_SDC) > $@
 
-$(TOP_VIEWS)/$(TOP).%.lib: $(TOP_BUILD)/route.odb $(TOP_VIEWS)/$(TOP).views.sdc $(call sum,$(VIEW_SCRIPTS))
+$(TOP_VIEWS)/$(TOP).%.lib: $(TOP_BUILD)/route.odb $(TOP_VIEWS)/$(TOP).views.sdc \
+		$(call sum,$(VIEW_SCRIPTS) flow/$(TOP)/settings.tcl $(call GRADE_SETTINGS,$(TOP)))
 	$(TOP_ENV) INPUT_DB=$< VIEW_CORNER=$* VIEWS_DIR=$(TOP_VIEWS) SDC_FILE=$(TOP_VIEWS)/$(TOP).views.sdc \
 		$(call route_stage,flow/common/views.tcl,$(TOP_VIEWS)/$*.log)
 
@@ -138,7 +142,7 @@ views-top: $(addprefix $(TOP_VIEWS)/$(TOP).,$(addsuffix .lib,$(PART_CORNERS)) le
 # ECO_TOP_SDC point it at a copy of the database and other constraints.
 ECO_TOP_DIR ?= $(TOP_BUILD)
 ECO_TOP_SDC ?= $(TOP_FUNC_SDC)
-ECO_TOP_PARASITICS ?= $(BUILD)/signoff/$(TOP)/parasitics
+ECO_TOP_PARASITICS ?= $(BUILD)/signoff/$(TOP_LEVEL)/parasitics
 .PHONY: eco-top
 eco-top:
 	@test -s $(ECO_TOP_DIR)/route.odb || { echo "eco: no routed database in $(ECO_TOP_DIR)"; exit 1; }
