@@ -25,10 +25,13 @@ GRADE ?=
 ifeq ($(GRADE),)
 GRADE_SUFFIX :=
 GRADE_HANDOFF := handoff
-unexport CLK_PERIOD FLOW_GRADE
+GRADE_SIGNOFF_ENV :=
+unexport CLK_PERIOD FLOW_GRADE SCAN_CAPTURE
 else ifeq ($(GRADE),133)
 GRADE_SUFFIX := _133
 GRADE_HANDOFF := handoff-1.2
+# Sessions that time the layout as the sign-off does capture on the shift clock. The layout stages do not.
+GRADE_SIGNOFF_ENV := SCAN_CAPTURE=shift
 export CLK_PERIOD := 7.5
 export FLOW_GRADE := 133
 else
@@ -221,14 +224,14 @@ HANDOFF_SDC_SPEF = $(addprefix $(1)/parasitics/,slow_1p08V_125C.spef fast_1p32V_
 $(PART_BUILD)/handoff/$(PART).%.sdc: $(PART_BUILD)/route.odb $(call HANDOFF_SDC_SPEF,$(HANDOFF_PART_RUN)) \
 		$(call sum,constraints/$(PART).%.sdc scripts/write_handoff_sdc.tcl flow/common/setup.tcl)
 	@mkdir -p $(@D)
-	INPUT_DB=$< SDC_FILE=constraints/$(PART).$*.sdc PARASITICS_DIR=$(HANDOFF_PART_RUN)/parasitics \
+	$(GRADE_SIGNOFF_ENV) INPUT_DB=$< SDC_FILE=constraints/$(PART).$*.sdc PARASITICS_DIR=$(HANDOFF_PART_RUN)/parasitics \
 		HANDOFF_SDC=$@ $(call route_stage,scripts/write_handoff_sdc.tcl,$(@D)/$*.log)
 	@grep "^handoff_sdc:" $(@D)/$*.log
 
 $(TOP_BUILD)/handoff/$(TOP).%.sdc: $(TOP_BUILD)/route.odb $(call HANDOFF_SDC_SPEF,$(HANDOFF_TOP_RUN)) \
 		$(call sum,constraints/$(TOP).%.sdc scripts/write_handoff_sdc.tcl flow/common/setup.tcl)
 	@mkdir -p $(@D)
-	$(TOP_ENV) INPUT_DB=$< SDC_FILE=constraints/$(TOP).$*.sdc PARASITICS_DIR=$(HANDOFF_TOP_RUN)/parasitics \
+	$(TOP_ENV) $(GRADE_SIGNOFF_ENV) INPUT_DB=$< SDC_FILE=constraints/$(TOP).$*.sdc PARASITICS_DIR=$(HANDOFF_TOP_RUN)/parasitics \
 		HANDOFF_SDC=$@ $(call route_stage,scripts/write_handoff_sdc.tcl,$(@D)/$*.log)
 	@grep "^handoff_sdc:" $(@D)/$*.log
 
@@ -258,8 +261,13 @@ handoff: $(PART_BUILD)/final.gds $(TOP_BUILD)/final.gds views-part views-top $(H
 	@ls -l $(HANDOFF)
 
 # Every level to GDS, the sign-off command at each, and the project's own checks
+.PHONY: signoff-133
 signoff:
 	bash scripts/signoff_all.sh
+
+# The 133 MHz grade alone, for work in progress
+signoff-133:
+	bash scripts/signoff_all.sh 133
 
 # Release 1.1, an ECO on the routed top
 include flow/ppc_top_eco/eco.mk

@@ -20,7 +20,7 @@ asynchronously. Both streams follow AXI4-Stream: a beat transfers on a rising
 =================== ===== ===== ====================================================
 port                dir   width meaning
 =================== ===== ===== ====================================================
-``clk``             in    1     core clock, 116 MHz
+``clk``             in    1     core clock, 116 MHz (133 MHz in the 1.2 grade)
 ``rst_n``           in    1     core reset, active low
 ``pclk``            in    1     APB clock, 50 MHz, asynchronous to ``clk``
 ``presetn``         in    1     APB reset, active low
@@ -417,6 +417,14 @@ high, every reset synchronizer holds its output released, so a value shifted
 through the chains never resets the logic behind it. The tester must still
 hold ``rst_n`` and ``presetn`` high while it shifts. The synchronizer flops are
 left out of the chains.
+
+The capture cycle is timed differently in the two speed grades. In the 116 MHz
+grade the capture paths are timed at the core clock. In the 133 MHz grade of
+release 1.2 they are timed at the shift clock only. The tester lowers
+``scan_en`` after the last shift edge, gives a single capture edge 40 ns after
+that shift edge, and raises ``scan_en`` before the next shift edge. Each
+capture pulses ``clk`` or ``pclk``, never both, because the paths between the
+two clocks are bounded as crossings and not timed as synchronous paths.
 
 The clocks of three groups of registers are gated, because they load only on
 rare writes. These are each partition's configuration registers, each of the

@@ -22,7 +22,7 @@ check-reset-part: $(PART_BUILD)/place.def
 	$(CHECK_SIM) scripts/reset_xsim.py --top $(PART) --netlist $(CHECK_PART_NETLIST) \
 		--work $(CHECKS_DIR)/reset_part_netlist
 
-check-reset-top: $(CHECK_TOP_NETLIST) $(PART_BUILD)/place.def
+check-reset-top: $(CHECK_TOP_NETLIST) $(PART_BUILD)/place.def $(TOP_SOURCES)
 	$(CHECK_SIM) scripts/reset_xsim.py --top $(TOP) --rtl $(CHECK_RTL) --work $(CHECKS_DIR)/reset_top_rtl
 	$(CHECK_SIM) scripts/reset_xsim.py --top $(TOP) --netlist $(CHECK_TOP_NETLIST) $(CHECK_PART_NETLIST) \
 		--work $(CHECKS_DIR)/reset_top_netlist
@@ -67,7 +67,7 @@ check-flat: $(KIT)/memories.mk
 	for session in $(FLAT_SESSIONS); do \
 		result=$(CHECKS_DIR)/flat/$$session; \
 		rm -f $$result.txt; \
-		( FLAT_MODE=$${session%.*} FLAT_CORNER=$${session#*.} FLAT_SUMMARY=$$result.txt \
+		( $(GRADE_SIGNOFF_ENV) FLAT_MODE=$${session%.*} FLAT_CORNER=$${session#*.} FLAT_SUMMARY=$$result.txt \
 			FLAT_TOP_DIR=$(FLAT_TOP_DIR) FLAT_PART_DIR=$(FLAT_PART_DIR) \
 			FLAT_SDC=$(FLAT_SDC_DIR)/$(TOP).$${session%.*}.sdc \
 			$(call route_stage,scripts/flat_timing.tcl,$$result.log) ) || status=1; \
@@ -100,9 +100,11 @@ check-skew-top: $(TOP_BUILD)/route.odb
 
 # Abstract against the routed DEF and Liberty against the netlist, then each corner's views read and timed
 # around one copy of the block, one corner a session, as the level above reads them
+# The 133 MHz grade's partition abstract leaves TopMetal1 open between its supply straps.
 VIEW_OBSTRUCTED := Metal1 Metal2 Metal3 Metal4 Metal5 TopMetal1
+PART_VIEW_OBSTRUCTED := $(if $(GRADE),$(filter-out TopMetal1,$(VIEW_OBSTRUCTED)),$(VIEW_OBSTRUCTED))
 check_views = python3 scripts/check_views.py --top $(1) --lef $(2)/$(1).lef --def $(3)/final.def --netlist $(3)/final.v \
-	--lib $(foreach corner,$(PART_CORNERS),$(corner)=$(2)/$(1).$(corner).lib) --obs-layers $(VIEW_OBSTRUCTED)
+	--lib $(foreach corner,$(PART_CORNERS),$(corner)=$(2)/$(1).$(corner).lib) --obs-layers $(4)
 use_views = @mkdir -p $(CHECKS_DIR); for corner in $(PART_CORNERS); do \
 	VIEW_DESIGN=$(1) VIEW_CORNER=$$corner VIEWS_DIR=$(2) VIEW_WORK=$(CHECKS_DIR)/views_$(1) \
 		$(call route_stage,scripts/views_use.tcl,$(CHECKS_DIR)/views_$(1)_$$corner.log); \
@@ -110,11 +112,11 @@ use_views = @mkdir -p $(CHECKS_DIR); for corner in $(PART_CORNERS); do \
 	done
 
 check-views-part: views-part $(PART_BUILD)/final.def
-	$(call check_views,$(PART),$(PART_VIEWS),$(PART_BUILD)) --power-layer TopMetal1
+	$(call check_views,$(PART),$(PART_VIEWS),$(PART_BUILD),$(PART_VIEW_OBSTRUCTED)) --power-layer TopMetal1
 	$(call use_views,$(PART),$(PART_VIEWS))
 
 check-views-top: views-top $(TOP_BUILD)/final.def
-	$(call check_views,$(TOP),$(TOP_VIEWS),$(TOP_BUILD)) --power-layer TopMetal2 --obs-whole
+	$(call check_views,$(TOP),$(TOP_VIEWS),$(TOP_BUILD),$(VIEW_OBSTRUCTED)) --power-layer TopMetal2 --obs-whole
 	$(call use_views,$(TOP),$(TOP_VIEWS))
 
 # The top's abstract with one north pin moved to the south edge, in a folder of its own, must fail, and the
@@ -124,19 +126,19 @@ check-views-cases: views-top $(TOP_BUILD)/final.def
 	mkdir -p $(CHECKS_DIR)/views_cases
 	python3 tests/cases/misplace_pin.py $(TOP_VIEWS)/$(TOP).lef 'apb_paddr[10]' $(CHECKS_DIR)/views_cases/$(TOP).lef
 	cp $(TOP_VIEWS)/$(TOP).*.lib $(CHECKS_DIR)/views_cases/
-	! $(call check_views,$(TOP),$(CHECKS_DIR)/views_cases,$(TOP_BUILD)) --power-layer TopMetal2 --obs-whole \
+	! $(call check_views,$(TOP),$(CHECKS_DIR)/views_cases,$(TOP_BUILD),$(VIEW_OBSTRUCTED)) --power-layer TopMetal2 --obs-whole \
 		> $(CHECKS_DIR)/views_cases/check.log
 	grep "^FAIL" $(CHECKS_DIR)/views_cases/check.log
 	grep -q "^FAIL: every signal pin on its DEF edge: apb_paddr\[10\] on south, not north" \
 		$(CHECKS_DIR)/views_cases/check.log
-	$(call check_views,$(TOP),$(TOP_VIEWS),$(TOP_BUILD)) --power-layer TopMetal2 --obs-whole \
+	$(call check_views,$(TOP),$(TOP_VIEWS),$(TOP_BUILD),$(VIEW_OBSTRUCTED)) --power-layer TopMetal2 --obs-whole \
 		> $(CHECKS_DIR)/views_cases/real.log
 	tail -1 $(CHECKS_DIR)/views_cases/real.log
 
 # Written constraints against the committed ones on the hand-off's netlists and parasitics, with the
 # partitions as their Liberty views as in the top's own database
 check-handoff-sdc: $(KIT)/memories.mk
-	python3 scripts/compare_handoff_sdc.py --handoff $(HANDOFF) --kit $(KIT)/memories.tcl \
+	$(GRADE_SIGNOFF_ENV) python3 scripts/compare_handoff_sdc.py --handoff $(HANDOFF) --kit $(KIT)/memories.tcl \
 		--work $(CHECKS_DIR)/handoff_sdc
 
 # The 512x64 check on a planted folder whose netlist, LEF and GDS name the macro, on the hand-off less one

@@ -1,6 +1,6 @@
 #!/usr/bin/env bash
 # Checks run at every landing: function at both levels and of the ECO, the partition through global placement,
-# equivalence of its placed netlist, early constraint checks and the floorplan checks
+# equivalence of its placed netlist, early constraint checks of every level and the floorplan checks
 set -uo pipefail
 cd "$(dirname "$0")/.."
 
@@ -70,6 +70,12 @@ step equiv-part make equiv-part
 step part-early signoff_early signoff/ppc_part.toml build/ppc_part/place.def build/ci-part-early
 step synth-top make synth-top
 step top-early signoff_early signoff/ppc_top.toml build/ppc_top/synth/ppc_top.v build/ci-top-early
+
+# The 133 MHz grade's constraints on its synthesized netlists
+step synth-part-133 make GRADE=133 synth-part
+step part-133-early signoff_early signoff/ppc_part_133.toml build/ppc_part_133/synth/ppc_part.v build/ci-part-133-early
+step synth-top-133 make GRADE=133 synth-top
+step top-133-early signoff_early signoff/ppc_top_133.toml build/ppc_top_133/synth/ppc_top.v build/ci-top-133-early
 
 echo
 for name in "${failures[@]}"; do

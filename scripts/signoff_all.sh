@@ -1,8 +1,9 @@
 #!/usr/bin/env bash
-# Every level from its sources to GDS, the release 1.1 ECO, the sign-off command at each level and on the ECO,
-# and the project's own checks
+# Every level from its sources to GDS, the release 1.1 ECO and the 133 MHz grade, the sign-off command at each
+# level, and the project's own checks. With the argument 133 it runs the 133 MHz grade's steps alone.
 set -uo pipefail
 cd "$(dirname "$0")/.."
+only=${1:-}
 
 mkdir -p build
 passed=0
@@ -31,44 +32,73 @@ level() {
     tail -1 "build/signoff-all-$2.verdict" | grep -q "^SIGNOFF PASS"
 }
 
-# Partition
-step part-layout make gds-part views-part
-step part-signoff level signoff/ppc_part.toml ppc_part
+grade_116() {
+    # Partition
+    step part-layout make gds-part views-part
+    step part-signoff level signoff/ppc_part.toml ppc_part
 
-# Top, on the partition's views
-step top-layout make gds-top
-step top-signoff level signoff/ppc_top.toml ppc_top
+    # Top, on the partition's views
+    step top-layout make gds-top
+    step top-signoff level signoff/ppc_top.toml ppc_top
 
-# The project's own checks
-for check in check-512 check-floorplan check-floorplan-top check-scan-part check-scan-top check-reset-part \
-        check-reset-top check-skew-part check-skew-top check-flat check-current check-ir check-views-part \
-        check-views-top check-views-cases; do
-    step "$check" make "$check"
-done
+    # The project's own checks
+    for check in check-512 check-floorplan check-floorplan-top check-scan-part check-scan-top check-reset-part \
+            check-reset-top check-skew-part check-skew-top check-flat check-current check-ir check-views-part \
+            check-views-top check-views-cases; do
+        step "$check" make "$check"
+    done
 
-# Hand-off views, their checks and the top's timing from them alone
-step handoff make handoff
-step check-512-cases make check-512-cases
-step check-handoff-sdc make check-handoff-sdc
-step handoff-timing make handoff-timing
-# The same with the partitions as their views and the flow platform's copy of the kit's Liberty, as the
-# sign-off timing reads them
-step handoff-timing-views make handoff-timing HANDOFF_TIMING_PARTS=liberty \
-    HANDOFF_TIMING_LIBS="$FLOW_HOME/platforms/ihp-sg13g2/lib"
+    # Hand-off views, their checks and the top's timing from them alone
+    step handoff make handoff
+    step check-512-cases make check-512-cases
+    step check-handoff-sdc make check-handoff-sdc
+    step handoff-timing make handoff-timing
+    # The same with the partitions as their views and the flow platform's copy of the kit's Liberty, as the
+    # sign-off timing reads them
+    step handoff-timing-views make handoff-timing HANDOFF_TIMING_PARTS=liberty \
+        HANDOFF_TIMING_LIBS="$FLOW_HOME/platforms/ihp-sg13g2/lib"
 
-# Release 1.1: the ECO on the routed top, its sign-off, the own checks on its layout and its hand-off, which
-# ends with the 512x64 check
-step eco-layout make gds-eco views-eco
-step eco-signoff level signoff/ppc_top_eco.toml ppc_top_eco
-for check in check-flat-eco check-floorplan-eco check-scan-eco check-reset-eco check-skew-eco check-current-eco \
-        check-ir-eco; do
-    step "$check" make "$check"
-done
-step handoff-eco make handoff-eco
-step check-handoff-sdc-eco make check-handoff-sdc-eco
-step handoff-timing-eco make handoff-timing-eco HANDOFF_TIMING_PARTS=liberty \
-    HANDOFF_TIMING_LIBS="$FLOW_HOME/platforms/ihp-sg13g2/lib"
-step check-512-eco make check-512-eco
+    # Release 1.1: the ECO on the routed top, its sign-off, the own checks on its layout and its hand-off, which
+    # ends with the 512x64 check
+    step eco-layout make gds-eco views-eco
+    step eco-signoff level signoff/ppc_top_eco.toml ppc_top_eco
+    for check in check-flat-eco check-floorplan-eco check-scan-eco check-reset-eco check-skew-eco check-current-eco \
+            check-ir-eco; do
+        step "$check" make "$check"
+    done
+    step handoff-eco make handoff-eco
+    step check-handoff-sdc-eco make check-handoff-sdc-eco
+    step handoff-timing-eco make handoff-timing-eco HANDOFF_TIMING_PARTS=liberty \
+        HANDOFF_TIMING_LIBS="$FLOW_HOME/platforms/ihp-sg13g2/lib"
+    step check-512-eco make check-512-eco
+}
+
+# Release 1.2: the 133 MHz grade of the 1.1 design, from the patched sources, with its sign-off, own checks and
+# hand-off, which ends with the 512x64 check
+grade_133() {
+    step part-133-layout make GRADE=133 eco-src gds-part views-part
+    step part-133-signoff level signoff/ppc_part_133.toml ppc_part_133
+    step top-133-layout make GRADE=133 gds-top views-top
+    step top-133-signoff level signoff/ppc_top_133.toml ppc_top_133
+    for check in check-floorplan check-floorplan-top check-scan-part check-scan-top check-reset-part \
+            check-reset-top check-skew-part check-skew-top check-flat check-current check-ir check-views-part \
+            check-views-top; do
+        step "$check-133" make GRADE=133 "$check"
+    done
+    step handoff-133 make GRADE=133 handoff
+    step check-handoff-sdc-133 make GRADE=133 check-handoff-sdc
+    step handoff-timing-133 make GRADE=133 handoff-timing
+    step handoff-timing-views-133 make GRADE=133 handoff-timing HANDOFF_TIMING_PARTS=liberty \
+        HANDOFF_TIMING_LIBS="$FLOW_HOME/platforms/ihp-sg13g2/lib"
+    step check-512-133 make GRADE=133 check-512
+}
+
+if [ "$only" = 133 ]; then
+    grade_133
+else
+    grade_116
+    grade_133
+fi
 
 echo
 for name in "${failures[@]}"; do

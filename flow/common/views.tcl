@@ -14,8 +14,13 @@ extract_parasitics -ext_model_file $::env(FLOW_HOME)/platforms/ihp-sg13g2/rcx_pa
 write_timing_model -library_name ${design}_$corner -cell_name $design $views/$design.$corner.lib
 
 # Abstract
+# A level may keep exact shapes only near its edges, where the level above reaches its pins.
 if {$corner eq "slow"} {
-    write_abstract_lef {*}$views_abstract_options $views/$design.lef
+    set abstract_options $views_abstract_options
+    if {[info exists views_edge_detail]} {
+        lappend abstract_options {*}[abstract_edge_detail $views_edge_detail]
+    }
+    write_abstract_lef {*}$abstract_options $views/$design.lef
 }
 
 # Layers kept free of obstructions

@@ -12,5 +12,6 @@ set setup_margin 0.15
 # left a spacing marker at one pin. The abstract keeps the exact shapes within 3 um of the edges, where the top
 # reaches the pins, and closes Metal1 to Metal5 inside, which the top blocks over a partition anyway.
 # TopMetal1 is left open, so the top routes between the supply straps as before.
-set views_abstract_options {-bloat_factor 0 -edge_detail 3}
+set views_abstract_options {-bloat_factor 0}
+set views_edge_detail 3.0
 set views_free_layers {TopMetal1}
