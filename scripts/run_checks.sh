@@ -5,23 +5,19 @@ set -uo pipefail
 cd "$(dirname "$0")/.."
 
 mkdir -p build
-passed=0
-failed=0
-failures=()
+results=build/ci-results
+rm -rf "$results"
+mkdir -p "$results"
 
+# Each step leaves its verdict in a file of its own, so that steps in parallel lanes can be counted afterwards
 step() {
     local name=$1
     shift
     local started=$SECONDS
-    echo "=== $name"
     if "$@" > "build/ci-$name.log" 2>&1; then
-        passed=$((passed + 1))
-        echo "PASS $name ($((SECONDS - started)) s)"
+        echo "PASS $name ($((SECONDS - started)) s)" | tee "$results/$name"
     else
-        failed=$((failed + 1))
-        failures+=("$name")
-        echo "FAIL $name ($((SECONDS - started)) s)"
-        tail -40 "build/ci-$name.log"
+        echo "FAIL $name ($((SECONDS - started)) s)" | tee "$results/$name"
     fi
 }
 
@@ -46,40 +42,64 @@ signoff_early() {
     [ "$status" -eq 0 ] && verdict "$out.log"
 }
 
-# Reference model
-step model python3 model/test_model.py
+# The build steps share one make lane, since make's content stamps are not written safely by two makes at
+# once. The function checks read only sources and run beside it.
+builds() {
+    step eco-src make eco-src
+    touch "$results/.sources"
 
-# Function: lock, design, bench, mutants and coverage at both levels (coverage since the RTL freeze)
-step part-function signoff_only signoff/ppc_part.toml lock,design,bench,mutants,coverage build/ci-part-function
-step top-function signoff_only signoff/ppc_top.toml lock,design,bench,mutants,coverage build/ci-top-function
+    # Partition through global placement, with the flow's own checks
+    step place-part make place-part
+    step check-floorplan make check-floorplan
+    step check-512 make check-512
+
+    # Equivalence of the placed netlist with the RTL
+    step equiv-part make equiv-part
+
+    # Constraints and taps before routing
+    step part-early signoff_early signoff/ppc_part.toml build/ppc_part/place.def build/ci-part-early
+    step synth-top make synth-top
+    step top-early signoff_early signoff/ppc_top.toml build/ppc_top/synth/ppc_top.v build/ci-top-early
+
+    # The 133 MHz grade's constraints on its synthesized netlists
+    step synth-part-133 make GRADE=133 synth-part
+    step part-133-early signoff_early signoff/ppc_part_133.toml build/ppc_part_133/synth/ppc_part.v \
+        build/ci-part-133-early
+    step synth-top-133 make GRADE=133 synth-top
+    step top-133-early signoff_early signoff/ppc_top_133.toml build/ppc_top_133/synth/ppc_top.v \
+        build/ci-top-133-early
+}
 
 # Release 1.1 on its patched copy: lock, design and bench. Its mutants and coverage run in make signoff,
 # because with them this run would pass its time.
-step eco-src make eco-src
-step eco-function signoff_only signoff/ppc_top_eco.toml lock,design,bench build/ci-eco-function
+eco_function() {
+    while [ ! -e "$results/.sources" ]; do
+        sleep 5
+    done
+    if grep -q "^PASS" "$results/eco-src"; then
+        step eco-function signoff_only signoff/ppc_top_eco.toml lock,design,bench build/ci-eco-function
+    else
+        echo "FAIL eco-function (no patched sources)" | tee "$results/eco-function"
+    fi
+}
 
-# Partition through global placement, with the flow's own checks
-step place-part make place-part
-step check-floorplan make check-floorplan
-step check-512 make check-512
+# The memory set first, which every make lane reads
+step kit make build/kit/memories.mk
 
-# Equivalence of the placed netlist with the RTL
-step equiv-part make equiv-part
-
-# Constraints and taps before routing
-step part-early signoff_early signoff/ppc_part.toml build/ppc_part/place.def build/ci-part-early
-step synth-top make synth-top
-step top-early signoff_early signoff/ppc_top.toml build/ppc_top/synth/ppc_top.v build/ci-top-early
-
-# The 133 MHz grade's constraints on its synthesized netlists
-step synth-part-133 make GRADE=133 synth-part
-step part-133-early signoff_early signoff/ppc_part_133.toml build/ppc_part_133/synth/ppc_part.v build/ci-part-133-early
-step synth-top-133 make GRADE=133 synth-top
-step top-133-early signoff_early signoff/ppc_top_133.toml build/ppc_top_133/synth/ppc_top.v build/ci-top-133-early
+# Reference model, then function at both levels: lock, design, bench, mutants and coverage
+step model python3 model/test_model.py
+step part-function signoff_only signoff/ppc_part.toml lock,design,bench,mutants,coverage build/ci-part-function &
+step top-function signoff_only signoff/ppc_top.toml lock,design,bench,mutants,coverage build/ci-top-function &
+builds &
+eco_function &
+wait
 
 echo
-for name in "${failures[@]}"; do
-    echo "failed: $name"
+passed=$(cat "$results"/* | grep -c "^PASS")
+failed=$(cat "$results"/* | grep -c "^FAIL")
+for name in $(grep -l "^FAIL" "$results"/* | xargs -r -n 1 basename); do
+    echo "=== failed: $name"
+    tail -40 "build/ci-$name.log"
 done
 echo "$passed passed, $failed failed"
-[ "$failed" -eq 0 ]
+[ "$failed" -eq 0 ] && [ "$passed" -gt 0 ]
