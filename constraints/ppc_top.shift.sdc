@@ -75,3 +75,8 @@ set_max_delay $core_period -ignore_clock_latency -from [get_clocks pclk] -to [ge
 # The receiving side samples only after the synchronized handshake, so no hold check applies across the clocks.
 set_false_path -hold -from [get_clocks clk] -to [get_clocks pclk]
 set_false_path -hold -from [get_clocks pclk] -to [get_clocks clk]
+if {[info exists ::env(SCAN_CAPTURE)] && $::env(SCAN_CAPTURE) eq "shift"} {
+    # scan_en also reaches the pclk registers. The tester changes it within the shift budget and holds it for the
+    # rest of the shift period, so those paths are bounded to one shift period instead of one core period.
+    set_max_delay 40.0 -ignore_clock_latency -from [get_ports scan_en] -to [get_clocks pclk]
+}

@@ -6,7 +6,10 @@ The plan was checked by working concrete cases through it by hand: ordinary
 operation, limits, errors and mode changes, and the budgets. Every row below
 is a case that failed on the plan as it stood, with the fix now in the
 "Olandbridge-PPC specification" and the test or run that covers it. Rows 13 to
-17 are later cases, checked the same way.
+17 are later cases, checked the same way. Rows 19 to 27 come from the review of
+the 133 MHz grade ("Speed grades"), which read only the requirements and the
+plan. It was made after the first trial layouts of the grade and before its
+sign-off runs.
 
 .. list-table::
    :header-rows: 1
@@ -178,3 +181,76 @@ is a case that failed on the plan as it stood, with the fix now in the
        (+0.573 ns at the slow corner, FIFO read data to the skid register,
        in 1.0 and 1.1).
      - ``make handoff-timing``, ``handoff-timing-eco``; ``runs/eco_1.rst``
+   * - DR-19
+     - The partition port split gives 4.50 + 3.00 = 7.50 ns to a path that has
+       7.24 ns after uncertainty. With both sides using their whole budget the
+       joined path fails by 0.26 ns, before OCV on the branch below the
+       partition's clock pin.
+     - serious
+     - No change to the split. Each level's check takes the uncertainty off
+       its own side, as in the 116 MHz grade, and the whole path is timed at
+       the top with the partition's timing view and again flat. The
+       specification gives the budget each side uses in the grade's layouts.
+     - ``ppc_top_133`` sign-off, ``make GRADE=133 check-flat``
+   * - DR-20
+     - The loop stage budget of about 7.3 ns at 8.62 ns falls to about 6.2 ns
+       at 7.5 ns, and array stage 2 met 8.62 ns with +0.851 ns, which is
+       -0.27 ns at 7.5 ns as laid out.
+     - serious
+     - Synthesis and repair target 7.5 ns, with a 0.15 ns setup margin in the
+       flow. On the path from ``vector_q[43]`` that was the worst in 1.1, the
+       first loads are now split over sized inverters and no slew exceeds
+       0.21 ns. Budgets are restated for 7.5 ns.
+     - ``ppc_part_133`` sign-off: setup +0.712 ns, worst path in the posterior
+   * - DR-21
+     - The top's FIFO read path (5.49 ns clock to ``A_DOUT``, then 1.9 ns of
+       logic) leaves -0.55 ns at 7.5 ns, and the plan rules out useful skew at
+       the SRAMs.
+     - serious
+     - Synthesis and repair at 7.5 ns. Useful skew was kept in reserve and not
+       needed.
+     - ``ppc_top_133`` sign-off; hand-off timing without scan ports
+   * - DR-22
+     - ``pulse_tready`` to the stage registers takes 3.75 ns inside the top
+       against 7.5 - 0.26 - 3.45 = 3.79 ns, with a 0.80 ns hold delay cell at
+       the port ahead of the fan-out.
+     - serious
+     - Synthesis and repair at 7.5 ns.
+     - ``ppc_top_133`` sign-off
+   * - DR-23
+     - The layout flow times ``scan_en`` at 7.5 ns in functional mode, which
+       sign-off does not, and would spend cells on those paths or report a
+       WNS that sign-off never sees.
+     - minor
+     - No flow exception. The flow met those paths at 7.5 ns at both levels,
+       and the run records give the flow's figures beside sign-off's.
+     - ``runs/grade_133_1.rst``
+   * - DR-24
+     - With ``scan_en`` free in shift mode, the functional paths between
+       ``clk`` and ``pclk`` join the capture paths, and a capture that pulses
+       both clocks captures them unreliably.
+     - minor
+     - The shift constraints keep those paths bounded as crossings with no
+       hold check. Each capture pulses one of the two clocks, which the
+       specification and the interface now state.
+     - ``ppc_top_133`` sign-off, crossings and shift-mode slack
+   * - DR-25
+     - The fixed outline takes the growth of the 7.5 ns netlist into
+       utilization, above the 56% start.
+     - minor
+     - Accepted and stated: 56.4% of the rows at the floorplan and 59.0%
+       placed, within the floorplan check's bound.
+     - ``make GRADE=133 check-floorplan``
+   * - DR-26
+     - The grid is not derived again for 133.3 MHz, where current rises by
+       1.149 over 116 MHz.
+     - minor
+     - Checked at the grade's activity instead: static drop and current
+       density are measured on the 133 MHz layouts.
+     - ``make GRADE=133 check-ir``, ``check-current``
+   * - DR-27
+     - The interface gives only the 116 MHz clock and the shift sequence, so a
+       test engineer cannot tell how capture runs in the 133 MHz grade.
+     - minor
+     - The interface gives the grade's clock and its capture sequence.
+     - interface, "Scan and clock gates"

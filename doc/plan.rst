@@ -680,6 +680,131 @@ four partitions interleaved at full rate and prints
 state. Each partition needs 768 cycles per chunk, which is 3000 per 1000
 frames.
 
+Speed grades
+============
+
+Release 1.2 adds a 133 MHz grade for a sensor variant that is read out at
+266.7 Mpixel/s, two pixels per well, so one well-frame arrives every 7.5 ns.
+The grade implements the 1.1 design from the same sources, and the 116 MHz
+grade stays as released. Both grades have the same die (3,096.00 x
+2,063.88 um), partition outline (1,506.72 x 861.84 um), 2 x 2 arrangement,
+channels, pin edges and pin order, so the chip floorplan takes either one.
+
+=========== ========== ====================== =====================================
+grade       ``clk``    well-frames/s a        levels
+                       partition
+=========== ========== ====================== =====================================
+116 MHz     8.62 ns    38.7M                  ``ppc_part``, ``ppc_top`` (1.0),
+                                              ``ppc_top_eco`` (1.1)
+133 MHz     7.5 ns     44.4M                  ``ppc_part_133``, ``ppc_top_133``
+=========== ========== ====================== =====================================
+
+Both rates are one well-frame per three cycles, so the throughput limit of
+3000 cycles per 1000 frames holds for both. The four partitions of the 133 MHz
+grade call 177.8M well-frames/s against the 133.3M offered.
+
+Clocks and constraints
+----------------------
+
+The constraint files are shared. They take the core period from
+``CLK_PERIOD`` and read 8.62 ns without it, so the 116 MHz constraints resolve
+exactly as before. ``pclk`` stays at 20 ns and shift at 40 ns. The bounds that
+count in core periods follow the grade: the reset ports and the crossings
+between ``clk`` and ``pclk`` are bounded to 7.5 ns. The top's port budgets are
+the neighbours' own delays and stay in ns (chunk stream and requests 3.9 ns,
+pulse stream 3.45 ns, APB 10 ns), which is 52% and 46% of the 7.5 ns cycle.
+
+The partition port budgets are derived again from the top. A partition port
+path runs from a top register over the top's wire and the partition's port
+buffer to a partition register, or back, with both ends on one tree balanced
+to the partition's clock pin. The split stays at 60% outside and 40% inside
+(4.50 ns and 3.00 ns at 7.5 ns, rounded to 10 ps from the period). Each
+level's own check takes the uncertainty off its side, so the two budgets add
+up to the period, as in the 116 MHz grade. The budgets only let the two levels
+close apart. The whole path is timed at the top, whose sign-off reads the
+partition's timing view with its internal delays, and again by the flat
+timing check with both netlists. In the grade's layouts the partition side
+uses its budget as follows (slow corner, uncertainty and setup included), and
+the joined paths keep the margin in the last row:
+
+========================================== ============ ============== ==============
+path                                       budget       used           left
+========================================== ============ ============== ==============
+partition pin to partition register        3.00 ns      1.55 ns        1.45 ns
+partition register to partition pin        3.00 ns      1.99 ns        1.01 ns
+worst path across a partition edge, flat                                +0.260 ns
+========================================== ============ ============== ==============
+
+The flat path is ``u_part3`` to the top's ``scan_out[0]`` port, timed with the
+kit's cell Liberty, which is about 5% slower than the copy the sign-off reads.
+
+The minimum delays stay at 0 ns on both sides, so each level repairs hold at
+its own side as if the other side added nothing.
+
+Scan capture
+------------
+
+In the 133 MHz grade the capture cycle runs on the shift clock. The tester
+lowers ``scan_en`` after the last shift edge, gives one capture edge one shift
+period (40 ns) later, and raises ``scan_en`` again before the next shift edge.
+The functional mode therefore holds ``scan_en`` low, and the shift mode leaves
+it free with the shift budgets (24 ns at a partition port, 16 ns at the top's),
+so that both its change and the capture paths are timed at 40 ns. The 116 MHz
+grade keeps its scheme, with ``scan_en`` free in the functional mode and held
+high in the shift mode. Capture on the shift clock is enough for stuck-at
+patterns. Neither grade is specified for patterns that launch and capture at
+the core clock. The shift constraints keep the paths between ``clk`` and
+``pclk`` bounded as crossings, with no hold check, so each capture pulses one
+of the two clocks and never both.
+
+The layout flow of both grades reads the functional constraints with
+``scan_en`` free, so that the shift paths it selects get hold repair. Only
+the sign-off configuration and the hand-off constraints of the 133 MHz grade
+set ``SCAN_CAPTURE=shift``.
+
+Layout
+------
+
+The grade reuses every flow script and changes a few settings, read after each
+level's own:
+
+============================ ===================================================
+setting                      133 MHz grade
+============================ ===================================================
+outline                      fixed at the 116 MHz grade's die and core
+setup repair margin          0.15 ns at the clock tree and global route stages
+partition abstract           exact shapes within 3 um of the edges, Metal1 to
+                             Metal5 closed inside, TopMetal1 open between the
+                             supply straps
+============================ ===================================================
+
+Synthesis targets 7.5 ns. Placement, the clock tree and the grid are built
+again from the same scripts, and the SRAMs keep their positions. No useful
+skew is used, because both levels met 7.5 ns without it. The partition's
+synthesis at 7.5 ns gives 33,858 cells and 573,006 um2 with flops counted as
+scan flops, 0.9% more than at 8.62 ns. In the fixed core that is 56.4% of the
+rows at the floorplan and 59.0% after placement, where the 116 MHz grade has
+55.9% and 58.3%.
+
+The budgets of "Budgets" change with the period as follows:
+
+================== ======================================================================
+budget             at 7.5 ns
+================== ======================================================================
+loop stage         about 6.2 ns of logic: 7.5 ns less 0.26 ns uncertainty, 0.45 ns
+                   clock-to-output, setup and 5% derate
+loop               about 18.6 ns over three stages
+SRAM read          clock to ``A_DOUT`` about 5.2 ns at the slow corner (5.5 ns at the
+                   top's FIFO), leaving about 1.5 ns for mux, wire and setup
+partition ports    4.50 ns outside, 3.00 ns inside
+top ports          unchanged in ns
+================== ======================================================================
+
+Synthesis and repair at 7.5 ns shorten the paths that met 8.62 ns with little
+to spare, mainly by sizing up the weak drivers at the start of the array's
+stage 2 and of the FIFO read path. The sign-off figures are in the
+"Olandbridge-PPC integration notes" and the README.
+
 Verification
 ============
 

@@ -13,6 +13,20 @@ ppc_part,setup_slack_ns,0.851443
 ppc_part,synth_cells,33390
 ppc_part,timed_endpoints,25062
 ppc_part,wire_length_um,1.65086e+06
+ppc_part_133,bench_sustained_cycles_per_kframe,3000
+ppc_part_133,cell_area_um2,615796
+ppc_part_133,core_area_um2,1.28306e+06
+ppc_part_133,die_area_um2,1.29855e+06
+ppc_part_133,excepted_endpoints,6
+ppc_part_133,exceptions,4
+ppc_part_133,hold_slack_ns,0.075185
+ppc_part_133,max_delays_ns,3
+ppc_part_133,period_ns,7.5
+ppc_part_133,power_mw,48.2697
+ppc_part_133,setup_slack_ns,0.712375
+ppc_part_133,synth_cells,33855
+ppc_part_133,timed_endpoints,25564
+ppc_part_133,wire_length_um,1.65644e+06
 ppc_top,bench_sustained_cycles_per_kframe,3000
 ppc_top,cell_area_um2,344836
 ppc_top,core_area_um2,785432
@@ -27,6 +41,20 @@ ppc_top,setup_slack_ns,0.441748
 ppc_top,synth_cells,13358
 ppc_top,timed_endpoints,19376
 ppc_top,wire_length_um,1.72712e+06
+ppc_top_133,bench_sustained_cycles_per_kframe,3000
+ppc_top_133,cell_area_um2,349573
+ppc_top_133,core_area_um2,785432
+ppc_top_133,die_area_um2,6.38977e+06
+ppc_top_133,excepted_endpoints,2582
+ppc_top_133,exceptions,13
+ppc_top_133,hold_slack_ns,0.110085
+ppc_top_133,max_delays_ns,47.5
+ppc_top_133,period_ns,7.5
+ppc_top_133,power_mw,215.248
+ppc_top_133,setup_slack_ns,0.529099
+ppc_top_133,synth_cells,13407
+ppc_top_133,timed_endpoints,20800
+ppc_top_133,wire_length_um,1.80632e+06
 ppc_top_eco,bench_sustained_cycles_per_kframe,3000
 ppc_top_eco,cell_area_um2,344848
 ppc_top_eco,core_area_um2,785432

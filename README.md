@@ -105,8 +105,10 @@ which is the project's sign-off: only its SIGNOFF PASS counts as signed off.
 
 | command | what it does |
 |---|---|
-| `make check` | the test command: model self-test, testbench, mutants and coverage at both levels, lock, design and testbench of the 1.1 ECO top, the partition through global placement with the floorplan and 512x64 checks, equivalence of the placed netlist, early constraint checks at both levels |
-| `make signoff` | both levels from their sources to GDS, the sign-off command at the partition and then the top, the project's own checks and the hand-off views, then the 1.1 ECO with its sign-off (mutants and coverage of the patched RTL included), own checks and hand-off, ending with the 512x64 check on that hand-off |
+| `make check` | the test command: model self-test, testbench, mutants and coverage at both levels, lock, design and testbench of the 1.1 ECO top, the partition through global placement with the floorplan and 512x64 checks, equivalence of the placed netlist, early constraint checks at both levels of both grades |
+| `make signoff` | both 116 MHz levels from their sources to GDS, the sign-off command at the partition and then the top, the project's own checks and the hand-off views, then the 1.1 ECO with its sign-off (mutants and coverage of the patched RTL included), own checks and hand-off, then the same for the two levels of the 133 MHz grade, each hand-off ending with the 512x64 check |
+| `make signoff-133` | the 133 MHz grade's part of `make signoff` alone |
+| `make GRADE=133 ...` | any layout, view, check or hand-off target below for the 133 MHz grade, in `build/ppc_part_133`, `build/ppc_top_133`, `build/checks_133` and `build/handoff-1.2` |
 | `make gds-part views-part`, `make gds-top views-top` | each level's flow to GDS (stages `place-`, `route-`, `gds-`) and its abstract and Liberty views |
 | `make handoff` | GDS, LEF, Liberty, netlist, SPEF and written SDC of both levels under `build/handoff`, with the partition check of the top's GDS and the 512x64 check of every expected file |
 | `make handoff-timing` | the top's setup and hold of each mode from the hand-off folder alone, one corner a session, and in functional mode the worst setup path that touches no scan port or scan pin |
