@@ -84,6 +84,44 @@ view                            change from 1.0 to 1.1
 
 The figures are from the release run of 1.1 (``runs/eco_1.rst``).
 
+Release 1.2, 133 MHz grade
+--------------------------
+
+Release 1.2 adds a speed grade of the 1.1 design at 7.5 ns (133.3 MHz).
+``make GRADE=133 handoff`` gathers its views into ``build/handoff-1.2`` under
+the same file names. The partition cell keeps the name ``ppc_part`` in both
+grades, so a chip takes the views of one grade. The outline, the pins, their
+edges and order, and the supply straps at the top's TopMetal2 are those of
+1.0 and 1.1, so the chip floorplan takes either grade. What differs at the
+block's boundary:
+
+=============================== ===============================================================
+item                            133 MHz grade against 116 MHz
+=============================== ===============================================================
+``clk`` period                  7.5 ns in place of 8.62 ns; ``pclk`` 20 ns and shift 40 ns
+                                as before
+port budgets                    unchanged in ns (table "Port budgets")
+``clk`` insertion, slow corner  1.624 to 2.012 ns at every register (flat timing check), the
+                                top's own 1.866 to 1.984 ns
+``clk`` insertion, fast corner  0.746 to 0.896 ns, the top's own 0.808 to 0.869 ns
+``pclk`` insertion              0.273 to 0.349 ns slow, 0.120 to 0.152 ns fast
+                                (``check-skew-top``)
+power, sustained workload,      215.2 mW (about 179 mA at 1.20 V), of which 48.3 mW in each
+typical corner                  partition and 22.2 mW in the top's own logic
+static IR drop                  0.083% in a partition and 0.088% in the top, 0.170% of the
+                                3%
+scan capture                    on the shift clock, with ``scan_en`` low for one 40 ns edge of
+                                one clock (interface, "Scan and clock gates")
+=============================== ===============================================================
+
+The functional hand-off constraints of the grade hold ``scan_en`` at 0, and
+the shift constraints time it against the shift clock. Timed from the hand-off folder with
+the partitions as their views, the top's functional setup slack is +0.529 ns
+at the slow corner (``pulse_tready`` to a skid counter, the worst path and one
+that touches no scan port) and its hold slack +0.110 ns at the fast corner. The
+figures are from the grade's sign-off runs and own checks
+(``runs/grade_133_1.rst``).
+
 Outline and pins
 ================
 

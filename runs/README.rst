@@ -202,6 +202,46 @@ levels' stage scripts were merged, the top's views and the hand-off checks are i
      - 0
      - 612,150 / 344,836 / 344,848
      - `release_1_1.rst`_
+   * - 133 MHz partition, first layout and whole sign-off
+     - partition, 7.5 ns
+     - sign-off (only ``record`` failed, no row yet)
+     - +0.712 (flow +0.46)
+     - 0
+     - +0.075
+     - 0
+     - 0
+     - 615,796
+     - `grade_133_1.rst`_
+   * - 133 MHz top, first layout
+     - top, 7.5 ns
+     - detailed route, stopped
+     - flow +0.08 at global route
+     - 0
+     - flow +0.10
+     - 0
+     - 1 router marker at ``u_part1`` ``evt_idle``
+     - n/a
+     - `grade_133_1.rst`_
+   * - 133 MHz top, exact-edge partition abstract, whole sign-off
+     - top, 7.5 ns
+     - sign-off (shift slack and ``levels`` failed)
+     - +0.529 func, -11.735 shift
+     - -739.4 shift
+     - +0.110
+     - 0
+     - 0
+     - 349,573
+     - `grade_133_1.rst`_
+   * - 133 MHz top, ``scan_en`` to ``pclk`` bounded to one shift period
+     - top, 7.5 ns
+     - sign-off, timing checks only
+     - +0.529
+     - 0
+     - +0.110
+     - 0
+     - 0
+     - 349,573
+     - `grade_133_1.rst`_
 
 .. _partition_floorplan.rst: partition_floorplan.rst
 .. _partition_route.rst: partition_route.rst
@@ -220,3 +260,4 @@ levels' stage scripts were merged, the top's views and the hand-off checks are i
 .. _antenna_strict_1.rst: antenna_strict_1.rst
 .. _eco_1.rst: eco_1.rst
 .. _release_1_1.rst: release_1_1.rst
+.. _grade_133_1.rst: grade_133_1.rst
