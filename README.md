@@ -4,7 +4,8 @@ Olandbridge-PPC is the pulse caller of the sequencer analysis chip. It runs a fi
 HMM over 256-frame chunks of one well's two-channel trace and turns the per-frame posteriors into 64-bit
 pulse records. Four identical partitions (`ppc_part`) do the calling, and the top (`ppc_top`) routes chunks
 in over AXI4-Stream, merges records out through a FIFO and holds the APB register file. The design is built
-in IHP SG13G2 at 116 MHz, on the SRAM release without the 512x64 macro, with 14 SRAMs in all.
+in IHP SG13G2 on the SRAM release without the 512x64 macro, with 14 SRAMs in all, in two speed grades of
+the same outline and pins: 116 MHz (releases 1.0 and 1.1) and 133 MHz (release 1.2).
 
 ![Routed top: the band with the FIFO macros along the north edge, the four partitions below](runs/ppc_top_routed.png)
 
@@ -13,17 +14,50 @@ The specification is in `doc/plan.rst`, the ports and registers in `doc/interfac
 
 ## Status
 
-Release 1.1. A write to a read-only register now completes with `apb_pslverr` (interface, "APB
+Release 1.2 adds a 133 MHz grade for a sensor variant read out at 266.7 Mpixel/s. It implements the 1.1
+design at 7.5 ns from the same sources, with `eco/rtl.patch` applied to a copy, and keeps the die, the
+partition outline, the 2x2 arrangement, the channels, the pins and their order, so the chip floorplan
+takes either grade (specification, "Speed grades"). The grade is a set of settings of the common flow
+(`flow/*/grade_133.tcl`) and a period read by the shared constraints, and it builds with
+`make GRADE=133` into folders of its own. The 116 MHz grade stays as released: `make` rebuilds the 1.0
+partition and top and the 1.1 ECO top to the same DEF, GDS, netlists and views, byte for byte.
+
+The figures of the 133 MHz grade below come from its development sign-off runs (`runs/grade_133_1.rst`).
+There the partition passed every check but `record`, which had no row for the new level yet, and the top
+passed every check but `levels`, which reads that partition run, once `scan_en`'s shift paths into the
+`pclk` registers were bounded to one shift period. The release run, `make signoff` on a fresh clone with all
+five levels, is recorded in `runs/release_1_2.rst` once it has finished. Until then the 133 MHz grade is not
+signed off.
+
+### 133 MHz grade, release 1.2
+
+| target | limit | partition `ppc_part_133` | top `ppc_top_133` | run |
+|---|---|---|---|---|
+| setup slack, slow corner, 7.5 ns | >= 0 | +0.712 ns | +0.529 ns (flat +0.260 ns); the worst path touches no scan port | sign-off runs; flat timing check; hand-off timing |
+| hold slack, fast corner | >= 0 | +0.075 ns | +0.110 ns (flat +0.059 ns) | same |
+| throughput, slowest partition | <= 3000 cycles / 1000 frames | 3000 | 3000 (44.4M well-frames/s a partition) | testbench `test=workload` |
+| cells at synthesis | planned sizes 34,000 and 22,000; the check allows 1.5 times | 33,855 | 13,407 | sign-off runs |
+| outline | the 116 MHz grade's | 1,506.72 x 861.84 um, 56.4% at the start, 59.0% placed | die 3,096.00 x 2,063.88 um | floorplans, sign-off goals |
+| static IR drop, 2% + 1% | 3% | 0.083% | 0.088%, 0.170% together | sign-off runs, `check-ir` |
+| power, sustained workload, typical corner, 133.3 MHz | | 48.3 mW | 215.2 mW for the whole block | sign-off runs |
+| DRC, LVS | clean | clean | clean | sign-off runs |
+| coverage, lines and branches | 90% | 100% / 99.5% | 100% / 99.6% | sign-off runs |
+| mutants caught, all / control | 85% / 70% | 96.7% / 95% | 93.3% / 100% | sign-off runs |
+| grid current density | technology LEF DC limits | worst 14.9% | worst 11.0% | `check-current` |
+| 512x64 views | none | none | none | `check-512`, and on `build/handoff-1.2` |
+
+`signoff/pending` lists one miss of the project's own checks: the written hand-off constraints of the
+grade against the committed ones (see the weaknesses below).
+
+### 116 MHz grade, releases 1.0 and 1.1
+
+A write to a read-only register completes with `apb_pslverr` from release 1.1 on (interface, "APB
 registers"). The change is a functional ECO on the 1.0 top's routed database: the patched RTL and testbench
 are `eco/rtl.patch` and `eco/tb.patch`, applied to a copy under `build/`, and the stage adds three gates,
-removes two and locks every other cell (`runs/eco_1.rst`). The partitions did not change. In the release
-run, `make signoff` on a fresh clone of commit 616f077 with an empty build folder, the partition, the 1.0
-top and the ECO top all give SIGNOFF PASS, and the project's own checks pass on the 1.0 and ECO layouts
-(`runs/release_1_1.rst`):
-
-    SIGNOFF PASS ppc_part: 30 passed; not applicable: frozen, rebuilt, levels, faults
-    SIGNOFF PASS ppc_top: 31 passed; not applicable: frozen, rebuilt, faults
-    SIGNOFF PASS ppc_top_eco: 33 passed; not applicable: rebuilt
+removes two and locks every other cell (`runs/eco_1.rst`). The partitions did not change. In the 1.1
+release run, `make signoff` on a fresh clone of commit 616f077, the partition, the 1.0 top and the ECO top
+all gave SIGNOFF PASS, and the project's own checks passed on the 1.0 and ECO layouts
+(`runs/release_1_1.rst`).
 
 | ECO figure | goal | result |
 |---|---|---|
@@ -35,9 +69,7 @@ top and the ECO top all give SIGNOFF PASS, and the project's own checks pass on 
 
 Release 1.0 (record `runs/release_1.rst`, commit 058bc1e) is still rebuilt by `make`, because the RTL under
 `rtl/` (frozen at commit 8bd8f98) and the 1.0 flow scripts stay as released. CI runs the ECO top's lock,
-design and testbench items. Its mutants and coverage on the patched RTL run in `make signoff`, because with
-them CI would run well past its 20 minutes (it took 22 minutes without them, beside the release run).
-`signoff/pending` is empty.
+design and testbench items. Its mutants and coverage on the patched RTL run in `make signoff`.
 
 The table gives the targets in the release run of 1.1. The top's figures hold for both 1.0 and the ECO top
 unless the column shows two values.
@@ -96,6 +128,18 @@ loads. The hand-off views and their checks are listed in `doc/integration.rst`.
   stage of release 1.1 (`flow/ppc_top_eco/patch.tcl`) has one.
 - Timing on SRAM paths rests on the kit's SRAM Liberty, and the static drops on ideal sources at each level's
   supply pins.
+- 133 MHz grade: the written hand-off constraints carry one reference pin for both corners, and at the
+  top's `pulse_tready` path they read 15.8 ps more slack than the committed constraints in a session of the
+  slow corner, against the 10 ps that `make GRADE=133 check-handoff-sdc` allows. That check fails, and the
+  cause is in `runs/grade_133_1.rst`. Timed from the hand-off folder, the written constraints give the
+  sign-off figure within 0.1 ps.
+- 133 MHz grade: the capture cycle runs on the shift clock, so its scan patterns cover stuck-at faults and
+  no delay fault at 7.5 ns. The 116 MHz grade times capture at the core clock.
+- 133 MHz grade: the partition keeps the 116 MHz outline and fills 59.0% of its rows after placement
+  (58.3% in the 116 MHz grade). The partition cell is named `ppc_part` in both grades, so a chip holds one
+  grade.
+- 133 MHz grade: the partition's abstract keeps exact shapes near the edges through an option of the
+  router in use (`tools/README.rst`). Without it the top's router left a marker at a partition pin.
 
 ## Building
 
