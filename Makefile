@@ -190,6 +190,11 @@ check-floorplan: $(PART_BUILD)/place.def
 check-512:
 	python3 scripts/check_no_512x64.py $(VIEW_DIRS)
 
+# The same on the grade's hand-off folder alone, where no planted case of check-512-cases lies
+.PHONY: check-512-handoff
+check-512-handoff:
+	python3 scripts/check_no_512x64.py --expect $(HANDOFF_FILES) -- $(HANDOFF)
+
 clean:
 	rm -rf $(PART_BUILD) $(TOP_BUILD) $(KIT) $(STAMPS)
 

@@ -90,7 +90,7 @@ grade_133() {
     step handoff-timing-133 make GRADE=133 handoff-timing
     step handoff-timing-views-133 make GRADE=133 handoff-timing HANDOFF_TIMING_PARTS=liberty \
         HANDOFF_TIMING_LIBS="$FLOW_HOME/platforms/ihp-sg13g2/lib"
-    step check-512-133 make GRADE=133 check-512
+    step check-512-133 make GRADE=133 check-512-handoff
 }
 
 if [ "$only" = 133 ]; then
