@@ -120,7 +120,8 @@ the partitions as their views, the top's functional setup slack is +0.529 ns
 at the slow corner (``pulse_tready`` to a skid counter, the worst path and one
 that touches no scan port) and its hold slack +0.110 ns at the fast corner. The
 figures are from the grade's sign-off runs and own checks
-(``runs/grade_133_1.rst``).
+(``runs/grade_133_1.rst``), whose layouts the release run of 1.2 rebuilt byte
+for byte (``runs/release_1_2.rst``).
 
 Outline and pins
 ================

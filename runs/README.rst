@@ -242,6 +242,16 @@ levels' stage scripts were merged, the top's views and the hand-off checks are i
      - 0
      - 349,573
      - `grade_133_1.rst`_
+   * - release 1.2 run, ``make signoff`` on a fresh clone
+     - 116 MHz partition, 1.0 top, ECO top; 133 MHz partition and top
+     - sign-off, all five SIGNOFF PASS
+     - +0.851 / +0.442 / +0.442; +0.712 / +0.529
+     - 0
+     - +0.047 / +0.074 / +0.074; +0.075 / +0.110
+     - 0
+     - 0
+     - 612,150 / 344,836 / 344,848; 615,796 / 349,573
+     - `release_1_2.rst`_
 
 .. _partition_floorplan.rst: partition_floorplan.rst
 .. _partition_route.rst: partition_route.rst
@@ -261,3 +271,4 @@ levels' stage scripts were merged, the top's views and the hand-off checks are i
 .. _eco_1.rst: eco_1.rst
 .. _release_1_1.rst: release_1_1.rst
 .. _grade_133_1.rst: grade_133_1.rst
+.. _release_1_2.rst: release_1_2.rst

@@ -22,12 +22,20 @@ takes either grade (specification, "Speed grades"). The grade is a set of settin
 `make GRADE=133` into folders of its own. The 116 MHz grade stays as released: `make` rebuilds the 1.0
 partition and top and the 1.1 ECO top to the same DEF, GDS, netlists and views, byte for byte.
 
-The figures of the 133 MHz grade below come from its development sign-off runs (`runs/grade_133_1.rst`).
-There the partition passed every check but `record`, which had no row for the new level yet, and the top
-passed every check but `levels`, which reads that partition run, once `scan_en`'s shift paths into the
-`pclk` registers were bounded to one shift period. The release run, `make signoff` on a fresh clone with all
-five levels, is recorded in `runs/release_1_2.rst` once it has finished. Until then the 133 MHz grade is not
-signed off.
+The release run, `make signoff` on a fresh clone of commit c6846ab with an empty build folder and all five
+levels, gave SIGNOFF PASS at every level (`runs/release_1_2.rst`). The figures below come from that run.
+Of its 59 steps 57 passed. One miss is real: the comparison of the 133 MHz grade's written hand-off
+constraints with the committed ones, listed in `signoff/pending` and below. The other was a fault of the
+step itself, whose 512x64 check scanned the whole build folder and found the faults that `check-512-cases`
+plants there. That step now checks the 1.2 hand-off folder alone (`make GRADE=133 check-512-handoff`), which
+passed on the run's build folder, run by hand afterwards. Commits after c6846ab change only documents, run
+records, the pending list and that step.
+
+    SIGNOFF PASS ppc_part: 30 passed; not applicable: frozen, rebuilt, levels, faults
+    SIGNOFF PASS ppc_top: 31 passed; not applicable: frozen, rebuilt, faults
+    SIGNOFF PASS ppc_top_eco: 33 passed; not applicable: rebuilt
+    SIGNOFF PASS ppc_part_133: 30 passed; not applicable: frozen, rebuilt, levels, faults
+    SIGNOFF PASS ppc_top_133: 31 passed; not applicable: frozen, rebuilt, faults
 
 ### 133 MHz grade, release 1.2
 
@@ -46,8 +54,8 @@ signed off.
 | grid current density | technology LEF DC limits | worst 14.9% | worst 11.0% | `check-current` |
 | 512x64 views | none | none | none | `check-512`, and on `build/handoff-1.2` |
 
-`signoff/pending` lists one miss of the project's own checks: the written hand-off constraints of the
-grade against the committed ones (see the weaknesses below).
+The 116 MHz table below holds for this run too: the 1.0 and 1.1 databases were rebuilt byte for byte, and
+their sign-off figures equal those of the 1.1 release run.
 
 ### 116 MHz grade, releases 1.0 and 1.1
 
@@ -71,7 +79,7 @@ Release 1.0 (record `runs/release_1.rst`, commit 058bc1e) is still rebuilt by `m
 `rtl/` (frozen at commit 8bd8f98) and the 1.0 flow scripts stay as released. CI runs the ECO top's lock,
 design and testbench items. Its mutants and coverage on the patched RTL run in `make signoff`.
 
-The table gives the targets in the release run of 1.1. The top's figures hold for both 1.0 and the ECO top
+The table gives the targets in the release runs of 1.1 and 1.2, which are equal. The top's figures hold for both 1.0 and the ECO top
 unless the column shows two values.
 
 | target | limit | partition | top, 1.0 / 1.1 | run |
