@@ -168,6 +168,7 @@ which is the project's sign-off: only its SIGNOFF PASS counts as signed off.
 | `make handoff-eco` | the 1.1 hand-off under `build/handoff-1.1`, with the partition files of 1.0 and the top from the ECO |
 | `make check-flat-eco`, `check-floorplan-eco`, `check-scan-eco`, `check-reset-eco`, `check-skew-eco`, `check-current-eco`, `check-ir-eco`, `check-handoff-sdc-eco`, `handoff-timing-eco`, `check-512-eco` | the project's own checks on the ECO layout and its hand-off |
 | `make check-flat`, `check-floorplan-top`, `check-scan-part`, `check-scan-top`, `check-reset-part`, `check-reset-top`, `check-skew-part`, `check-skew-top`, `check-current`, `check-ir`, `check-views-part`, `check-views-top`, `check-handoff-sdc` | the project's own checks of what the sign-off command does not measure |
+| `make check-512-handoff` | the 512x64 check of the hand-off folder alone, with every expected file present |
 | `make check-current-cases`, `check-views-cases`, `check-512-cases` | those checks on a planted fault, which they must refuse, and on a good case |
 
 Each stage saves a database under `build/` and restarts from the stage whose inputs changed by content.
