@@ -28,16 +28,27 @@ GRADE_HANDOFF := handoff
 GRADE_SIGNOFF_ENV :=
 unexport CLK_PERIOD FLOW_GRADE SCAN_CAPTURE
 else ifeq ($(GRADE),133)
+# Release 1.3 gates the clocks of enabled registers. CLOCK_GATING=off builds the layouts of release 1.2.
+CLOCK_GATING ?= on
+ifeq ($(CLOCK_GATING),on)
+GRADE_SUFFIX := _133_gated
+GRADE_HANDOFF := handoff-1.3
+export FLOW_GRADE := 133_gated
+else ifeq ($(CLOCK_GATING),off)
 GRADE_SUFFIX := _133
 GRADE_HANDOFF := handoff-1.2
+export FLOW_GRADE := 133
+else
+$(error CLOCK_GATING is on or off: $(CLOCK_GATING))
+endif
 # Sessions that time the layout as the sign-off does capture on the shift clock. The layout stages do not.
 GRADE_SIGNOFF_ENV := SCAN_CAPTURE=shift
 export CLK_PERIOD := 7.5
-export FLOW_GRADE := 133
 else
 $(error GRADE names no speed grade: $(GRADE))
 endif
-GRADE_SETTINGS = $(if $(GRADE),flow/$(1)/grade_$(GRADE).tcl)
+GRADE_SETTINGS = $(if $(GRADE),flow/$(1)/grade_133.tcl) $(if $(filter on,$(CLOCK_GATING)),flow/$(1)/grade_133_gated.tcl)
+CLOCK_GATING_SETTINGS = $(if $(filter on,$(CLOCK_GATING)),flow/$(1)/clock_gating.tcl)
 PART_LEVEL := $(PART)$(GRADE_SUFFIX)
 PART_BUILD := $(BUILD)/$(PART_LEVEL)
 
@@ -64,9 +75,10 @@ synth-part: $(PART_BUILD)/synth/$(PART).v
 
 KIT_VIEWS := $(call sum,$(KIT)/memories.mk)
 
-$(PART_BUILD)/synth/$(PART).v: $(call sum,$(PART_RTL) $(PART_FUNC_SDC) tools/synth.tcl) $(KIT_VIEWS)
+$(PART_BUILD)/synth/$(PART).v: $(call sum,$(PART_RTL) $(PART_FUNC_SDC) tools/synth.tcl $(call CLOCK_GATING_SETTINGS,$(PART))) \
+		$(KIT_VIEWS)
 	@mkdir -p $(PART_BUILD)/synth
-	$(call synthesize,$(PART),$(PART_RTL),$(PART_FUNC_SDC),$(PART_BUILD)/synth,$(PART_BUILD)/synth.log)
+	SYNTH_CLOCK_GATING=$(call CLOCK_GATING_SETTINGS,$(PART)) $(call synthesize,$(PART),$(PART_RTL),$(PART_FUNC_SDC),$(PART_BUILD)/synth,$(PART_BUILD)/synth.log)
 	@cat $(PART_BUILD)/synth/cell_counts.txt
 
 # Layout stages
@@ -190,9 +202,11 @@ check-floorplan: $(PART_BUILD)/place.def
 check-512:
 	python3 scripts/check_no_512x64.py $(VIEW_DIRS)
 
-# The same on the grade's hand-off folder alone, where no planted case of check-512-cases lies
-.PHONY: check-512-handoff
-check-512-handoff:
+# A speed grade's own folders: its layouts, checks and sign-off runs, then its hand-off with every expected file
+.PHONY: check-512-grade
+check-512-grade:
+	python3 scripts/check_no_512x64.py $(PART_BUILD) $(TOP_BUILD) $(CHECKS_DIR) $(SIGNOFF_DIR)/$(PART_LEVEL) \
+		$(SIGNOFF_DIR)/$(TOP_LEVEL)
 	python3 scripts/check_no_512x64.py --expect $(HANDOFF_FILES) -- $(HANDOFF)
 
 clean:
@@ -267,12 +281,15 @@ handoff: $(PART_BUILD)/final.gds $(TOP_BUILD)/final.gds views-part views-top $(H
 
 # Every level to GDS, the sign-off command at each, and the project's own checks
 .PHONY: signoff-133
+# The 133 MHz grade's release in make signoff. Release 1.3 replaces 1.2 once it signs off with its goals met.
+GRADE_133_RELEASE ?= 1.2
+
 signoff:
-	bash scripts/signoff_all.sh
+	GRADE_133_RELEASE=$(GRADE_133_RELEASE) bash scripts/signoff_all.sh
 
 # The 133 MHz grade alone, for work in progress
 signoff-133:
-	bash scripts/signoff_all.sh 133
+	GRADE_133_RELEASE=$(GRADE_133_RELEASE) bash scripts/signoff_all.sh 133
 
 # Release 1.1, an ECO on the routed top
 include flow/ppc_top_eco/eco.mk

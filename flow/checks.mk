@@ -9,7 +9,7 @@ CHECK_RTL := $(sort $(filter-out $(TOP_RTL),$(wildcard rtl/*.sv)) $(TOP_SOURCES)
 
 .PHONY: check-scan-part check-reset-part check-reset-top check-skew-part check-current check-current-cases check-ir \
 	check-flat check-floorplan-top check-scan-top check-skew-top check-views-part check-views-top check-views-cases \
-	check-handoff-sdc check-512-cases handoff-timing
+	check-handoff-sdc check-512-cases handoff-timing check-clock-gates check-clock-gates-placed check-clock-gate-cases
 
 # Scan shift and capture
 check-scan-part: $(PART_BUILD)/place.def
@@ -26,6 +26,55 @@ check-reset-top: $(CHECK_TOP_NETLIST) $(PART_BUILD)/place.def $(TOP_SOURCES)
 	$(CHECK_SIM) scripts/reset_xsim.py --top $(TOP) --rtl $(CHECK_RTL) --work $(CHECKS_DIR)/reset_top_rtl
 	$(CHECK_SIM) scripts/reset_xsim.py --top $(TOP) --netlist $(CHECK_TOP_NETLIST) $(CHECK_PART_NETLIST) \
 		--work $(CHECKS_DIR)/reset_top_netlist
+
+# Clock gates: each clocked from a clock port, its test enable on scan_en, at most one gate ahead of a register,
+# and after the tree at most 8 pins on a gated net. The top is read with its partitions' netlists.
+check-clock-gates: $(PART_BUILD)/final.v $(TOP_BUILD)/final.v
+	python3 scripts/check_clock_gates.py --netlist $(PART_BUILD)/final.v --top $(PART)
+	python3 scripts/check_clock_gates.py --netlist $(TOP_BUILD)/final.v $(PART_BUILD)/final.v --top $(TOP)
+
+# The placed partition before its tree, where the fan-out is not judged
+check-clock-gates-placed: $(PART_BUILD)/place.def
+	python3 scripts/check_clock_gates.py --netlist $(PART_BUILD)/place.v --top $(PART) --fanout 0
+
+# The check on netlists of its own: one that passes, and one for each rule that must fail with its own message
+CLOCK_GATE_CASES := nested:"behind u_config.u_config_gate.u_cell" sce_low:"tied low by sg13g2_tielo" \
+	sce_inverted:"inverted by 1 inverter" fanout:"more than 8 pins on GCLK" nand:"through sg13g2_nand2_1" \
+	open_pin:"with unconnected pins" unknown_cell:"no model for cells sg13g2_clkbuf_4"
+
+check-clock-gate-cases:
+	@mkdir -p $(CHECKS_DIR)/clock_gate_cases
+	python3 scripts/check_clock_gates.py --netlist tests/cases/clock_gates_pass.v --top gate_case
+	@for entry in $(CLOCK_GATE_CASES); do \
+		name=$${entry%%:*}; text=$${entry#*:}; log=$(CHECKS_DIR)/clock_gate_cases/$$name.log; \
+		if python3 scripts/check_clock_gates.py --netlist tests/cases/clock_gates_$$name.v --top gate_case \
+				> $$log 2>&1; then \
+			echo "clock_gates_$$name.v passed the check"; exit 1; \
+		fi; \
+		grep "^FAIL" $$log | grep -qF "$$text" || { echo "clock_gates_$$name.v: no FAIL line with '$$text'"; \
+			cat $$log; exit 1; }; \
+		echo "clock_gates_$$name.v fails as planted: $$(grep -m1 -F "$$text" $$log)"; \
+	done
+
+# Enable activity of the gated registers on the sustained workload, and the saving estimated against the
+# ungated release 1.2, whose sign-off runs must stand in the build folder. Each level runs as its gated netlist
+# with the other level as RTL.
+ENABLE_BEFORE_RUN = $(SIGNOFF_DIR)/$(1)_133
+ENABLE_LIBERTY := $(FLOW_HOME)/platforms/ihp-sg13g2/lib/sg13g2_stdcell_typ_1p20V_25C.lib
+ENABLE_BENCH := $(BUILD)/ppc_top_eco/src/tb/ppc_tb.sv
+TOP_ONLY_RTL := $(filter-out %/ppc_reset_sync.sv %/ppc_sram_256x64.sv %/ppc_clock_gate.sv,$(TOP_RTL))
+.PHONY: enable-activity
+
+enable-activity: $(PART_BUILD)/synth/$(PART).v $(TOP_NETLIST)
+	$(CHECK_SIM) scripts/enable_activity.py --top $(PART) --netlist $(PART_BUILD)/synth/$(PART).v \
+		--registers $(PART_BUILD)/synth/registers.tsv --rtl $(TOP_SOURCES) --bench $(ENABLE_BENCH) \
+		--signoff $(call ENABLE_BEFORE_RUN,$(PART)) --liberty $(ENABLE_LIBERTY) --out $(CHECKS_DIR)/enable_part \
+		> $(CHECKS_DIR)/enable_part.log 2>&1 || { tail -20 $(CHECKS_DIR)/enable_part.log; exit 1; }
+	$(CHECK_SIM) scripts/enable_activity.py --top $(TOP) --netlist $(TOP_NETLIST) \
+		--registers $(TOP_BUILD)/synth/registers.tsv --rtl $(filter-out $(TOP_ONLY_RTL),$(PART_RTL)) \
+		--bench $(ENABLE_BENCH) --signoff $(call ENABLE_BEFORE_RUN,$(TOP)) --liberty $(ENABLE_LIBERTY) \
+		--out $(CHECKS_DIR)/enable_top > $(CHECKS_DIR)/enable_top.log 2>&1 || { tail -20 $(CHECKS_DIR)/enable_top.log; exit 1; }
+	grep -h "^total" $(CHECKS_DIR)/enable_part.log $(CHECKS_DIR)/enable_top.log
 
 # Clock insertion delay and skew on the routed partition, one corner a session
 check-skew-part: $(PART_BUILD)/route.odb
@@ -142,11 +191,14 @@ check-handoff-sdc: $(KIT)/memories.mk
 		--work $(CHECKS_DIR)/handoff_sdc
 
 # The 512x64 check on a planted folder whose netlist, LEF and GDS name the macro, on the hand-off less one
-# view, and on the hand-off itself
+# view, and on the hand-off itself. The planted folder lies outside the build folder, where every level's
+# check looks, and goes again afterwards.
 check-512-cases:
 	rm -rf $(CHECKS_DIR)/plant_512x64 $(CHECKS_DIR)/handoff_less_one
-	python3 tests/cases/plant_512x64.py $(CHECKS_DIR)/plant_512x64
-	! python3 scripts/check_no_512x64.py $(CHECKS_DIR)/plant_512x64 > $(CHECKS_DIR)/plant_512x64.log
+	@mkdir -p $(CHECKS_DIR)
+	plant=$$(mktemp -d) && python3 tests/cases/plant_512x64.py $$plant/plant_512x64 && \
+	! python3 scripts/check_no_512x64.py $$plant/plant_512x64 > $(CHECKS_DIR)/plant_512x64.log; \
+	status=$$?; rm -rf $$plant; exit $$status
 	cat $(CHECKS_DIR)/plant_512x64.log
 	test $$(grep -c "^FAIL: .* names RM_IHPSG13_1P_512x64" $(CHECKS_DIR)/plant_512x64.log) -eq 3
 	mkdir -p $(CHECKS_DIR)/handoff_less_one

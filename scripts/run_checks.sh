@@ -1,6 +1,6 @@
 #!/usr/bin/env bash
-# Checks run at every landing: function at both levels and of the ECO, the partition through global placement,
-# equivalence of its placed netlist, early constraint checks of every level and the floorplan checks
+# Checks run at every landing: function at both levels and of the ECO, the partition of each grade through global
+# placement, equivalence of its placed netlist, early constraint checks of every level and the floorplan checks
 set -uo pipefail
 cd "$(dirname "$0")/.."
 
@@ -61,12 +61,16 @@ builds() {
     step synth-top make synth-top
     step top-early signoff_early signoff/ppc_top.toml build/ppc_top/synth/ppc_top.v build/ci-top-early
 
-    # The 133 MHz grade's constraints on its synthesized netlists
-    step synth-part-133 make GRADE=133 synth-part
-    step part-133-early signoff_early signoff/ppc_part_133.toml build/ppc_part_133/synth/ppc_part.v \
+    # The 133 MHz grade with clock gates: the partition through global placement, the equivalence of its placed
+    # netlist, and the constraints of both levels
+    step place-part-133 make GRADE=133 place-part
+    step check-clock-gates-133 make GRADE=133 check-clock-gates-placed
+    step check-clock-gate-cases make GRADE=133 check-clock-gate-cases
+    step equiv-part-133 make GRADE=133 equiv-part
+    step part-133-early signoff_early signoff/ppc_part_133_gated.toml build/ppc_part_133_gated/place.def \
         build/ci-part-133-early
     step synth-top-133 make GRADE=133 synth-top
-    step top-133-early signoff_early signoff/ppc_top_133.toml build/ppc_top_133/synth/ppc_top.v \
+    step top-133-early signoff_early signoff/ppc_top_133_gated.toml build/ppc_top_133_gated/synth/ppc_top.v \
         build/ci-top-133-early
 }
 

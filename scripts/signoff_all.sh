@@ -1,6 +1,7 @@
 #!/usr/bin/env bash
 # Every level from its sources to GDS, the release 1.1 ECO and the 133 MHz grade, the sign-off command at each
 # level, and the project's own checks. With the argument 133 it runs the 133 MHz grade's steps alone.
+# GRADE_133_RELEASE picks the grade's release.
 set -uo pipefail
 cd "$(dirname "$0")/.."
 only=${1:-}
@@ -73,31 +74,40 @@ grade_116() {
     step check-512-eco make check-512-eco
 }
 
-# Release 1.2: the 133 MHz grade of the 1.1 design, from the patched sources, with its sign-off, own checks and
-# hand-off, which ends with the 512x64 check
+# The 133 MHz grade of the 1.1 design, from the patched sources, with its sign-off, own checks and hand-off,
+# which ends with the 512x64 check. Release 1.2 builds it without clock gates, release 1.3 with them.
 grade_133() {
-    step part-133-layout make GRADE=133 eco-src gds-part views-part
-    step part-133-signoff level signoff/ppc_part_133.toml ppc_part_133
-    step top-133-layout make GRADE=133 gds-top views-top
-    step top-133-signoff level signoff/ppc_top_133.toml ppc_top_133
+    local release=$1 grade level_suffix
+    case "$release" in
+        1.2) grade=(GRADE=133 CLOCK_GATING=off); level_suffix=_133 ;;
+        1.3) grade=(GRADE=133 CLOCK_GATING=on); level_suffix=_133_gated ;;
+        *) echo "no release $release of the 133 MHz grade"; failed=$((failed + 1)); failures+=("grade-133"); return ;;
+    esac
+    step part-133-layout make "${grade[@]}" eco-src gds-part views-part
+    step part-133-signoff level "signoff/ppc_part$level_suffix.toml" "ppc_part$level_suffix"
+    step top-133-layout make "${grade[@]}" gds-top views-top
+    step top-133-signoff level "signoff/ppc_top$level_suffix.toml" "ppc_top$level_suffix"
     for check in check-floorplan check-floorplan-top check-scan-part check-scan-top check-reset-part \
             check-reset-top check-skew-part check-skew-top check-flat check-current check-ir check-views-part \
-            check-views-top; do
-        step "$check-133" make GRADE=133 "$check"
+            check-views-top check-clock-gates; do
+        step "$check-133" make "${grade[@]}" "$check"
     done
-    step handoff-133 make GRADE=133 handoff
-    step check-handoff-sdc-133 make GRADE=133 check-handoff-sdc
-    step handoff-timing-133 make GRADE=133 handoff-timing
-    step handoff-timing-views-133 make GRADE=133 handoff-timing HANDOFF_TIMING_PARTS=liberty \
+    step handoff-133 make "${grade[@]}" handoff
+    step check-handoff-sdc-133 make "${grade[@]}" check-handoff-sdc
+    step handoff-timing-133 make "${grade[@]}" handoff-timing
+    step handoff-timing-views-133 make "${grade[@]}" handoff-timing HANDOFF_TIMING_PARTS=liberty \
         HANDOFF_TIMING_LIBS="$FLOW_HOME/platforms/ihp-sg13g2/lib"
-    step check-512-133 make GRADE=133 check-512-handoff
+    step check-512-133 make "${grade[@]}" check-512-grade
 }
 
+# The grade's release that make signoff builds. Release 1.3 takes over once it signs off with its goals met.
+release_133=${GRADE_133_RELEASE:-1.2}
+
 if [ "$only" = 133 ]; then
-    grade_133
+    grade_133 "$release_133"
 else
     grade_116
-    grade_133
+    grade_133 "$release_133"
 fi
 
 echo

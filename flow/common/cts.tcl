@@ -14,11 +14,23 @@ estimate_parasitics -placement
 buffer_ports -inputs -outputs
 
 # Clock tree
-clock_tree_synthesis -sink_clustering_size $clock_cluster_size -max_skew $clock_max_skew
+set tree_options [list -sink_clustering_size $clock_cluster_size -max_skew $clock_max_skew]
+if {[info exists clock_leaf_buffer]} {
+    lappend tree_options -sink_clustering_buffer $clock_leaf_buffer
+}
+if {[info exists clock_tree_buffers]} {
+    lappend tree_options -buf_list $clock_tree_buffers -root_buf $clock_root_buffer
+}
+clock_tree_synthesis {*}$tree_options
 
 # Register clock pins without a tree cell ahead
 # The tree builder can leave a clock of ten registers or fewer as a bare wire, which counts as no tree. A
-# register behind a clock gate is on a tree.
+# register behind a clock gate is on a tree, unless the level's settings name a buffer for gated nets: the
+# kit's gate has one size, and registers and wire alone behind it can pass the clock slew limit.
+set tree_cells {^sg13g2_(buf|inv|slgcp)_}
+if {[info exists clock_gate_buffer]} {
+    set tree_cells {^sg13g2_(buf|inv)_}
+}
 set bare {}
 foreach inst [$block getInsts] {
     set master [$inst getMaster]
@@ -26,14 +38,19 @@ foreach inst [$block getInsts] {
     set net [[$inst findITerm CLK] getNet]
     if {$net eq "NULL" || [lsearch -exact $bare $net] >= 0} continue
     set driver [$net getFirstOutput]
-    if {$driver eq "NULL" || ![regexp {^sg13g2_(buf|inv|slgcp)_} [[[$driver getInst] getMaster] getName]]} {
+    if {$driver eq "NULL" || ![regexp $tree_cells [[[$driver getInst] getMaster] getName]]} {
         lappend bare $net
     }
 }
 foreach net $bare {
     set name [$net getName]
-    puts "clock tree: buffering the bare clock net $name"
-    insert_buffer -net $name -buffer_cell $clock_buffer -buffer_name ${name}_tree -net_name ${name}_tree
+    set buffer $clock_buffer
+    set driver [$net getFirstOutput]
+    if {$driver ne "NULL" && [string match sg13g2_slgcp_* [[[$driver getInst] getMaster] getName]]} {
+        set buffer $clock_gate_buffer
+    }
+    puts "clock tree: buffering the bare clock net $name with $buffer"
+    insert_buffer -net $name -buffer_cell $buffer -buffer_name ${name}_tree -net_name ${name}_tree
 }
 
 # Port budgets against the built tree

@@ -78,4 +78,62 @@ if {[llength $unknown]} {
 }
 puts "scan: $swapped flops swapped, $kept synchronizer flops kept"
 
+# Test enables of the clock gates
+# Synthesis ties the test enable of the gates that it infers low. Every gate must be open while the chains
+# shift, so each test enable goes to scan_en.
+set gates 0
+foreach inst [$block getInsts] {
+    if {![string match sg13g2_*lgcp_* [[$inst getMaster] getName]]} continue
+    set test_enable [$inst findITerm SCE]
+    set old [$test_enable getNet]
+    if {$old ne "NULL" && [scan_carries_port $old scan_en]} continue
+    $test_enable disconnect
+    if {$old ne "NULL"} {
+        scan_remove_unread $old $scan_unread_drivers
+    }
+    $test_enable connect $enable
+    incr gates
+}
+if {$gates} {
+    puts "scan: $gates clock gates enabled by scan_en"
+}
+
+# One clock gate per enable
+# Synthesis splits the registers of one enable over gates of up to eight, by the gate's drive. The tree builder
+# puts buffers behind a gate anyway, so where the level's settings ask, one gate serves every register of its
+# enable. The tree above the gates then has fewer sinks, and fewer gates switch in every cycle.
+if {[info exists clock_gate_merge] && $clock_gate_merge} {
+    set first [dict create]
+    set doubles {}
+    foreach inst [$block getInsts] {
+        if {![string match sg13g2_slgcp_* [[$inst getMaster] getName]]} continue
+        set key {}
+        foreach pin {CLK GATE SCE} {
+            lappend key [[[$inst findITerm $pin] getNet] getName]
+        }
+        if {[dict exists $first $key]} {
+            lappend doubles $inst [dict get $first $key]
+        } else {
+            dict set first $key $inst
+        }
+    }
+    foreach {inst kept} $doubles {
+        set target [[$kept findITerm GCLK] getNet]
+        set old [[$inst findITerm GCLK] getNet]
+        set loads {}
+        foreach iterm [$old getITerms] {
+            if {[$iterm getInst] ne $inst} {
+                lappend loads $iterm
+            }
+        }
+        foreach iterm $loads {
+            $iterm disconnect
+            $iterm connect $target
+        }
+        odb::dbInst_destroy $inst
+        odb::dbNet_destroy $old
+    }
+    puts "scan: [expr {[llength $doubles] / 2}] clock gates merged into [dict size $first] with one enable each"
+}
+
 write_db $::env(RESULTS_DIR)/scan.odb

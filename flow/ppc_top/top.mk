@@ -34,9 +34,10 @@ $(addprefix $(TOP_BUILD)/placeholder/$(PART).,lef slow.lib typ.lib fast.lib v) &
 # Synthesis, with the partitions as instances of their timing view
 synth-top: $(TOP_NETLIST)
 
-$(TOP_NETLIST): $(call sum,$(TOP_SOURCES) $(TOP_FUNC_SDC) tools/synth.tcl $(TOP_PART_LIB) $(TOP_PART_LEF)) $(KIT_VIEWS)
+$(TOP_NETLIST): $(call sum,$(TOP_SOURCES) $(TOP_FUNC_SDC) tools/synth.tcl $(TOP_PART_LIB) $(TOP_PART_LEF) \
+		$(call CLOCK_GATING_SETTINGS,$(TOP))) $(KIT_VIEWS)
 	@mkdir -p $(@D)
-	SYNTH_TOP=$(TOP) SYNTH_RTL="$(TOP_SOURCES)" SYNTH_SDC=$(TOP_FUNC_SDC) SYNTH_OUT=$(@D) \
+	SYNTH_CLOCK_GATING=$(call CLOCK_GATING_SETTINGS,$(TOP)) SYNTH_TOP=$(TOP) SYNTH_RTL="$(TOP_SOURCES)" SYNTH_SDC=$(TOP_FUNC_SDC) SYNTH_OUT=$(@D) \
 		SYNTH_LIBS="$(STDCELL_SLOW_LIB) $(SRAM_SLOW_LIB) $(TOP_PART_LIB)" SYNTH_TECH_LEF=$(TECH_LEF) \
 		SYNTH_LEFS="$(STDCELL_LEF) $(SRAM_LEF) $(TOP_PART_LEF)" \
 		$(SYNTH_TOOL) tools/synth.tcl > $(TOP_BUILD)/synth.log 2>&1 || { tail -30 $(TOP_BUILD)/synth.log; exit 1; }
