@@ -9,7 +9,9 @@ is a case that failed on the plan as it stood, with the fix now in the
 17 are later cases, checked the same way. Rows 19 to 27 come from the review of
 the 133 MHz grade ("Speed grades"), which read only the requirements and the
 plan. It was made after the first trial layouts of the grade and before its
-sign-off runs.
+sign-off runs. Rows 28 to 32 come from the review of the clock gating of
+release 1.3 ("Clock gating"), which also read only the requirements and the
+plan, after a trial of the partition's clock stage and before the layouts.
 
 .. list-table::
    :header-rows: 1
@@ -254,3 +256,66 @@ sign-off runs.
      - minor
      - The interface gives the grade's clock and its capture sequence.
      - interface, "Scan and clock gates"
+   * - DR-28
+     - The gated netlists have far fewer cells than the multiplexers removed
+       less the gates added explain (6,710 fewer in the partition against
+       2,663), so the change may not keep the function, and the proof rests on
+       hints that synthesis itself writes.
+     - serious
+     - Reconciled by cell type against the ``CLOCK_GATING=off`` build. The
+       hold multiplexers are built of an ``a22oi`` and an inverter, or of an
+       ``o21ai`` and a ``nand2`` where they merge with the next-state logic,
+       and their select nets had buffer trees, so the removed cells are
+       ``a22oi`` (1,907), ``inv`` (1,699), ``buf`` (956), ``o21ai`` (951),
+       ``nand2`` (783) and ``a21o`` (392). The hints only guide the
+       equivalence checker's search, and its certificate is checked apart
+       from them. The testbench runs on the gated netlists in the sign-off.
+     - ``make GRADE=133 equiv-part``, sign-off ``equiv``, ``rtl``,
+       ``gatesim`` and ``bench`` of ``ppc_part_133_gated`` and
+       ``ppc_top_133_gated``
+   * - DR-29
+     - The enable paths lose the gate's delay and that of the buffer behind
+       it, not one gate delay, and the top's chunk slice takes its enable
+       from ``chunk_tvalid``, a port with a 3.9 ns budget.
+     - minor
+     - The loss is stated as gate, buffer and setup, and the sign-off's
+       gating checks at both corners are listed in the run record, with the
+       path from ``chunk_tvalid``.
+     - sign-off ``slack`` (gating items), ``runs/clock_gating_1.rst``
+   * - DR-30
+     - Six registers a gate is derived from the gate's slew without the
+       buffer that the clock stage puts behind it, which makes the limit
+       pointless and costs gates that switch every cycle (the 62
+       ``pls_data`` registers take 11).
+     - minor
+     - Groups go up to the fan-out limit of eight behind one gate and a
+       buffer. The partition has 301 inferred gates for its gated registers
+       instead of 553. The clock slew is judged by the sign-off at the
+       typical corner, and the Liberty limits at every corner.
+     - sign-off ``clocks`` and ``electrical``, ``make check-clock-gates``
+   * - DR-31
+     - The rule that no inferred gate sits behind an RTL gate looks like a
+       side effect of one setting, since a synthesis without the reset ports
+       named gated the registers behind the configuration gate.
+     - minor
+     - Synthesis is told to leave out registers behind a gate of the RTL in
+       every gated build. A check of the netlists fails on a gate clocked
+       from another gate, on a test enable not driven by ``scan_en`` and on
+       a gated net over the fan-out limit, and fails on a case of each.
+     - ``make check-clock-gates``, ``check-clock-gates-placed`` (CI),
+       ``check-clock-gate-cases`` (CI)
+   * - DR-32
+     - The change has no power goal or estimate, leaves out 1,429 bits with an
+       asynchronous reset at the top (the 24 event counters among them) for
+       a reason that lies in simulation alone, and does not say what "nearly
+       every cycle" means.
+     - minor
+     - The enable activity of every group is measured on the workload, the
+       saving estimated, and the goals set from the estimate. Groups whose
+       enable is high in at least 99% of the cycles are left out. The
+       registers with an asynchronous reset stay out: the sign-off's
+       four-state simulation from a random start, which a release must pass,
+       is where the hazard shows, and synthesis has no way to put the reset
+       into an inferred enable. The event counters' saving is listed as open.
+     - "Clock gating" in the specification, sign-off ``goals``,
+       ``gatesim``

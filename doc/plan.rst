@@ -805,6 +805,164 @@ to spare, mainly by sizing up the weak drivers at the start of the array's
 stage 2 and of the FIFO read path. The sign-off figures are in the
 "Olandbridge-PPC integration notes" and the README.
 
+Clock gating
+------------
+
+Release 1.3 gates the clocks of the 133 MHz grade's enabled registers to save
+power. The RTL, the function, the outline and the pins are those of release
+1.2. In 1.2 a register with an enable is a plain flop whose D input is fed
+back through a multiplexer, so its clock pin, and the tree that feeds it,
+toggle every cycle whether it loads or not. Synthesis now turns these enables
+into the kit's latch-based clock gate with a test enable (``sg13g2_slgcp_1``),
+and the multiplexers go. The RTL gates of "Clocks and resets" stay as they
+are. ``make GRADE=133`` builds release 1.3 into its own folders (``*_133_gated``),
+and ``make GRADE=133 CLOCK_GATING=off`` builds the 1.2 layouts again from the
+same sources.
+
+=============================================== ======== ========================================
+registers                                       gated    reason
+=============================================== ======== ========================================
+enabled, no asynchronous reset                  yes      the clock stops while they hold
+behind an RTL gate (configuration, parameter    no       their clock already stops
+banks, top table copies)
+with an asynchronous reset                      no       see below
+enable high in at least 99% of the cycles of    no       a gate would add its own power and save
+the sustained workload                                   no clock pin
+sets of fewer than three registers              no       the gate's clock pin (5.0 fF) and latch
+                                                         cost about what two flops' pins do
+=============================================== ======== ========================================
+
+Registers with an asynchronous reset keep their multiplexer. The RTL gates
+open during reset (``cfg_wr || !rst_n``) because a reset synchronizer can
+start low from a random power-up state. A register then clears only at its
+next clock edge in simulation, and behind a gate that only its own enable
+opens it would keep its random value. Synthesis has no way to add the reset
+to an enable it infers, so these registers are left out: 504 bits in the
+partition, most of them behind the configuration gate anyway, and 1,429 at
+the top, among them the 24 event counters.
+
+Synthesis takes the reset ports as named (``rst_n``, and ``presetn`` at the
+top). Without them it sees the reset only behind the kept reset synchronizer,
+takes almost every enable as unknown, and gated nothing but the registers
+behind the configuration gate. At the top it gives no gate to the APB hold
+registers in ``pclk`` and the configuration bus registers in ``clk`` (131
+bits). Their enables come over the crossing between the two clocks, which the
+constraints bound by exceptions, and synthesis keeps the multiplexer of an
+enable on such a path.
+
+Enable activity
+~~~~~~~~~~~~~~~
+
+The enable of every gate was measured on the sustained workload of release
+1.2 (``test=workload``, seed 1, 7.5 ns) by ``make GRADE=133 enable-activity``.
+It runs the testbench with one level as its gated synthesized netlist and the
+other as RTL, samples each gate's enable at every clock edge of the steady
+state (46,848 cycles from each partition's second end-of-chunk record), and
+takes the power of release 1.2 from its sign-off power report (typical
+corner). The saving of a group is the clock-pin power of its flops in the
+cycles it holds, plus the 1.2 power of its hold multiplexers, plus its share
+of the tree in the cycles it holds, less the gate's own power (its clock pin
+every cycle, its output and the buffer behind it while open, and its enable's
+changes). The clock pin of a held flop is taken as the timer of the power
+check counts it (5.72 uW for ``sdfrbpq_1``). The largest groups are:
+
+================================= ======= ======= ======= ========= ==========
+group                             bits    gates   enable  1.2 flops saving
+                                          (synth) duty    (uW)      (uW)
+================================= ======= ======= ======= ========= ==========
+partition, chunk FIFO data        512     72      0.022   2,533     3,255
+partition, record queue entries   280     36      0.002   1,319     1,778
+partition, emission queue         240     32      0.083   1,171     1,386
+partition, emission collected     110     15      0.333   638       437
+partition, record fields          62      8       0.010   297       393
+partition, checkpoint words       60      8       0.021   290       377
+partition, posterior ``s``        65      9       0.333   380       256
+partition, SRAM write data        64      8       0.333   373       252
+partition, array (all groups)     799     \-      1.000   6,757     left out
+top, merge skid entries           992     128     0.002   4,758     6,170
+top, FIFO record data             248     32      0.010   1,195     1,526
+top, router beat data             256     36      0.173   1,394     1,285
+top, merge output stage           64      \-      1.000   309       left out
+================================= ======= ======= ======= ========= ==========
+
+The left-out groups are the array's stage registers and most of the
+posterior (both load on ``advance``), the SRAM bank address and write enable
+in the partition (954 bits), and the merge's output stage at the top (64
+bits). Their estimate was a loss of 1 to 360 uW each. The estimate for the
+gated sets is 11.99 mW a partition (24.8% of 48.27 mW) and 10.11 mW for the
+top's own logic (45.6%), so 58.07 mW for the whole block. It rests on the
+tree's power shrinking in proportion to its sinks, which the layouts did not
+bear out (see "Olandbridge-PPC integration notes"). The goals of release 1.3
+are set at this estimate, above the floors of 10% (partition and block) and
+15% (the top's own logic):
+
+========================== ============= ============= ==========================
+figure (typical corner,    release 1.2   goal          floor
+``test=workload``)
+========================== ============= ============= ==========================
+partition ``power_mw``     48.27 mW      36.2 mW       43.4 mW
+whole block ``power_mw``   215.25 mW     157.1 mW      193.7 mW
+top's own logic            22.08 mW      11.9 mW       18.8 mW
+========================== ============= ============= ==========================
+
+Gates and the clock tree
+~~~~~~~~~~~~~~~~~~~~~~~~
+
+Synthesis gives a set of registers with one enable a gate for every eight
+registers at most, by the gate's drive and the fan-out limit of 8, and the
+tree builder puts a buffer behind each gate. So the scan-swap stage keeps one
+gate for each enable and moves the registers of the other gates of that
+enable behind it. The tree builder then builds a small tree behind each gate,
+which switches only while the gate is open, and balances it against the
+ungated registers. The partition's 301 inferred gates become 43 and the top's
+227 become 28. The leaf buffers of the partition's tree are ``sg13g2_buf_4``:
+the tree builder sized them to ``buf_8`` and ``buf_16`` for its own slew aim,
+where most of the tree's power went, and ``buf_4`` keeps the clock slew within
+its limit. The top keeps the tree builder's own leaves, because its leaves
+also drive the partitions' clock pins over long wires. A gated net that the
+tree builder leaves bare gets a buffer behind its gate in the clock stage, as
+a bare clock net of registers does.
+
+=========== ================ ============ ============== ===============
+level       gates (inferred, registers    registers not  cells, 1.3
+            after merging)   gated        gated          (1.2)
+=========== ================ ============ ============== ===============
+partition   43 + 3 RTL       2,262        1,587          29,014 (33,858)
+top         28 + 1 RTL       1,731        1,233          9,660 (13,413)
+=========== ================ ============ ============== ===============
+
+The cells are counted at synthesis, before merging. Some port registers are
+gated: the record fields behind the partition's ``pls_data`` and the chunk
+router's slice on the top's ``chunk_tdata``. They are balanced with the other
+registers, and the sign-off's port skew check and the project's skew check
+cover them.
+
+The enable of a gate must settle before the clock rises at the gate, whose
+latch then closes. The gate's clock arrives ahead of its registers' clock by
+the gate's delay and the tree behind it, so an enable path has that much less
+than a register-to-register path of the same logic. The sign-off's gating
+checks time these paths at both corners.
+
+Synthesis ties the test enable of every gate it infers low. The scan-swap
+stage connects it to ``scan_en``, so every chain shifts with every gate open.
+The capture scheme of "Scan capture" is unchanged. With ``scan_en`` low in the
+capture cycle a gate follows its functional enable, so a register behind a
+closed gate keeps its value, which the patterns must expect. Equivalence is
+proved with ``scan_en`` at 0, with the hints that synthesis writes for its
+gates. ``make check-clock-gates`` checks that every gate is clocked from a
+clock port, that its test enable comes from ``scan_en``, that no register sits
+behind two gates, and that no gated net has more than 8 pins after the tree.
+
+Views for the top
+~~~~~~~~~~~~~~~~~
+
+The partition's own wire into a pin can end inside the pin, and the abstract
+writer puts that piece under the obstructions. The top's router then saw an
+obstruction of another net at 17 of the partition's pins and left spacing
+markers there. The partition's abstract of release 1.3 joins every piece of
+the exact edge band that touches a pin, or a piece already joined, to that
+pin.
+
 Verification
 ============
 
