@@ -152,6 +152,8 @@ check-skew-top: $(TOP_BUILD)/route.odb
 # The 133 MHz grade's partition abstract leaves TopMetal1 open between its supply straps.
 VIEW_OBSTRUCTED := Metal1 Metal2 Metal3 Metal4 Metal5 TopMetal1
 PART_VIEW_OBSTRUCTED := $(if $(GRADE),$(filter-out TopMetal1,$(VIEW_OBSTRUCTED)),$(VIEW_OBSTRUCTED))
+# Release 1.3's partition abstract joins pieces of the partition's own wire within its 3 um exact band to their pins.
+PART_VIEW_STUBS := $(if $(filter on,$(CLOCK_GATING)),--pin-stubs 3.0)
 check_views = python3 scripts/check_views.py --top $(1) --lef $(2)/$(1).lef --def $(3)/final.def --netlist $(3)/final.v \
 	--lib $(foreach corner,$(PART_CORNERS),$(corner)=$(2)/$(1).$(corner).lib) --obs-layers $(4)
 use_views = @mkdir -p $(CHECKS_DIR); for corner in $(PART_CORNERS); do \
@@ -161,8 +163,22 @@ use_views = @mkdir -p $(CHECKS_DIR); for corner in $(PART_CORNERS); do \
 	done
 
 check-views-part: views-part $(PART_BUILD)/final.def
-	$(call check_views,$(PART),$(PART_VIEWS),$(PART_BUILD),$(PART_VIEW_OBSTRUCTED)) --power-layer TopMetal1
+	$(call check_views,$(PART),$(PART_VIEWS),$(PART_BUILD),$(PART_VIEW_OBSTRUCTED)) --power-layer TopMetal1 \
+		$(PART_VIEW_STUBS)
 	$(call use_views,$(PART),$(PART_VIEWS))
+
+# Release 1.3's partition abstract with one joined piece moved off its pin, in a folder of its own, must fail
+.PHONY: check-views-stub-case
+check-views-stub-case: views-part $(PART_BUILD)/final.def
+	rm -rf $(CHECKS_DIR)/views_stub_case
+	mkdir -p $(CHECKS_DIR)/views_stub_case
+	python3 tests/cases/detach_stub.py $(PART_VIEWS)/$(PART).lef 'cfg_addr[3]' $(CHECKS_DIR)/views_stub_case/$(PART).lef
+	cp $(PART_VIEWS)/$(PART).*.lib $(CHECKS_DIR)/views_stub_case/
+	! $(call check_views,$(PART),$(CHECKS_DIR)/views_stub_case,$(PART_BUILD),$(PART_VIEW_OBSTRUCTED)) \
+		--power-layer TopMetal1 --pin-stubs 3.0 > $(CHECKS_DIR)/views_stub_case/check.log
+	grep -q "^FAIL: every signal pin with its DEF shape and direction: cfg_addr\[3\]" \
+		$(CHECKS_DIR)/views_stub_case/check.log
+	grep "^FAIL" $(CHECKS_DIR)/views_stub_case/check.log
 
 check-views-top: views-top $(TOP_BUILD)/final.def
 	$(call check_views,$(TOP),$(TOP_VIEWS),$(TOP_BUILD),$(VIEW_OBSTRUCTED)) --power-layer TopMetal2 --obs-whole

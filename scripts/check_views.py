@@ -18,6 +18,27 @@ def rounded(rect):
     return tuple(round(value, 3) for value in rect)
 
 
+def joined_stubs(def_rects, lef_rects, frame, band):
+    """The abstract's shapes beyond the DEF pin's, if every DEF shape is there and each other shape lies within
+    band of an edge and touches the DEF shapes or another such shape; else None."""
+    if any(rect not in lef_rects for rect in def_rects):
+        return None
+    extra = [rect for rect in lef_rects if rect not in def_rects]
+    x0, y0, x1, y1 = frame
+    if any(not (r[1] >= y1 - band or r[3] <= y0 + band or r[0] >= x1 - band or r[2] <= x0 + band) for r in extra):
+        return None
+    touching = lambda a, b: a[0] <= b[2] and b[0] <= a[2] and a[1] <= b[3] and b[1] <= a[3]
+    reached = list(def_rects)
+    left = list(extra)
+    while left:
+        found = [rect for rect in left if any(touching(rect, other) for other in reached)]
+        if not found:
+            return None
+        reached += found
+        left = [rect for rect in left if rect not in found]
+    return extra
+
+
 # DEF
 
 def read_def(path):
@@ -184,6 +205,7 @@ def check_abstract(report, lef, die, def_pins, args):
     shifted = []
     moved = []
     turned = []
+    stubbed = 0
     for name in sorted(set(signal) & set(lef_signal)):
         placed = [(layer, tuple(v - o for v, o in zip(rect, die[:2] * 2))) for layer, rect in signal[name]["shapes"]]
         abstract = lef_signal[name]["shapes"]
@@ -198,7 +220,15 @@ def check_abstract(report, lef, die, def_pins, args):
             moved.append("%s on %s, not %s" % (name, "/".join(sorted(lef_edges)) or "no edge",
                                                "/".join(sorted(def_edges)) or "no edge"))
             continue
-        if sorted(rounded(rect) for _, rect in placed) != sorted(rect for _, rect in abstract):
+        def_rects = sorted(rounded(rect) for _, rect in placed)
+        lef_rects = sorted(rect for _, rect in abstract)
+        if args.pin_stubs is not None and def_rects != lef_rects:
+            extra_rects = joined_stubs(def_rects, lef_rects, frame, args.pin_stubs)
+            if extra_rects is None:
+                turned.append(name)
+            else:
+                stubbed += 1
+        elif def_rects != lef_rects:
             turned.append(name)
         if lef_signal[name]["direction"] != signal[name]["direction"]:
             turned.append("%s (%s, not %s)" % (name, lef_signal[name]["direction"], signal[name]["direction"]))
@@ -206,6 +236,9 @@ def check_abstract(report, lef, die, def_pins, args):
     report.check(not moved, "every signal pin on its DEF edge%s" % (": " + "; ".join(moved[:5]) if moved else ""))
     report.check(not turned, "every signal pin with its DEF shape and direction%s" % (
         ": " + ", ".join(turned[:5]) if turned else ""))
+    if args.pin_stubs is not None:
+        report.note("%d pins carry pieces of the block's own wire joined to them, within %.2f um of the edges"
+                    % (stubbed, args.pin_stubs))
     edges = {}
     for name in signal:
         for edge in edge_of(signal[name]["shapes"][0][1], die) if signal[name]["shapes"] else []:
@@ -274,6 +307,8 @@ def main():
     parser.add_argument("--power-layer", required=True, help="layer of the supply pins")
     parser.add_argument("--obs-layers", nargs="+", required=True, help="layers that must carry obstructions, in order")
     parser.add_argument("--obs-whole", action="store_true", help="the obstructions must cover the whole block")
+    parser.add_argument("--pin-stubs", type=float, metavar="BAND",
+                        help="um; pins may carry pieces of the block's own wire within this band of the edges")
     args = parser.parse_args()
 
     report = Report()
