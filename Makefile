@@ -226,32 +226,43 @@ check:
 # GDS, LEF and Liberty come from each level's build, and the netlists and parasitics from the sign-off
 # command's last whole run of the level (HANDOFF_PART_RUN and HANDOFF_TOP_RUN can name another run folder).
 # The constraints are the committed ones as the timer resolves them on the routed database with those
-# parasitics, so that they read without the sign-off command's procedures.
+# parasitics, so that they read without the sign-off command's procedures, one file for each mode and corner.
 HANDOFF := $(BUILD)/$(GRADE_HANDOFF)
 HANDOFF_PART_RUN ?= $(BUILD)/signoff/$(PART_LEVEL)
 HANDOFF_TOP_RUN ?= $(BUILD)/signoff/$(TOP_LEVEL)
 HANDOFF_MODES := func shift
 HANDOFF_PVTS := slow_1p08V_125C typ_1p20V_25C fast_1p32V_m40C
+# <level>.<mode>.<corner>.sdc for each mode and each corner of the Liberty views
+handoff_sdc_names = $(foreach mode,$(HANDOFF_MODES),\
+	$(addprefix $(1).$(mode).,$(addsuffix .sdc,$(PART_CORNERS))))
 HANDOFF_FILES := $(foreach level,$(PART) $(TOP),$(addprefix $(level).,gds lef v $(addsuffix .lib,$(PART_CORNERS)) \
-	$(addsuffix .spef,$(HANDOFF_PVTS)) $(addsuffix .sdc,$(HANDOFF_MODES))))
-HANDOFF_SDC := $(foreach mode,$(HANDOFF_MODES),$(PART_BUILD)/handoff/$(PART).$(mode).sdc \
-	$(TOP_BUILD)/handoff/$(TOP).$(mode).sdc)
+	$(addsuffix .spef,$(HANDOFF_PVTS))) $(call handoff_sdc_names,$(level)))
+HANDOFF_SDC := $(addprefix $(PART_BUILD)/handoff/,$(call handoff_sdc_names,$(PART))) \
+	$(addprefix $(TOP_BUILD)/handoff/,$(call handoff_sdc_names,$(TOP)))
 
 # Written constraints
-HANDOFF_SDC_SPEF = $(addprefix $(1)/parasitics/,slow_1p08V_125C.spef fast_1p32V_m40C.spef)
+# One session for each file, with that file's corner alone loaded as in the sign-off command's timing, so that
+# each port budget counts from the register nearest the mean clock arrival at that corner. The stem of a rule
+# is <mode>.<corner>, and each file depends on the level's constraints of both modes and its parasitics of
+# every corner: $(call HANDOFF_SDC_INPUTS,level,run folder).
+HANDOFF_SDC_INPUTS = $(addprefix $(2)/parasitics/,$(addsuffix .spef,$(HANDOFF_PVTS))) \
+	$(call sum,$(foreach mode,$(HANDOFF_MODES),constraints/$(1).$(mode).sdc) scripts/write_handoff_sdc.tcl \
+	flow/common/setup.tcl)
+# $(call write_handoff_sdc,level,database,run folder,environment), in the recipe of such a rule
+write_handoff_sdc = $(4) INPUT_DB=$(2) SDC_FILE=constraints/$(1).$(basename $*).sdc \
+	HANDOFF_CORNER=$(patsubst .%,%,$(suffix $*)) PARASITICS_DIR=$(3)/parasitics HANDOFF_SDC=$@ \
+	$(call route_stage,scripts/write_handoff_sdc.tcl,$(@D)/$*.log)
 
-$(PART_BUILD)/handoff/$(PART).%.sdc: $(PART_BUILD)/route.odb $(call HANDOFF_SDC_SPEF,$(HANDOFF_PART_RUN)) \
-		$(call sum,constraints/$(PART).%.sdc scripts/write_handoff_sdc.tcl flow/common/setup.tcl)
+$(PART_BUILD)/handoff/$(PART).%.sdc: $(PART_BUILD)/route.odb \
+		$(call HANDOFF_SDC_INPUTS,$(PART),$(HANDOFF_PART_RUN))
 	@mkdir -p $(@D)
-	$(GRADE_SIGNOFF_ENV) INPUT_DB=$< SDC_FILE=constraints/$(PART).$*.sdc PARASITICS_DIR=$(HANDOFF_PART_RUN)/parasitics \
-		HANDOFF_SDC=$@ $(call route_stage,scripts/write_handoff_sdc.tcl,$(@D)/$*.log)
+	$(call write_handoff_sdc,$(PART),$<,$(HANDOFF_PART_RUN),$(GRADE_SIGNOFF_ENV))
 	@grep "^handoff_sdc:" $(@D)/$*.log
 
-$(TOP_BUILD)/handoff/$(TOP).%.sdc: $(TOP_BUILD)/route.odb $(call HANDOFF_SDC_SPEF,$(HANDOFF_TOP_RUN)) \
-		$(call sum,constraints/$(TOP).%.sdc scripts/write_handoff_sdc.tcl flow/common/setup.tcl)
+$(TOP_BUILD)/handoff/$(TOP).%.sdc: $(TOP_BUILD)/route.odb \
+		$(call HANDOFF_SDC_INPUTS,$(TOP),$(HANDOFF_TOP_RUN))
 	@mkdir -p $(@D)
-	$(TOP_ENV) $(GRADE_SIGNOFF_ENV) INPUT_DB=$< SDC_FILE=constraints/$(TOP).$*.sdc PARASITICS_DIR=$(HANDOFF_TOP_RUN)/parasitics \
-		HANDOFF_SDC=$@ $(call route_stage,scripts/write_handoff_sdc.tcl,$(@D)/$*.log)
+	$(call write_handoff_sdc,$(TOP),$<,$(HANDOFF_TOP_RUN),$(TOP_ENV) $(GRADE_SIGNOFF_ENV))
 	@grep "^handoff_sdc:" $(@D)/$*.log
 
 .PHONY: handoff handoff-sdc signoff

@@ -201,14 +201,14 @@ check-views-cases: views-top $(TOP_BUILD)/final.def
 	tail -1 $(CHECKS_DIR)/views_cases/real.log
 
 # Written constraints against the committed ones on the hand-off's netlists and parasitics, with the
-# partitions as their Liberty views as in the top's own database
+# partitions as their Liberty views as in the top's own database: each corner's written file at that corner
 check-handoff-sdc: $(KIT)/memories.mk
 	$(GRADE_SIGNOFF_ENV) python3 scripts/compare_handoff_sdc.py --handoff $(HANDOFF) --kit $(KIT)/memories.tcl \
 		--work $(CHECKS_DIR)/handoff_sdc
 
 # The 512x64 check on a planted folder whose netlist, LEF and GDS name the macro, on the hand-off less one
-# view, and on the hand-off itself. The planted folder lies outside the build folder, where every level's
-# check looks, and goes again afterwards.
+# view (the top's shift constraints of the typical corner), and on the hand-off itself. The planted folder lies
+# outside the build folder, where every level's check looks, and goes again afterwards.
 check-512-cases:
 	rm -rf $(CHECKS_DIR)/plant_512x64 $(CHECKS_DIR)/handoff_less_one
 	@mkdir -p $(CHECKS_DIR)
@@ -218,17 +218,18 @@ check-512-cases:
 	cat $(CHECKS_DIR)/plant_512x64.log
 	test $$(grep -c "^FAIL: .* names RM_IHPSG13_1P_512x64" $(CHECKS_DIR)/plant_512x64.log) -eq 3
 	mkdir -p $(CHECKS_DIR)/handoff_less_one
-	for name in $(filter-out $(TOP).shift.sdc,$(HANDOFF_FILES)); do \
+	for name in $(filter-out $(TOP).shift.typ.sdc,$(HANDOFF_FILES)); do \
 		ln -s $(abspath $(HANDOFF))/$$name $(CHECKS_DIR)/handoff_less_one/$$name || exit 1; \
 	done
 	! python3 scripts/check_no_512x64.py --expect $(HANDOFF_FILES) -- $(CHECKS_DIR)/handoff_less_one \
 		> $(CHECKS_DIR)/handoff_less_one.log
 	cat $(CHECKS_DIR)/handoff_less_one.log
-	grep -q "^FAIL: .*/$(TOP).shift.sdc is missing or empty" $(CHECKS_DIR)/handoff_less_one.log
+	grep -q "^FAIL: .*/$(TOP).shift.typ.sdc is missing or empty" $(CHECKS_DIR)/handoff_less_one.log
 	python3 scripts/check_no_512x64.py --expect $(HANDOFF_FILES) -- $(HANDOFF)
 
-# Timing of the top from the hand-off folder alone, one mode and corner a session. The partitions are timed
-# as their netlists with their own parasitics, or as their Liberty views with HANDOFF_TIMING_PARTS=liberty.
+# Timing of the top from the hand-off folder alone, one mode and corner a session, with that corner's written
+# constraints. The partitions are timed as their netlists with their own parasitics, or as their Liberty views
+# with HANDOFF_TIMING_PARTS=liberty.
 # HANDOFF_TIMING_LIBS names another folder of the cells' and SRAMs' Liberty, such as the flow platform's.
 HANDOFF_TIMING_SESSIONS := func.slow func.fast shift.slow shift.fast
 HANDOFF_TIMING_PARTS ?= netlist

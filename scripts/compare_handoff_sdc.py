@@ -1,5 +1,8 @@
 #!/usr/bin/env python3
-"""Worst slacks of the hand-off with the committed and with the written constraints, a session each."""
+"""Worst slacks of the hand-off with the committed and with the written constraints, a session each.
+
+Each corner's written file, <level>.<mode>.<corner>.sdc, is timed at that corner against the committed
+constraints, for every corner of the hand-off views. A written file that is missing fails."""
 
 import argparse
 import os
@@ -33,9 +36,9 @@ def main():
     parser.add_argument("--levels", nargs="+", default=["ppc_part", "ppc_top"])
     parser.add_argument("--modes", nargs="+", default=["func", "shift"])
     parser.add_argument("--timer", nargs="+", default=["sta", "-no_init", "-exit"])
+    parser.add_argument("--corners", nargs="+", default=["slow", "typ", "fast"])
     parser.add_argument("--tolerance", type=float, default=0.01,
-                        help="ns; the written file holds one reference pin for both corners, where the committed "
-                             "constraints pick one in each session of one corner")
+                        help="ns, for every worst setup and hold slack")
     args = parser.parse_args()
     os.makedirs(args.work, exist_ok=True)
 
@@ -43,13 +46,14 @@ def main():
     rows = []
     for level in args.levels:
         for mode in args.modes:
-            for corner in ("slow", "fast"):
+            for corner in args.corners:
                 committed, problem = session(args, level, mode, corner, "constraints/%s.%s.sdc" % (level, mode),
                                              "committed")
                 if problem:
                     failures.append("%s %s %s, committed constraints: %s" % (level, mode, corner, problem))
                 written, problem = session(args, level, mode, corner,
-                                           os.path.join(args.handoff, "%s.%s.sdc" % (level, mode)), "written")
+                                           os.path.join(args.handoff, "%s.%s.%s.sdc" % (level, mode, corner)),
+                                           "written")
                 if problem:
                     failures.append("%s %s %s, written constraints: %s" % (level, mode, corner, problem))
                 if committed is None or written is None:

@@ -5,7 +5,7 @@ set level $::env(TIMING_LEVEL)
 set mode $::env(TIMING_MODE)
 set corner $::env(TIMING_CORNER)
 set parts $::env(TIMING_PARTS)
-set sdc $dir/$level.$mode.sdc
+set sdc $dir/$level.$mode.$corner.sdc
 if {[info exists ::env(TIMING_SDC)]} {
     set sdc $::env(TIMING_SDC)
 }

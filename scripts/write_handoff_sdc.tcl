@@ -1,29 +1,33 @@
-# Constraints of one level and mode as the timer resolves them on the routed database, for the hand-off
-
-# Both corners of the flow are loaded, so that each reference pin of the port budgets is the register nearest
-# the mean clock arrival at the slow and the fast corner together.
-set flow_corners {slow fast}
-set flow_constraints 0
-source $::env(FLOW_DIR)/common/setup.tcl
-
-set sdc $::env(SDC_FILE)
-set out $::env(HANDOFF_SDC)
+# Constraints of one level, mode and corner as the timer resolves them on the routed database, for the
+# hand-off
 
 proc fail {text} {
     puts stderr "handoff_sdc: $text"
     exit 1
 }
 
-# Parasitics of the signed-off run
+# One corner is loaded, HANDOFF_CORNER, as in a session of the sign-off command's timing, so that each
+# reference pin of the port budgets is the register nearest the mean clock arrival at that corner. The make
+# rules run one session for each corner of the hand-off views.
+if {![info exists ::env(HANDOFF_CORNER)] || [llength $::env(HANDOFF_CORNER)] != 1} {
+    fail "HANDOFF_CORNER must name one corner"
+}
+set corner $::env(HANDOFF_CORNER)
+set flow_corners [list $corner]
+set flow_constraints 0
+source $::env(FLOW_DIR)/common/setup.tcl
+
+set sdc $::env(SDC_FILE)
+set out $::env(HANDOFF_SDC)
+
+# Parasitics of the signed-off run at that corner
 # The port budgets count from the mean clock arrival, so the wires must be the ones the hand-off carries
 # before the constraints are read.
-foreach corner $flow_corners {
-    set spef $::env(PARASITICS_DIR)/[dict get $corner_libraries $corner].spef
-    if {![file isfile $spef]} {
-        fail "no parasitics $spef"
-    }
-    read_spef -corner $corner $spef
+set spef $::env(PARASITICS_DIR)/[dict get $corner_libraries $corner].spef
+if {![file isfile $spef]} {
+    fail "no parasitics $spef"
 }
+read_spef $spef
 
 # The first delay calculation warns of the resistor loops that it solves. That is done here, ahead of the
 # constraints.
@@ -50,8 +54,8 @@ report_worst_slack -min -digits 4
 write_sdc -digits 6 $out
 
 # Library names
-# The timer names the library of each driving cell, which is the slow one here. Without the name the cell is
-# found in whatever library a session of one corner has loaded, as with the committed constraints.
+# The timer names the library of each driving cell, the one of the session's corner. Without the name the cell
+# is found in whatever library a session of one corner has loaded, as with the committed constraints.
 set file [open $out]
 set text [read $file]
 close $file
@@ -67,4 +71,5 @@ if {[regexp -line {^\s*source\s.*$} $text line]} {
 if {[regexp {/opt/} $text]} {
     fail "$out names a path under /opt"
 }
-puts "handoff_sdc: wrote $out from $sdc on $::env(INPUT_DB), [llength [split $text \n]] lines"
+set lines [llength [split $text \n]]
+puts "handoff_sdc: wrote $out from $sdc on $::env(INPUT_DB) at the $corner corner, $lines lines"

@@ -124,16 +124,15 @@ check-ir-eco:
 
 # Hand-off of release 1.1
 # The partition's files are those of 1.0. The top's come from the ECO database, its sign-off run and its
-# views, and the constraints are written on the ECO database with that run's parasitics.
+# views, and the constraints are written on the ECO database with that run's parasitics, one session for each
+# corner as in the 1.0 hand-off.
 ECO_HANDOFF := $(BUILD)/handoff-1.1
-ECO_HANDOFF_SDC := $(foreach mode,$(HANDOFF_MODES),$(PART_BUILD)/handoff/$(PART).$(mode).sdc \
-	$(ECO_BUILD)/handoff/$(TOP).$(mode).sdc)
+ECO_HANDOFF_SDC := $(addprefix $(PART_BUILD)/handoff/,$(call handoff_sdc_names,$(PART))) \
+	$(addprefix $(ECO_BUILD)/handoff/,$(call handoff_sdc_names,$(TOP)))
 
-$(ECO_BUILD)/handoff/$(TOP).%.sdc: $(ECO_BUILD)/eco.odb $(call HANDOFF_SDC_SPEF,$(ECO_SIGNOFF)) \
-		$(call sum,constraints/$(TOP).%.sdc scripts/write_handoff_sdc.tcl flow/common/setup.tcl)
+$(ECO_BUILD)/handoff/$(TOP).%.sdc: $(ECO_BUILD)/eco.odb $(call HANDOFF_SDC_INPUTS,$(TOP),$(ECO_SIGNOFF))
 	@mkdir -p $(@D)
-	$(TOP_ENV) INPUT_DB=$< SDC_FILE=constraints/$(TOP).$*.sdc PARASITICS_DIR=$(ECO_SIGNOFF)/parasitics \
-		HANDOFF_SDC=$@ $(call route_stage,scripts/write_handoff_sdc.tcl,$(@D)/$*.log)
+	$(call write_handoff_sdc,$(TOP),$<,$(ECO_SIGNOFF),$(TOP_ENV))
 	@grep "^handoff_sdc:" $(@D)/$*.log
 
 handoff-eco: $(PART_BUILD)/final.gds $(ECO_BUILD)/final.gds views-part views-eco $(ECO_HANDOFF_SDC)
