@@ -28,35 +28,42 @@ LEF abstract                    ``<level>.lef``                                 
 Liberty, slow, typ and fast     ``<level>.<corner>.lib``                        ``views-part``, ``views-top``
 netlist (routed, no fill)       ``<level>.v``                                   sign-off run
 parasitics of each corner       ``<level>.<pvt>.spef``                          sign-off run
-constraints, functional         ``<level>.func.sdc``                            ``handoff-sdc``
-constraints, scan shift         ``<level>.shift.sdc``                           ``handoff-sdc``
+constraints, functional         ``<level>.func.<corner>.sdc``                   ``handoff-sdc``
+constraints, scan shift         ``<level>.shift.<corner>.sdc``                  ``handoff-sdc``
 =============================== =============================================== ==============================
 
-Here ``<pvt>`` is ``slow_1p08V_125C``, ``typ_1p20V_25C`` or
-``fast_1p32V_m40C``. The partition's abstract shows its TopMetal1 supply
-straps as pins with free tracks between them, so the top routes signals over
-it on TopMetal1. The top's abstract obstructs Metal1 to TopMetal1 over the
-whole block and has its signal pins on the edges where they are placed, with
-its TopMetal2 supply straps as pins and nothing else on that layer. Each
-Liberty view is written from the routed level with the router's extraction,
-one corner a session, from the functional constraints less the driving cell
-of the slow library. ``make check-views-part`` and ``check-views-top`` hold
-each abstract to the routed DEF (outline, pin layers, edges and shapes, supply
-pins) and each Liberty view to the netlist's ports. They also require each
-corner to be faster than the one before it, and read and time every corner's
-view around one instance of the block.
+Here ``<corner>`` is ``slow``, ``typ`` or ``fast``, and ``<pvt>`` is
+``slow_1p08V_125C``, ``typ_1p20V_25C`` or ``fast_1p32V_m40C`` in the same
+order. The partition's abstract shows its TopMetal1 supply straps as pins with
+free tracks between them, so the top routes signals over it on TopMetal1. The
+top's abstract obstructs Metal1 to TopMetal1 over the whole block and has its
+signal pins on the edges where they are placed, with its TopMetal2 supply
+straps as pins and nothing else on that layer. Each Liberty view is written
+from the routed level with the router's extraction, one corner a session, from
+the functional constraints less the driving cell of the slow library.
+``make check-views-part`` and ``check-views-top`` hold each abstract to the
+routed DEF (outline, pin layers, edges and shapes, supply pins) and each
+Liberty view to the netlist's ports. They also require each corner to be
+faster than the one before it, and read and time every corner's view around
+one instance of the block.
 
-The committed constraints (``constraints/<level>.<mode>.sdc``) take their
-port budgets from procedures that come with the sign-off command. The
-hand-off carries them as the timer resolves them on the routed database with
-the signed-off parasitics, so they read in any timer without those
-procedures. Each port budget counts from a ``-reference_pin``, the register
-nearest the mean clock arrival at the slow and the fast corner together.
-``make check-handoff-sdc`` times the hand-off netlists and parasitics once with
-the committed and once with the written constraints, a level, mode and corner
-a session, and requires every worst setup and hold slack to agree within
-0.01 ns. ``make handoff-timing`` times the top from the hand-off folder alone,
-with the partitions as their netlists and their own parasitics.
+The committed constraints (``constraints/<level>.<mode>.sdc``) take their port
+budgets from procedures that come with the sign-off command. The hand-off
+carries them as the timer resolves them on the routed database with the
+signed-off parasitics, so they read in any timer without those procedures.
+Each port budget counts from a ``-reference_pin``, the register nearest the
+mean clock arrival at one corner, and that register differs from corner to
+corner. So the constraints are written in one session for each corner, with
+that corner's libraries and parasitics alone, as the sign-off command times
+one corner a session, and a timer reads the file of the corner that it times.
+``make check-handoff-sdc`` times the hand-off netlists and parasitics once
+with the committed constraints and once with the written file of the same
+corner, a level, mode and corner a session, at all three corners, and requires
+every worst setup and hold slack to agree within 0.01 ns. The three files of a
+mode differ only in their reference pins and in the comment that names the
+libraries read. ``make handoff-timing`` times the top from the hand-off folder
+alone, with the partitions as their netlists and their own parasitics and each
+corner's written file.
 
 Release 1.1
 -----------
@@ -76,13 +83,17 @@ view                            change from 1.0 to 1.1
                                 2.1 ps at the slow and 0.9 ps at the fast corner
 ``ppc_top.gds``, ``.v``,        three new gates and two removed ones beside the register file,
 ``.spef``                       with the nets that they touch rerouted
-``ppc_top.<mode>.sdc``          written again on the ECO database, same commands and budgets;
-                                the ``pclk`` ports count from ``u_apb_regs.hold_wdata[8]`` in
-                                place of ``u_apb_regs.apb_prdata[6]``, now the register nearest
-                                the mean ``pclk`` arrival
+``ppc_top.<mode>.<corner>.sdc`` written again on the ECO database, same commands and budgets;
+                                the ``pclk`` ports count from ``u_apb_regs.hold_wdata[1]`` at
+                                the typical and ``u_apb_regs.apb_prdata[20]`` at the fast
+                                corner in place of ``apb_prdata[3]`` and ``apb_prdata[12]``,
+                                now the registers nearest the mean ``pclk`` arrival there; the
+                                slow corner's reference pins and every ``clk`` one stay
 =============================== ===============================================================
 
-The figures are from the release run of 1.1 (``runs/eco_1.rst``).
+The figures are from the release run of 1.1 (``runs/eco_1.rst``), and the
+reference pins from the constraints written one corner a session on the same
+databases.
 
 Release 1.2, 133 MHz grade
 --------------------------
@@ -116,12 +127,12 @@ scan capture                    on the shift clock, with ``scan_en`` low for one
 
 The functional hand-off constraints of the grade hold ``scan_en`` at 0, and
 the shift constraints time it against the shift clock. Timed from the hand-off folder with
-the partitions as their views, the top's functional setup slack is +0.529 ns
+the partitions as their views, the top's functional setup slack is +0.530 ns
 at the slow corner (``pulse_tready`` to a skid counter, the worst path and one
-that touches no scan port) and its hold slack +0.110 ns at the fast corner. The
-figures are from the grade's sign-off runs and own checks
-(``runs/grade_133_1.rst``), whose layouts the release run of 1.2 rebuilt byte
-for byte (``runs/release_1_2.rst``).
+that touches no scan port), within 1 ps of the sign-off's +0.529 ns, and its
+hold slack +0.110 ns at the fast corner. The sign-off figures are from the
+grade's sign-off runs and own checks (``runs/grade_133_1.rst``), whose layouts
+the release run of 1.2 rebuilt byte for byte (``runs/release_1_2.rst``).
 
 Outline and pins
 ================

@@ -23,13 +23,15 @@ takes either grade (specification, "Speed grades"). The grade is a set of settin
 partition and top and the 1.1 ECO top to the same DEF, GDS, netlists and views, byte for byte.
 
 The release run, `make signoff` on a fresh clone of commit c6846ab with an empty build folder and all five
-levels, gave SIGNOFF PASS at every level (`runs/release_1_2.rst`). The figures below come from that run.
-Of its 59 steps 57 passed. One miss is real: the comparison of the 133 MHz grade's written hand-off
-constraints with the committed ones, listed in `signoff/pending` and below. The other was a fault of the
-step itself, whose 512x64 check scanned the whole build folder and found the faults that `check-512-cases`
-plants there. That step now checks the 1.2 hand-off folder alone (`make GRADE=133 check-512-handoff`), which
-passed on the run's build folder, run by hand afterwards. Commits after c6846ab change only documents, run
-records, the pending list and that step.
+levels, gave SIGNOFF PASS at every level (`runs/release_1_2.rst`). The figures below come from that run. Of
+its 59 steps 57 passed. One miss was real: the comparison of the 133 MHz grade's written hand-off constraints
+with the committed ones. Its cause was one reference pin for both corners, and the hand-off constraints are
+now written one corner a session, as the sign-off command times them (integration notes, "Hand-off views").
+The other was a fault of the step itself, whose 512x64 check scanned the whole build folder and found the
+faults that `check-512-cases` plants there. That step now checks the 1.2 hand-off folder alone
+(`make GRADE=133 check-512-handoff`), which passed on the run's build folder, run by hand afterwards. Commits
+after c6846ab change only documents, run records, the pending list, that step and the writing of the hand-off
+constraints.
 
     SIGNOFF PASS ppc_part: 30 passed; not applicable: frozen, rebuilt, levels, faults
     SIGNOFF PASS ppc_top: 31 passed; not applicable: frozen, rebuilt, faults
@@ -120,9 +122,6 @@ loads. The hand-off views and their checks are listed in `doc/integration.rst`.
   its reset (caught only by the bench's `-DPARTITION_PORTS` build), `forward_begin` inverted in the slot
   direction, a constant bit in the emission unit's bank capture, and one bit of the array's saturation test
   (`tb/README.rst`).
-- The written hand-off constraints hold one reference pin for both corners, while the committed ones pick
-  the register nearest the mean in each session of one corner. Port paths at the corner that does not bind
-  can read up to 5 ps apart (`make check-handoff-sdc`).
 - At the partition, the sign-off command's `rtl` item compares 321 of 15,279 points (registers of the
   log-sum-exp array) on 20,000 random cycles rather than by a full proof, and says so in a note.
 - The release 1.1 ECO finds its changed cones by simulating both netlists on 65,536 random values, not by
@@ -136,11 +135,11 @@ loads. The hand-off views and their checks are listed in `doc/integration.rst`.
   stage of release 1.1 (`flow/ppc_top_eco/patch.tcl`) has one.
 - Timing on SRAM paths rests on the kit's SRAM Liberty, and the static drops on ideal sources at each level's
   supply pins.
-- 133 MHz grade: the written hand-off constraints carry one reference pin for both corners, and at the
-  top's `pulse_tready` path they read 15.8 ps more slack than the committed constraints in a session of the
-  slow corner, against the 10 ps that `make GRADE=133 check-handoff-sdc` allows. That check fails, and the
-  cause is in `runs/grade_133_1.rst`. Timed from the hand-off folder, the written constraints give the
-  sign-off figure within 0.1 ps.
+- The hand-off constraints are written in the layout tool with the kit's cell Liberty, where the sign-off
+  command's sessions read the flow platform's copy in their own timer, and at some corners the written
+  reference pin is a different register near the mean from the one that the sign-off picks. Written and committed constraints
+  agree within 2.6 ps (`make check-handoff-sdc`, 10 ps allowed), and timed from the hand-off folder with the
+  platform's Liberty the written ones give the sign-off slacks within 1 ps.
 - 133 MHz grade: the capture cycle runs on the shift clock, so its scan patterns cover stuck-at faults and
   no delay fault at 7.5 ns. The 116 MHz grade times capture at the core clock.
 - 133 MHz grade: the partition keeps the 116 MHz outline and fills 59.0% of its rows after placement
@@ -162,7 +161,7 @@ which is the project's sign-off: only its SIGNOFF PASS counts as signed off.
 | `make signoff-133` | the 133 MHz grade's part of `make signoff` alone |
 | `make GRADE=133 ...` | any layout, view, check or hand-off target below for the 133 MHz grade, in `build/ppc_part_133`, `build/ppc_top_133`, `build/checks_133` and `build/handoff-1.2` |
 | `make gds-part views-part`, `make gds-top views-top` | each level's flow to GDS (stages `place-`, `route-`, `gds-`) and its abstract and Liberty views |
-| `make handoff` | GDS, LEF, Liberty, netlist, SPEF and written SDC of both levels under `build/handoff`, with the partition check of the top's GDS and the 512x64 check of every expected file |
+| `make handoff` | GDS, LEF, Liberty, netlist, SPEF and written SDC (one file for each mode and corner) of both levels under `build/handoff`, with the partition check of the top's GDS and the 512x64 check of every expected file |
 | `make handoff-timing` | the top's setup and hold of each mode from the hand-off folder alone, one corner a session, and in functional mode the worst setup path that touches no scan port or scan pin |
 | `make gds-eco views-eco` | release 1.1: the patched copy of RTL and testbench (`eco/*.patch`), its synthesis, the changed cones, the ECO stage on the routed 1.0 top, GDS and views |
 | `make handoff-eco` | the 1.1 hand-off under `build/handoff-1.1`, with the partition files of 1.0 and the top from the ECO |
