@@ -27,6 +27,20 @@ ppc_part_133,setup_slack_ns,0.712375
 ppc_part_133,synth_cells,33855
 ppc_part_133,timed_endpoints,25564
 ppc_part_133,wire_length_um,1.65644e+06
+ppc_part_133_gated,bench_sustained_cycles_per_kframe,3000
+ppc_part_133_gated,cell_area_um2,582285
+ppc_part_133_gated,core_area_um2,1.28306e+06
+ppc_part_133_gated,die_area_um2,1.29855e+06
+ppc_part_133_gated,excepted_endpoints,6
+ppc_part_133_gated,exceptions,4
+ppc_part_133_gated,hold_slack_ns,0.086638
+ppc_part_133_gated,max_delays_ns,3
+ppc_part_133_gated,period_ns,7.5
+ppc_part_133_gated,power_mw,35.4248
+ppc_part_133_gated,setup_slack_ns,0.731798
+ppc_part_133_gated,synth_cells,29011
+ppc_part_133_gated,timed_endpoints,25677
+ppc_part_133_gated,wire_length_um,1.54763e+06
 ppc_top,bench_sustained_cycles_per_kframe,3000
 ppc_top,cell_area_um2,344836
 ppc_top,core_area_um2,785432
