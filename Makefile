@@ -292,8 +292,9 @@ handoff: $(PART_BUILD)/final.gds $(TOP_BUILD)/final.gds views-part views-top $(H
 
 # Every level to GDS, the sign-off command at each, and the project's own checks
 .PHONY: signoff-133
-# The 133 MHz grade's release in make signoff. Release 1.3 replaces 1.2 once it signs off with its goals met.
-GRADE_133_RELEASE ?= 1.2
+# The 133 MHz grade's release in make signoff: 1.3 from its SIGNOFF PASS with the power goals met, 1.2 with
+# GRADE_133_RELEASE=1.2
+GRADE_133_RELEASE ?= 1.3
 
 signoff:
 	GRADE_133_RELEASE=$(GRADE_133_RELEASE) bash scripts/signoff_all.sh

@@ -129,10 +129,47 @@ The functional hand-off constraints of the grade hold ``scan_en`` at 0, and
 the shift constraints time it against the shift clock. Timed from the hand-off folder with
 the partitions as their views, the top's functional setup slack is +0.530 ns
 at the slow corner (``pulse_tready`` to a skid counter, the worst path and one
-that touches no scan port), within 1 ps of the sign-off's +0.529 ns, and its
-hold slack +0.110 ns at the fast corner. The sign-off figures are from the
+that touches no scan port), within 1 ps of the sign-off's +0.529 ns, with the
+constraints written one corner a session (``runs/handoff_corners_1.rst``), and
+its hold slack +0.110 ns at the fast corner. The sign-off figures are from the
 grade's sign-off runs and own checks (``runs/grade_133_1.rst``), whose layouts
 the release run of 1.2 rebuilt byte for byte (``runs/release_1_2.rst``).
+
+Release 1.3, 133 MHz grade with clock gates
+-------------------------------------------
+
+Release 1.3 is the 133 MHz grade with the clocks of enabled registers gated
+(specification, "Clock gating"). ``make GRADE=133 handoff`` gathers its views
+into ``build/handoff-1.3`` under the same file names, and
+``make GRADE=133 CLOCK_GATING=off handoff`` still builds release 1.2. The
+outline, the pins, their edges and order, the supply straps, the port budgets
+and the constraints are those of release 1.2, so a chip takes either release of
+the grade. What differs at the block's boundary:
+
+=============================== ===============================================================
+item                            release 1.3 against 1.2
+=============================== ===============================================================
+power, sustained workload,      153.5 mW (about 128 mA at 1.20 V) in place of 215.2 mW, of
+typical corner                  which 35.4 mW in each partition (48.3 mW) and 11.7 mW in the
+                                top's own logic (22.1 mW)
+``clk`` insertion, slow corner  partition 1.178 to 1.520 ns at its registers (1.000 to 1.288),
+                                top 1.900 to 2.394 ns (1.635 to 1.952)
+``clk`` insertion, fast corner  partition 0.510 to 0.679 ns (0.450 to 0.577), top 0.806 to
+                                1.070 ns (0.719 to 0.871)
+register arrival spread, slow   partition 0.342 ns (0.288), top 0.494 ns (0.317)
+static IR drop                  0.069% in a partition (0.083%), the top's in its sign-off run
+clock gates                     46 in a partition (3 of the RTL) and 29 at the top (1 of the
+                                RTL), each with its test enable on ``scan_en``
+=============================== ===============================================================
+
+The insertion delays and spreads come from ``make GRADE=133 check-skew-part``
+and ``check-skew-top`` on the routed layouts (register clock pins, extracted
+parasitics), and the power and drop from the grade's sign-off runs
+(``runs/clock_gating_1.rst``). A partition pin of release 1.3's abstract may
+carry short pieces of the partition's own wire that touch it, within 3 um of
+the edge, so that the level above routes to the pin as one shape. The scan
+chains, their lengths and the capture scheme are those of release 1.2. A
+register behind a closed gate keeps its value in the capture cycle.
 
 Outline and pins
 ================

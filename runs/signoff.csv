@@ -69,6 +69,21 @@ ppc_top_133,setup_slack_ns,0.529099
 ppc_top_133,synth_cells,13407
 ppc_top_133,timed_endpoints,20800
 ppc_top_133,wire_length_um,1.80632e+06
+ppc_top_133_gated,bench_sustained_cycles_per_kframe,3000
+ppc_top_133_gated,cell_area_um2,316609
+ppc_top_133_gated,core_area_um2,785432
+ppc_top_133_gated,die_area_um2,6.38977e+06
+ppc_top_133_gated,excepted_endpoints,2582
+ppc_top_133_gated,exceptions,13
+ppc_top_133_gated,hold_slack_ns,0.075164
+ppc_top_133_gated,max_delays_ns,47.5
+ppc_top_133_gated,period_ns,7.5
+ppc_top_133_gated,power_mw,153.54
+ppc_top_133_gated,setup_slack_ns,0.164124
+ppc_top_133_gated,synth_cells,9657
+ppc_top_133_gated,timed_endpoints,20884
+ppc_top_133_gated,top_logic_power_mw,11.7468
+ppc_top_133_gated,wire_length_um,1.68553e+06
 ppc_top_eco,bench_sustained_cycles_per_kframe,3000
 ppc_top_eco,cell_area_um2,344848
 ppc_top_eco,core_area_um2,785432

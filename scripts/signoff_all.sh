@@ -100,8 +100,8 @@ grade_133() {
     step check-512-133 make "${grade[@]}" check-512-grade
 }
 
-# The grade's release that make signoff builds. Release 1.3 takes over once it signs off with its goals met.
-release_133=${GRADE_133_RELEASE:-1.2}
+# The grade's release that make signoff builds, 1.3 since it signed off with its goals met
+release_133=${GRADE_133_RELEASE:-1.3}
 
 if [ "$only" = 133 ]; then
     grade_133 "$release_133"
