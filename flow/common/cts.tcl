@@ -18,9 +18,6 @@ set tree_options [list -sink_clustering_size $clock_cluster_size -max_skew $cloc
 if {[info exists clock_leaf_buffer]} {
     lappend tree_options -sink_clustering_buffer $clock_leaf_buffer
 }
-if {[info exists clock_tree_buffers]} {
-    lappend tree_options -buf_list $clock_tree_buffers -root_buf $clock_root_buffer
-}
 clock_tree_synthesis {*}$tree_options
 
 # Register clock pins without a tree cell ahead

@@ -5,7 +5,8 @@ HMM over 256-frame chunks of one well's two-channel trace and turns the per-fram
 pulse records. Four identical partitions (`ppc_part`) do the calling, and the top (`ppc_top`) routes chunks
 in over AXI4-Stream, merges records out through a FIFO and holds the APB register file. The design is built
 in IHP SG13G2 on the SRAM release without the 512x64 macro, with 14 SRAMs in all, in two speed grades of
-the same outline and pins: 116 MHz (releases 1.0 and 1.1) and 133 MHz (release 1.2).
+the same outline and pins: 116 MHz (releases 1.0 and 1.1) and 133 MHz (release 1.2, and release 1.3 with
+clock gates).
 
 ![Routed top: the band with the FIFO macros along the north edge, the four partitions below](runs/ppc_top_routed.png)
 
@@ -14,50 +15,52 @@ The specification is in `doc/plan.rst`, the ports and registers in `doc/interfac
 
 ## Status
 
-Release 1.2 adds a 133 MHz grade for a sensor variant read out at 266.7 Mpixel/s. It implements the 1.1
-design at 7.5 ns from the same sources, with `eco/rtl.patch` applied to a copy, and keeps the die, the
-partition outline, the 2x2 arrangement, the channels, the pins and their order, so the chip floorplan
-takes either grade (specification, "Speed grades"). The grade is a set of settings of the common flow
-(`flow/*/grade_133.tcl`) and a period read by the shared constraints, and it builds with
-`make GRADE=133` into folders of its own. The 116 MHz grade stays as released: `make` rebuilds the 1.0
-partition and top and the 1.1 ECO top to the same DEF, GDS, netlists and views, byte for byte.
+Release 1.3 gates the clocks of the 133 MHz grade's enabled registers, with the RTL, function, outline and
+pins of release 1.2 (specification, "Clock gating"). Synthesis turns register enables into the kit's clock
+gate, the scan-swap stage keeps one gate for each enable with its test enable on `scan_en`, and the tree
+builder builds a small tree behind each gate. Registers with an asynchronous reset, registers behind the
+RTL's gates and groups whose enable is high in every cycle of the sustained workload keep their
+multiplexers. The power goals were set from the enable activity measured on the 1.2 workload and the saving
+estimated from it, above the floors of 10% and 15%. `make GRADE=133` builds release 1.3 into
+`build/*_133_gated` and `build/handoff-1.3`, and `make GRADE=133 CLOCK_GATING=off` builds the layouts of
+release 1.2 into `build/*_133` from the same sources, byte for byte as released (32 files). `make` still
+rebuilds the 1.0 partition and top and the 1.1 ECO top byte for byte (40 files).
 
-The release run, `make signoff` on a fresh clone of commit c6846ab with an empty build folder and all five
-levels, gave SIGNOFF PASS at every level (`runs/release_1_2.rst`). The figures below come from that run. Of
-its 59 steps 57 passed. One miss was real: the comparison of the 133 MHz grade's written hand-off constraints
-with the committed ones. Its cause was one reference pin for both corners, and the hand-off constraints are
-now written one corner a session, as the sign-off command times them (integration notes, "Hand-off views").
-The other was a fault of the step itself, whose 512x64 check scanned the whole build folder and found the
-faults that `check-512-cases` plants there. That step now checks the 1.2 hand-off folder alone
-(`make GRADE=133 check-512-handoff`), which passed on the run's build folder, run by hand afterwards. Commits
-after c6846ab change only documents, run records, the pending list, that step and the writing of the hand-off
-constraints.
+The 1.3 figures come from development sign-off runs of layouts built from the sources of commit f4d1268
+(`runs/clock_gating_1.rst`):
+SIGNOFF PASS at both levels, every power goal met. `make signoff` now builds release 1.3 of the grade
+(`GRADE_133_RELEASE=1.2` builds 1.2). The release run of 1.3, `make signoff` on a fresh clone, has not been
+made yet.
 
-    SIGNOFF PASS ppc_part: 30 passed; not applicable: frozen, rebuilt, levels, faults
-    SIGNOFF PASS ppc_top: 31 passed; not applicable: frozen, rebuilt, faults
-    SIGNOFF PASS ppc_top_eco: 33 passed; not applicable: rebuilt
-    SIGNOFF PASS ppc_part_133: 30 passed; not applicable: frozen, rebuilt, levels, faults
-    SIGNOFF PASS ppc_top_133: 31 passed; not applicable: frozen, rebuilt, faults
+    SIGNOFF PASS ppc_part_133_gated: 29 passed; not applicable: frozen, rebuilt, levels, faults, record
+    SIGNOFF PASS ppc_top_133_gated: 30 passed; not applicable: frozen, rebuilt, faults, record
 
-### 133 MHz grade, release 1.2
+The hand-off constraints are now written one corner a session, as the sign-off command times them, in one
+file for each mode and corner, and they agree with the committed constraints within 2.6 ps at every corner
+of every release (`runs/handoff_corners_1.rst`). This changes the written constraints of 1.0 and 1.1 too.
 
-| target | limit | partition `ppc_part_133` | top `ppc_top_133` | run |
-|---|---|---|---|---|
-| setup slack, slow corner, 7.5 ns | >= 0 | +0.712 ns | +0.529 ns (flat +0.260 ns); the worst path touches no scan port | sign-off runs; flat timing check; hand-off timing |
-| hold slack, fast corner | >= 0 | +0.075 ns | +0.110 ns (flat +0.059 ns) | same |
-| throughput, slowest partition | <= 3000 cycles / 1000 frames | 3000 | 3000 (44.4M well-frames/s a partition) | testbench `test=workload` |
-| cells at synthesis | planned sizes 34,000 and 22,000; the check allows 1.5 times | 33,855 | 13,407 | sign-off runs |
-| outline | the 116 MHz grade's | 1,506.72 x 861.84 um, 56.4% at the start, 59.0% placed | die 3,096.00 x 2,063.88 um | floorplans, sign-off goals |
-| static IR drop, 2% + 1% | 3% | 0.083% | 0.088%, 0.170% together | sign-off runs, `check-ir` |
-| power, sustained workload, typical corner, 133.3 MHz | | 48.3 mW | 215.2 mW for the whole block | sign-off runs |
-| DRC, LVS | clean | clean | clean | sign-off runs |
-| coverage, lines and branches | 90% | 100% / 99.5% | 100% / 99.6% | sign-off runs |
-| mutants caught, all / control | 85% / 70% | 96.7% / 95% | 93.3% / 100% | sign-off runs |
-| grid current density | technology LEF DC limits | worst 14.9% | worst 11.0% | `check-current` |
-| 512x64 views | none | none | none | `check-512`, and on `build/handoff-1.2` |
+Release 1.2 (`runs/release_1_2.rst`, commit c6846ab) gave SIGNOFF PASS at all five levels in its release run.
 
-The 116 MHz table below holds for this run too: the 1.0 and 1.1 databases were rebuilt byte for byte, and
-their sign-off figures equal those of the 1.1 release run.
+### 133 MHz grade, releases 1.2 and 1.3
+
+| target | limit | partition 1.2 | partition 1.3 | top 1.2 | top 1.3 | run |
+|---|---|---|---|---|---|---|
+| power, sustained workload, typical corner, 133.3 MHz | goals of 1.3: 36.2 mW a partition, 157.1 mW the block, 11.9 mW the top's own logic | 48.27 mW | 35.42 mW (-26.6%) | 215.25 mW, own logic 22.08 mW | 153.54 mW (-28.7%), own logic 11.75 mW (-46.8%) | sign-off runs |
+| setup slack, slow corner, 7.5 ns | >= 0 | +0.712 ns | +0.732 ns | +0.529 ns | +0.164 ns (FIFO read to `pulse_tdata`) | sign-off runs |
+| hold slack, fast corner | >= 0 | +0.075 ns | +0.087 ns | +0.110 ns | +0.075 ns | sign-off runs |
+| cells at synthesis | planned sizes 34,000 and 22,000; the check allows 1.5 times | 33,855 | 29,011 | 13,407 | 9,657 | sign-off runs |
+| cell area | | 615,796 um2 | 582,285 um2 | 349,573 um2 | 316,610 um2 | sign-off runs |
+| clock gates | | 3 | 46 (3 of the RTL) | 1 | 29 (1 of the RTL) | synthesis, scan-swap stage |
+| throughput, slowest partition | <= 3000 cycles / 1000 frames | 3000 | 3000 | 3000 | 3000 | testbench `test=workload` |
+| outline | the 116 MHz grade's | 1,506.72 x 861.84 um | same | die 3,096.00 x 2,063.88 um | same | floorplans, sign-off goals |
+| static IR drop, 2% + 1% | 3% | 0.083% | 0.069% | 0.088% | 0.070% | sign-off runs |
+| DRC, LVS | clean | clean | clean | clean | clean | sign-off runs |
+| coverage, mutants | 90%; 85% / 70% | pass | pass | pass | pass | sign-off runs |
+| 512x64 views | none | none | none | none | none | `check-512-grade` |
+
+The 1.2 columns are from the release run of 1.2. In 1.3 the top's worst setup path is the FIFO's read into
+the output register, whose margin fell from the 1.2 top's worst of +0.529 ns as the gated trees moved the
+registers' clock arrivals against the FIFO macros' (integration notes, "Release 1.3").
 
 ### 116 MHz grade, releases 1.0 and 1.1
 
@@ -148,6 +151,23 @@ loads. The hand-off views and their checks are listed in `doc/integration.rst`.
 - 133 MHz grade: the partition's abstract keeps exact shapes near the edges through an option of the
   router in use (`tools/README.rst`). Without it the top's router left a marker at a partition pin.
 
+- Release 1.3: the top's own logic draws 11.75 mW against its goal of 11.9 mW, a margin of 1.3%. The
+  goals rest on an estimate whose tree term assumed that the tree's power falls with its sinks, and the
+  partition met its goal only with one gate per enable and smaller leaf buffers (attempt E of five,
+  `runs/clock_gating_1.rst`).
+- Release 1.3: the 1,429 register bits with an asynchronous reset at the top, the 24 event counters among
+  them, keep their multiplexers and clocks, because synthesis cannot add the reset to an enable it infers.
+  Their enables are high in about 1% of the cycles, so gating them would save a few mW more.
+- Release 1.3: the top's worst setup path is the FIFO read into `pulse_tdata`, +0.164 ns, against +0.529 ns
+  for the worst path of the 1.2 top.
+- Release 1.3: the enable activity and the estimate rest on one workload (`test=workload`, seed 1), and the
+  power of the sign-off on the same workload.
+- Release 1.3: the partition abstract joins the partition's own wire pieces to their pins by editing the
+  written LEF in the views stage (`flow/common/views.tcl`), which reads the obstructions a second time beside
+  the step that frees TopMetal1.
+- Release 1.3 has no release run yet: its hand-off folder, the grade's own checks after sign-off and its
+  512x64 step have run on the development build only, and `make signoff` on a fresh clone is the next run.
+
 ## Building
 
 The project needs the IHP SG13G2 kit under `$PDK_ROOT`, the OpenROAD tools and KLayout, the synthesis,
@@ -156,10 +176,14 @@ which is the project's sign-off: only its SIGNOFF PASS counts as signed off.
 
 | command | what it does |
 |---|---|
-| `make check` | the test command: model self-test, testbench, mutants and coverage at both levels, lock, design and testbench of the 1.1 ECO top, the partition through global placement with the floorplan and 512x64 checks, equivalence of the placed netlist, early constraint checks at both levels of both grades |
-| `make signoff` | both 116 MHz levels from their sources to GDS, the sign-off command at the partition and then the top, the project's own checks and the hand-off views, then the 1.1 ECO with its sign-off (mutants and coverage of the patched RTL included), own checks and hand-off, then the same for the two levels of the 133 MHz grade, each hand-off ending with the 512x64 check |
-| `make signoff-133` | the 133 MHz grade's part of `make signoff` alone |
-| `make GRADE=133 ...` | any layout, view, check or hand-off target below for the 133 MHz grade, in `build/ppc_part_133`, `build/ppc_top_133`, `build/checks_133` and `build/handoff-1.2` |
+| `make check` | the test command: model self-test, testbench, mutants and coverage at both levels, lock, design and testbench of the 1.1 ECO top, the partition of each grade through global placement with the floorplan, 512x64 and clock gate checks, equivalence of each placed netlist, early constraint checks at both levels of both grades |
+| `make signoff` | both 116 MHz levels from their sources to GDS, the sign-off command at the partition and then the top, the project's own checks and the hand-off views, then the 1.1 ECO with its sign-off (mutants and coverage of the patched RTL included), own checks and hand-off, then the same for the two levels of the 133 MHz grade's release 1.3, each hand-off ending with the 512x64 check |
+| `make signoff-133` | the 133 MHz grade's part of `make signoff` alone, release 1.3 (`GRADE_133_RELEASE=1.2` for 1.2) |
+| `make GRADE=133 ...` | any layout, view, check or hand-off target below for release 1.3 of the 133 MHz grade, in `build/ppc_part_133_gated`, `build/ppc_top_133_gated`, `build/checks_133_gated` and `build/handoff-1.3` |
+| `make GRADE=133 CLOCK_GATING=off ...` | the same for release 1.2, in `build/ppc_part_133`, `build/ppc_top_133`, `build/checks_133` and `build/handoff-1.2` |
+| `make GRADE=133 enable-activity` | the enable duty of every clock gate on the sustained workload and the saving estimated against release 1.2, whose sign-off runs must be in `build/signoff` |
+| `make GRADE=133 check-clock-gates`, `check-clock-gates-placed`, `check-clock-gate-cases` | clock gates clocked from a clock port, test enables from `scan_en`, one gate at most ahead of a register, fan-out after the tree; on the routed levels, the placed partition and the hand-written cases |
+| `make GRADE=133 check-512-grade` | the 512x64 check of the grade's own build, check and sign-off folders, then of its hand-off folder with every expected file |
 | `make gds-part views-part`, `make gds-top views-top` | each level's flow to GDS (stages `place-`, `route-`, `gds-`) and its abstract and Liberty views |
 | `make handoff` | GDS, LEF, Liberty, netlist, SPEF and written SDC (one file for each mode and corner) of both levels under `build/handoff`, with the partition check of the top's GDS and the 512x64 check of every expected file |
 | `make handoff-timing` | the top's setup and hold of each mode from the hand-off folder alone, one corner a session, and in functional mode the worst setup path that touches no scan port or scan pin |
@@ -167,8 +191,7 @@ which is the project's sign-off: only its SIGNOFF PASS counts as signed off.
 | `make handoff-eco` | the 1.1 hand-off under `build/handoff-1.1`, with the partition files of 1.0 and the top from the ECO |
 | `make check-flat-eco`, `check-floorplan-eco`, `check-scan-eco`, `check-reset-eco`, `check-skew-eco`, `check-current-eco`, `check-ir-eco`, `check-handoff-sdc-eco`, `handoff-timing-eco`, `check-512-eco` | the project's own checks on the ECO layout and its hand-off |
 | `make check-flat`, `check-floorplan-top`, `check-scan-part`, `check-scan-top`, `check-reset-part`, `check-reset-top`, `check-skew-part`, `check-skew-top`, `check-current`, `check-ir`, `check-views-part`, `check-views-top`, `check-handoff-sdc` | the project's own checks of what the sign-off command does not measure |
-| `make check-512-handoff` | the 512x64 check of the hand-off folder alone, with every expected file present |
-| `make check-current-cases`, `check-views-cases`, `check-512-cases` | those checks on a planted fault, which they must refuse, and on a good case |
+| `make check-current-cases`, `check-views-cases`, `check-512-cases`, `GRADE=133 check-views-stub-case` | those checks on a planted fault, which they must refuse, and on a good case; the 512x64 faults are planted in a temporary folder outside `build/` |
 
 Each stage saves a database under `build/` and restarts from the stage whose inputs changed by content.
 The stages that both levels run are under `flow/common`. A level's folder holds its settings, its own
