@@ -252,6 +252,86 @@ levels' stage scripts were merged, the top's views and the hand-off checks are i
      - 0
      - 612,150 / 344,836 / 344,848; 615,796 / 349,573
      - `release_1_2.rst`_
+   * - release 1.3 partition, attempt A: synthesis's groups of up to 6, 553 gates
+     - partition, 7.5 ns
+     - sign-off, power and timing checks
+     - +0.840
+     - 0
+     - +0.084
+     - 0
+     - 0
+     - not measured
+     - `clock_gating_1.rst`_
+   * - release 1.3 partition, attempt B: groups of up to 8, every-cycle loads left out
+     - partition, 7.5 ns
+     - sign-off, power and timing checks
+     - +0.517
+     - 0
+     - +0.087
+     - 0
+     - 0
+     - not measured
+     - `clock_gating_1.rst`_
+   * - release 1.3 partition, attempt C: ``buf_4`` leaves
+     - partition, 7.5 ns
+     - sign-off, power and timing checks
+     - +0.803
+     - 0
+     - +0.061
+     - 0
+     - 0
+     - not measured
+     - `clock_gating_1.rst`_
+   * - release 1.3 partition, attempt D: no ``buf_16`` inside the tree (taken back)
+     - partition, 7.5 ns
+     - sign-off, power and timing checks
+     - +0.475
+     - 0
+     - +0.095
+     - 0
+     - 0
+     - not measured
+     - `clock_gating_1.rst`_
+   * - release 1.3 partition, attempt E: one gate per enable, whole sign-off
+     - partition, 7.5 ns
+     - sign-off, SIGNOFF PASS, 35.42 mW
+     - +0.732
+     - 0
+     - +0.087
+     - 0
+     - 0
+     - 582,285
+     - `clock_gating_1.rst`_
+   * - release 1.3 top on the views of E, before the pin stubs joined
+     - top, 7.5 ns
+     - detailed route, 17 markers
+     -
+     -
+     -
+     - 0
+     - 17
+     -
+     - `clock_gating_1.rst`_
+   * - release 1.3 top, pin stubs joined, one gate per enable, whole sign-off
+     - top, 7.5 ns
+     - sign-off, SIGNOFF PASS, 153.54 mW
+     - +0.164
+     - 0
+     - +0.075
+     - 0
+     - 0
+     - 316,610
+     - `clock_gating_1.rst`_
+   * - hand-off constraints of each corner, written again on the 1.2 release build
+     - 1.0, 1.1 and 1.2 hand-off folders
+     - hand-off checks
+     -
+     -
+     -
+     -
+     -
+     -
+     - `handoff_corners_1.rst`_
 
 .. _partition_floorplan.rst: partition_floorplan.rst
 .. _partition_route.rst: partition_route.rst
@@ -272,3 +352,5 @@ levels' stage scripts were merged, the top's views and the hand-off checks are i
 .. _release_1_1.rst: release_1_1.rst
 .. _grade_133_1.rst: grade_133_1.rst
 .. _release_1_2.rst: release_1_2.rst
+.. _clock_gating_1.rst: clock_gating_1.rst
+.. _handoff_corners_1.rst: handoff_corners_1.rst

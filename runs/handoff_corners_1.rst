@@ -44,17 +44,17 @@ example, the sign-off picks ``u_core_regs.transition[21][9]`` and the writer ``t
 Masking the reference pins and the timer's line of libraries, the new files equal the old ones line for
 line. The pins that the written constraints name (all ``/CLK``) changed as follows:
 
-========================= ================================== ========================================= ============================================ ===============================================
-level                     old, both corners                  slow                                      typ                                          fast
-========================= ================================== ========================================= ============================================ ===============================================
-1.0 and 1.1 part, clk     ``u_core.u_array.x4_1[0][2]``      ``u_core.u_sram_if.checkpoint[5]``        ``u_core.u_sequencer.frame_ll[17]``          ``u_core.u_array.x4n_2[2][9]``
-1.0 top, pclk             ``u_apb_regs.apb_prdata[6]``       ``apb_prdata[13]``                        ``apb_prdata[3]``                            ``apb_prdata[12]``
-1.0 and 1.1 top, clk      ``u_pulse_merge.record_data[55]``  ``u_chunk_router.chk_data[198]``          ``u_pulse_merge.g_skid[0].u_skid.entry[0][2]`` ``u_pulse_merge.g_skid[1].u_skid.entry[3][16]``
-1.1 top, pclk             ``u_apb_regs.hold_wdata[8]``       ``apb_prdata[13]``                        ``hold_wdata[1]``                            ``apb_prdata[20]``
-1.2 part, clk             ``u_core.u_array.weight[0][0][0]`` ``weight[1][3][3]``                       ``u_emission.collected[2][21]``              ``u_core.u_array.weight[4][3][9]``
-1.2 top, pclk             ``u_apb_regs.hold_addr[3]``        ``hold_addr[3]``                          ``apb_prdata[20]``                           ``apb_prdata[21]``
-1.2 top, clk              ``u_core_regs.error_flags[3]``     ``u_core_regs.transition[24][4]``         ``u_core_regs.counter[1][0][1]``             ``u_pulse_merge.pulse_tdata[41]``
-========================= ================================== ========================================= ============================================ ===============================================
+===================== ================================== ================================== ============================================== ===============================================
+level                 old, both corners                  slow                               typ                                            fast
+===================== ================================== ================================== ============================================== ===============================================
+1.0 and 1.1 part, clk ``u_core.u_array.x4_1[0][2]``      ``u_core.u_sram_if.checkpoint[5]`` ``u_core.u_sequencer.frame_ll[17]``            ``u_core.u_array.x4n_2[2][9]``
+1.0 top, pclk         ``u_apb_regs.apb_prdata[6]``       ``apb_prdata[13]``                 ``apb_prdata[3]``                              ``apb_prdata[12]``
+1.0 and 1.1 top, clk  ``u_pulse_merge.record_data[55]``  ``u_chunk_router.chk_data[198]``   ``u_pulse_merge.g_skid[0].u_skid.entry[0][2]`` ``u_pulse_merge.g_skid[1].u_skid.entry[3][16]``
+1.1 top, pclk         ``u_apb_regs.hold_wdata[8]``       ``apb_prdata[13]``                 ``hold_wdata[1]``                              ``apb_prdata[20]``
+1.2 part, clk         ``u_core.u_array.weight[0][0][0]`` ``weight[1][3][3]``                ``u_emission.collected[2][21]``                ``u_core.u_array.weight[4][3][9]``
+1.2 top, pclk         ``u_apb_regs.hold_addr[3]``        ``hold_addr[3]``                   ``apb_prdata[20]``                             ``apb_prdata[21]``
+1.2 top, clk          ``u_core_regs.error_flags[3]``     ``u_core_regs.transition[24][4]``  ``u_core_regs.counter[1][0][1]``               ``u_pulse_merge.pulse_tdata[41]``
+===================== ================================== ================================== ============================================== ===============================================
 
 So the written constraints of 1.0 (``build/handoff``) and 1.1 (``build/handoff-1.1``) change too: each mode's
 file becomes three, with the reference pins above. The other 18 files of each hand-off folder kept their
