@@ -288,10 +288,12 @@ plan, after a trial of the partition's clock stage and before the layouts.
        pointless and costs gates that switch every cycle (the 62
        ``pls_data`` registers take 11).
      - minor
-     - Groups go up to the fan-out limit of eight behind one gate and a
-       buffer. The partition has 301 inferred gates for its gated registers
-       instead of 553. The clock slew is judged by the sign-off at the
-       typical corner, and the Liberty limits at every corner.
+     - Groups go up to the fan-out limit of eight in synthesis, and the
+       scan-swap stage then keeps one gate for each enable with a tree
+       behind it, so the partition has 43 inferred gates for its gated
+       registers instead of 553, and the top 28. The clock slew is judged by
+       the sign-off at the typical corner, and the Liberty limits at every
+       corner.
      - sign-off ``clocks`` and ``electrical``, ``make check-clock-gates``
    * - DR-31
      - The rule that no inferred gate sits behind an RTL gate looks like a

@@ -157,7 +157,8 @@ typical corner                  which 35.4 mW in each partition (48.3 mW) and 11
 ``clk`` insertion, fast corner  partition 0.510 to 0.679 ns (0.450 to 0.577), top 0.806 to
                                 1.070 ns (0.719 to 0.871)
 register arrival spread, slow   partition 0.342 ns (0.288), top 0.494 ns (0.317)
-static IR drop                  0.069% in a partition (0.083%), the top's in its sign-off run
+static IR drop                  0.069% in a partition (0.083%) and 0.070% in the top (0.088%),
+                                0.139% of the 3%
 clock gates                     46 in a partition (3 of the RTL) and 29 at the top (1 of the
                                 RTL), each with its test enable on ``scan_en``
 =============================== ===============================================================

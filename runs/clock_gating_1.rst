@@ -116,5 +116,45 @@ checks, the views checks, the clock gate check and the skew check passed. The in
 corner rose from 1.221 to 1.421 ns in the partition and from 1.905 to 2.284 ns at the top, and the spread of
 the register arrivals from 0.288 to 0.342 ns and from 0.317 to 0.494 ns.
 
-Not run here: the sign-off with every check of the top on these layouts is in the next section once it has
-run, and the hand-off of release 1.3 and its checks run in ``make signoff``.
+Whole sign-off runs
+-------------------
+
+Both levels were then signed off in whole runs, one at a time, with ``--record`` for their new rows in
+``runs/signoff.csv``. The first whole partition run failed ``lock``, because the README of ``tests/cases`` had
+been edited beside the new clock gate cases; the README went back to its locked text::
+
+    fail files: 1 of 176 locked files are missing or changed: tests/cases/README.rst
+    SIGNOFF PASS ppc_part_133_gated: 29 passed; not applicable: frozen, rebuilt, levels, faults, record
+    SIGNOFF PASS ppc_top_133_gated: 30 passed; not applicable: frozen, rebuilt, faults, record
+
+    goals: power_mw 153.54 (at most 157.1), top_logic_power_mw 11.747 (at most 11.9)
+    setup/func/slow_1p08V_125C 0.16412 ns, u_pulse_merge.u_fifo_bank0.u_macro/A_DOUT[18] to u_pulse_merge.pulse_tdata[18]$_DFFE_PN0P_/D
+    hold/func/fast_1p32V_m40C 0.075164 ns, u_pulse_merge.stage_data[46]$_DFFE_PP_/Q to u_pulse_merge.u_fifo_bank1.u_macro/A_DIN[46]
+
+=========================== ============= ============= ============= =============
+figure                      partition 1.2 partition 1.3 top 1.2       top 1.3
+=========================== ============= ============= ============= =============
+power (mW)                  48.27         35.42         215.25        153.54
+top's own logic (mW)                                    22.08         11.75
+clock class (mW)            8.52          5.04          5.74          3.33
+cells at synthesis          33,855        29,011        13,407        9,657
+cell area (um2)             615,796       582,285       349,573       316,610
+setup, slow corner (ns)     +0.712        +0.732        +0.529        +0.164
+hold, fast corner (ns)      +0.075        +0.087        +0.110        +0.075
+static IR drop              0.083%        0.069%        0.088%        0.070%
+=========================== ============= ============= ============= =============
+
+The top's worst setup path is now the FIFO's read into the output register. The FIFO macro's clock pin sees
+the edge at 2.271 ns and the capture register at 2.175 ns, the macro's clock to output takes 5.468 ns, and
+the register's setup 0.360 ns. In the 1.2 top the FIFO's clock pin saw the edge at 2.010 ns, and the worst
+FIFO read path (into ``spare_data``, gated in 1.3) had +0.535 ns. We would look at the FIFO macros' place
+in the tree first if the top needs margin.
+
+Rebuilds
+--------
+
+With the current sources, ``make GRADE=133 CLOCK_GATING=off`` rebuilt the 32 DEF, GDS, netlist, database and
+view files of release 1.2 byte for byte, and ``make`` the 40 files of the 1.0 partition and top and the 1.1
+ECO top. The synthesized netlists of both grades without gates were equal to the earlier ones too.
+
+Not run here: the hand-off of release 1.3 and its checks, which ``make signoff`` runs, and the release run.

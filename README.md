@@ -59,8 +59,7 @@ Release 1.2 (`runs/release_1_2.rst`, commit c6846ab) gave SIGNOFF PASS at all fi
 | 512x64 views | none | none | none | none | none | `check-512-grade` |
 
 The 1.2 columns are from the release run of 1.2. In 1.3 the top's worst setup path is the FIFO's read into
-the output register, whose margin fell from the 1.2 top's worst of +0.529 ns as the gated trees moved the
-registers' clock arrivals against the FIFO macros' (integration notes, "Release 1.3").
+the output register (`runs/clock_gating_1.rst`).
 
 ### 116 MHz grade, releases 1.0 and 1.1
 
