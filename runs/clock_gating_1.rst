@@ -157,4 +157,11 @@ With the current sources, ``make GRADE=133 CLOCK_GATING=off`` rebuilt the 32 DEF
 view files of release 1.2 byte for byte, and ``make`` the 40 files of the 1.0 partition and top and the 1.1
 ECO top. The synthesized netlists of both grades without gates were equal to the earlier ones too.
 
+CI
+--
+
+``.ci/run`` on a fresh clone of commit f4d1268, with a bare environment and an empty home folder, passed 20
+of 20 steps in 10 min 8 s, the gated partition's placement, its clock gate checks and its equivalence among
+them (``equiv-part-133``, 10 s).
+
 Not run here: the hand-off of release 1.3 and its checks, which ``make signoff`` runs, and the release run.
