@@ -164,4 +164,19 @@ CI
 of 20 steps in 10 min 8 s, the gated partition's placement, its clock gate checks and its equivalence among
 them (``equiv-part-133``, 10 s).
 
-Not run here: the hand-off of release 1.3 and its checks, which ``make signoff`` runs, and the release run.
+make signoff-133 on a fresh clone
+---------------------------------
+
+``make signoff-133`` (release 1.3) on a fresh clone of commit e02f806, with an empty build folder and a bare
+environment, passed 23 of 23 steps in 89 minutes. The routed DEF and GDS of both levels equal those of the
+development build byte for byte, and both sign-off runs gave the same figures (35.425 and 153.54 mW)::
+
+    SIGNOFF PASS ppc_part_133_gated: 30 passed; not applicable: frozen, rebuilt, levels, faults
+    SIGNOFF PASS ppc_top_133_gated: 31 passed; not applicable: frozen, rebuilt, faults
+    compare_handoff_sdc: 17 of 24 worst slacks equal, largest difference 0.0056 ns, 0.0100 ns allowed
+    check_no_512x64: 93 views scanned, 0 with the 512x64 macro
+    check_no_512x64: 30 of 30 expected files present
+
+Flat timing across the hierarchy, with the kit's cell Liberty, gives +0.119 ns setup at the slow corner
+(``u_part3`` to the top's ``scan_out[0]``, then the FIFO read at +0.124 ns) and +0.053 ns hold at the fast
+corner. Not run here: the release run, ``make signoff`` with all five levels.

@@ -28,9 +28,11 @@ rebuilds the 1.0 partition and top and the 1.1 ECO top byte for byte (40 files).
 
 The 1.3 figures come from development sign-off runs of layouts built from the sources of commit f4d1268
 (`runs/clock_gating_1.rst`):
-SIGNOFF PASS at both levels, every power goal met. `make signoff` now builds release 1.3 of the grade
-(`GRADE_133_RELEASE=1.2` builds 1.2). The release run of 1.3, `make signoff` on a fresh clone, has not been
-made yet.
+SIGNOFF PASS at both levels, every power goal met. `make signoff-133` on a fresh clone of commit e02f806
+then passed all 23 of its steps, with the same layouts byte for byte, the hand-off in `build/handoff-1.3`,
+its constraint comparison (largest difference 5.6 ps) and its 512x64 check. `make signoff` now builds
+release 1.3 of the grade (`GRADE_133_RELEASE=1.2` builds 1.2). The release run of 1.3, `make signoff` on a
+fresh clone with all five levels, has not been made yet.
 
     SIGNOFF PASS ppc_part_133_gated: 29 passed; not applicable: frozen, rebuilt, levels, faults, record
     SIGNOFF PASS ppc_top_133_gated: 30 passed; not applicable: frozen, rebuilt, faults, record
@@ -164,8 +166,8 @@ loads. The hand-off views and their checks are listed in `doc/integration.rst`.
 - Release 1.3: the partition abstract joins the partition's own wire pieces to their pins by editing the
   written LEF in the views stage (`flow/common/views.tcl`), which reads the obstructions a second time beside
   the step that frees TopMetal1.
-- Release 1.3 has no release run yet: its hand-off folder, the grade's own checks after sign-off and its
-  512x64 step have run on the development build only, and `make signoff` on a fresh clone is the next run.
+- Release 1.3 has no release run yet. `make signoff-133` passed on a fresh clone, and `make signoff` with all
+  five levels on a fresh clone is the next run. Flat timing of 1.3 reads +0.119 ns setup and +0.053 ns hold.
 
 ## Building
 
