@@ -165,8 +165,8 @@ clock gates                     46 in a partition (3 of the RTL) and 29 at the t
 
 The insertion delays and spreads come from ``make GRADE=133 check-skew-part``
 and ``check-skew-top`` on the routed layouts (register clock pins, extracted
-parasitics), and the power and drop from the grade's sign-off runs
-(``runs/clock_gating_1.rst``). A partition pin of release 1.3's abstract may
+parasitics), and the power and drop from the grade's sign-off runs, all in the
+release run of 1.3 (``runs/release_1_3.rst``). A partition pin of release 1.3's abstract may
 carry short pieces of the partition's own wire that touch it, within 3 um of
 the edge, so that the level above routes to the pin as one shape. The scan
 chains, their lengths and the capture scheme are those of release 1.2. A

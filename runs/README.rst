@@ -320,7 +320,7 @@ levels' stage scripts were merged, the top's views and the hand-off checks are i
      - +0.075
      - 0
      - 0
-     - 316,610
+     - 316,609
      - `clock_gating_1.rst`_
    * - hand-off constraints of each corner, written again on the 1.2 release build
      - 1.0, 1.1 and 1.2 hand-off folders
@@ -332,6 +332,16 @@ levels' stage scripts were merged, the top's views and the hand-off checks are i
      -
      -
      - `handoff_corners_1.rst`_
+   * - release 1.3 run, ``make signoff`` on a fresh clone of 8df11f1
+     - 116 MHz partition, 1.0 top, ECO top; 133 MHz gated partition and top
+     - sign-off, all five SIGNOFF PASS, 60 of 60 steps
+     - +0.851 / +0.442 / +0.442; +0.732 / +0.164
+     - 0
+     - +0.047 / +0.074 / +0.074; +0.087 / +0.075
+     - 0
+     - 0
+     - 612,150 / 344,836 / 344,848; 582,285 / 316,609
+     - `release_1_3.rst`_
 
 .. _partition_floorplan.rst: partition_floorplan.rst
 .. _partition_route.rst: partition_route.rst
@@ -354,3 +364,4 @@ levels' stage scripts were merged, the top's views and the hand-off checks are i
 .. _release_1_2.rst: release_1_2.rst
 .. _clock_gating_1.rst: clock_gating_1.rst
 .. _handoff_corners_1.rst: handoff_corners_1.rst
+.. _release_1_3.rst: release_1_3.rst

@@ -138,7 +138,7 @@ power (mW)                  48.27         35.42         215.25        153.54
 top's own logic (mW)                                    22.08         11.75
 clock class (mW)            8.52          5.04          5.74          3.33
 cells at synthesis          33,855        29,011        13,407        9,657
-cell area (um2)             615,796       582,285       349,573       316,610
+cell area (um2)             615,796       582,285       349,573       316,609
 setup, slow corner (ns)     +0.712        +0.732        +0.529        +0.164
 hold, fast corner (ns)      +0.075        +0.087        +0.110        +0.075
 static IR drop              0.083%        0.069%        0.088%        0.070%

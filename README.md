@@ -26,20 +26,26 @@ estimated from it, above the floors of 10% and 15%. `make GRADE=133` builds rele
 release 1.2 into `build/*_133` from the same sources, byte for byte as released (32 files). `make` still
 rebuilds the 1.0 partition and top and the 1.1 ECO top byte for byte (40 files).
 
-The 1.3 figures come from development sign-off runs of layouts built from the sources of commit f4d1268
-(`runs/clock_gating_1.rst`):
-SIGNOFF PASS at both levels, every power goal met. `make signoff-133` on a fresh clone of commit e02f806
-then passed all 23 of its steps, with the same layouts byte for byte, the hand-off in `build/handoff-1.3`,
-its constraint comparison (largest difference 5.6 ps) and its 512x64 check. `make signoff` now builds
-release 1.3 of the grade (`GRADE_133_RELEASE=1.2` builds 1.2). The release run of 1.3, `make signoff` on a
-fresh clone with all five levels, has not been made yet.
+Release 1.3 is signed off. Its release run was `make signoff` on a fresh clone of commit 8df11f1, with an
+empty build folder and a bare environment: all 60 steps passed in 199 minutes, SIGNOFF PASS at all five
+levels, every power goal met, and every own check passed, the hand-off constraint comparison of each
+release included (`runs/release_1_3.rst`). The figures in the tables below come from that run. It rebuilt
+the 1.0 and 1.1 layouts byte for byte, and the gated layouts equal the development build of
+`runs/clock_gating_1.rst`. A second fresh clone of the same commit rebuilt the 1.2 layouts byte for byte
+with `CLOCK_GATING=off`.
 
-    SIGNOFF PASS ppc_part_133_gated: 29 passed; not applicable: frozen, rebuilt, levels, faults, record
-    SIGNOFF PASS ppc_top_133_gated: 30 passed; not applicable: frozen, rebuilt, faults, record
+    SIGNOFF PASS ppc_part: 30 passed; not applicable: frozen, rebuilt, levels, faults
+    SIGNOFF PASS ppc_top: 31 passed; not applicable: frozen, rebuilt, faults
+    SIGNOFF PASS ppc_top_eco: 33 passed; not applicable: rebuilt
+    SIGNOFF PASS ppc_part_133_gated: 30 passed; not applicable: frozen, rebuilt, levels, faults
+    SIGNOFF PASS ppc_top_133_gated: 31 passed; not applicable: frozen, rebuilt, faults
+
+`make signoff` builds release 1.3 of the grade, and `GRADE_133_RELEASE=1.2 make signoff` builds 1.2.
 
 The hand-off constraints are now written one corner a session, as the sign-off command times them, in one
-file for each mode and corner, and they agree with the committed constraints within 2.6 ps at every corner
-of every release (`runs/handoff_corners_1.rst`). This changes the written constraints of 1.0 and 1.1 too.
+file for each mode and corner. In the release run of 1.3 they agreed with the committed constraints within
+2.6 ps for 1.0, 2.5 ps for 1.1 and 5.6 ps for 1.3, against 10 ps allowed (`runs/handoff_corners_1.rst`,
+`runs/release_1_3.rst`). This changes the written constraints of 1.0 and 1.1 too.
 
 Release 1.2 (`runs/release_1_2.rst`, commit c6846ab) gave SIGNOFF PASS at all five levels in its release run.
 
@@ -47,20 +53,20 @@ Release 1.2 (`runs/release_1_2.rst`, commit c6846ab) gave SIGNOFF PASS at all fi
 
 | target | limit | partition 1.2 | partition 1.3 | top 1.2 | top 1.3 | run |
 |---|---|---|---|---|---|---|
-| power, sustained workload, typical corner, 133.3 MHz | goals of 1.3: 36.2 mW a partition, 157.1 mW the block, 11.9 mW the top's own logic | 48.27 mW | 35.42 mW (-26.6%) | 215.25 mW, own logic 22.08 mW | 153.54 mW (-28.7%), own logic 11.75 mW (-46.8%) | sign-off runs |
-| setup slack, slow corner, 7.5 ns | >= 0 | +0.712 ns | +0.732 ns | +0.529 ns | +0.164 ns (FIFO read to `pulse_tdata`) | sign-off runs |
-| hold slack, fast corner | >= 0 | +0.075 ns | +0.087 ns | +0.110 ns | +0.075 ns | sign-off runs |
-| cells at synthesis | planned sizes 34,000 and 22,000; the check allows 1.5 times | 33,855 | 29,011 | 13,407 | 9,657 | sign-off runs |
-| cell area | | 615,796 um2 | 582,285 um2 | 349,573 um2 | 316,610 um2 | sign-off runs |
+| power, sustained workload, typical corner, 133.3 MHz | goals of 1.3: 36.2 mW a partition, 157.1 mW the block, 11.9 mW the top's own logic | 48.27 mW | 35.42 mW (-26.6%) | 215.25 mW, own logic 22.08 mW | 153.54 mW (-28.7%), own logic 11.75 mW (-46.8%) | release runs |
+| setup slack, slow corner, 7.5 ns | >= 0 | +0.712 ns | +0.732 ns | +0.529 ns | +0.164 ns (FIFO read to `pulse_tdata`) | release runs |
+| hold slack, fast corner | >= 0 | +0.075 ns | +0.087 ns | +0.110 ns | +0.075 ns | release runs |
+| cells at synthesis | planned sizes 34,000 and 22,000; the check allows 1.5 times | 33,855 | 29,011 | 13,407 | 9,657 | release runs |
+| cell area | | 615,796 um2 | 582,285 um2 | 349,573 um2 | 316,609 um2 | release runs |
 | clock gates | | 3 | 46 (3 of the RTL) | 1 | 29 (1 of the RTL) | synthesis, scan-swap stage |
 | throughput, slowest partition | <= 3000 cycles / 1000 frames | 3000 | 3000 | 3000 | 3000 | testbench `test=workload` |
 | outline | the 116 MHz grade's | 1,506.72 x 861.84 um | same | die 3,096.00 x 2,063.88 um | same | floorplans, sign-off goals |
-| static IR drop, 2% + 1% | 3% | 0.083% | 0.069% | 0.088% | 0.070% | sign-off runs |
-| DRC, LVS | clean | clean | clean | clean | clean | sign-off runs |
-| coverage, mutants | 90%; 85% / 70% | pass | pass | pass | pass | sign-off runs |
+| static IR drop, 2% + 1% | 3% | 0.083% | 0.069% | 0.088% | 0.070% | release runs |
+| DRC, LVS | clean | clean | clean | clean | clean | release runs |
+| coverage, mutants | 90%; 85% / 70% | pass | pass | pass | pass | release runs |
 | 512x64 views | none | none | none | none | none | `check-512-grade` |
 
-The 1.2 columns are from the release run of 1.2. In 1.3 the top's worst setup path is the FIFO's read into
+The 1.2 columns are from the release run of 1.2 and the 1.3 columns from the release run of 1.3. In 1.3 the top's worst setup path is the FIFO's read into
 the output register (`runs/clock_gating_1.rst`).
 
 ### 116 MHz grade, releases 1.0 and 1.1
@@ -85,7 +91,7 @@ Release 1.0 (record `runs/release_1.rst`, commit 058bc1e) is still rebuilt by `m
 `rtl/` (frozen at commit 8bd8f98) and the 1.0 flow scripts stay as released. CI runs the ECO top's lock,
 design and testbench items. Its mutants and coverage on the patched RTL run in `make signoff`.
 
-The table gives the targets in the release runs of 1.1 and 1.2, which are equal. The top's figures hold for both 1.0 and the ECO top
+The table gives the targets in the release runs of 1.1, 1.2 and 1.3, which are equal. The top's figures hold for both 1.0 and the ECO top
 unless the column shows two values.
 
 | target | limit | partition | top, 1.0 / 1.1 | run |
@@ -142,7 +148,7 @@ loads. The hand-off views and their checks are listed in `doc/integration.rst`.
 - The hand-off constraints are written in the layout tool with the kit's cell Liberty, where the sign-off
   command's sessions read the flow platform's copy in their own timer, and at some corners the written
   reference pin is a different register near the mean from the one that the sign-off picks. Written and committed constraints
-  agree within 2.6 ps (`make check-handoff-sdc`, 10 ps allowed), and timed from the hand-off folder with the
+  agree within 2.6 ps at 116 MHz and 5.6 ps in release 1.3 (`make check-handoff-sdc`, 10 ps allowed), and timed from the hand-off folder with the
   platform's Liberty the written ones give the sign-off slacks within 1 ps.
 - 133 MHz grade: the capture cycle runs on the shift clock, so its scan patterns cover stuck-at faults and
   no delay fault at 7.5 ns. The 116 MHz grade times capture at the core clock.
@@ -166,8 +172,8 @@ loads. The hand-off views and their checks are listed in `doc/integration.rst`.
 - Release 1.3: the partition abstract joins the partition's own wire pieces to their pins by editing the
   written LEF in the views stage (`flow/common/views.tcl`), which reads the obstructions a second time beside
   the step that frees TopMetal1.
-- Release 1.3 has no release run yet. `make signoff-133` passed on a fresh clone, and `make signoff` with all
-  five levels on a fresh clone is the next run. Flat timing of 1.3 reads +0.119 ns setup and +0.053 ns hold.
+- Release 1.3: flat timing reads +0.119 ns setup (a partition register to the top's `scan_out[0]`, then
+  the FIFO read into `pulse_tdata` at +0.124 ns) and +0.053 ns hold, the thinnest margins of the grade.
 
 ## Building
 
