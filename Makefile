@@ -28,12 +28,20 @@ GRADE_HANDOFF := handoff
 GRADE_SIGNOFF_ENV :=
 unexport CLK_PERIOD FLOW_GRADE SCAN_CAPTURE
 else ifeq ($(GRADE),133)
-# Release 1.3 gates the clocks of enabled registers. CLOCK_GATING=off builds the layouts of release 1.2.
+# Release 1.3 gates the clocks of enabled registers, and release 1.4 adds spare cells to its layouts.
+# SPARE_CELLS=off builds the layouts of release 1.3, and CLOCK_GATING=off those of release 1.2.
 CLOCK_GATING ?= on
-ifeq ($(CLOCK_GATING),on)
+SPARE_CELLS ?= on
+ifeq ($(CLOCK_GATING)$(SPARE_CELLS),onon)
+GRADE_SUFFIX := _133_spare
+GRADE_HANDOFF := handoff-1.4
+export FLOW_GRADE := 133_spare
+else ifeq ($(CLOCK_GATING)$(SPARE_CELLS),onoff)
 GRADE_SUFFIX := _133_gated
 GRADE_HANDOFF := handoff-1.3
 export FLOW_GRADE := 133_gated
+else ifneq ($(SPARE_CELLS),on)
+$(error SPARE_CELLS is on or off with the clock gates: $(SPARE_CELLS))
 else ifeq ($(CLOCK_GATING),off)
 GRADE_SUFFIX := _133
 GRADE_HANDOFF := handoff-1.2
@@ -47,7 +55,9 @@ export CLK_PERIOD := 7.5
 else
 $(error GRADE names no speed grade: $(GRADE))
 endif
-GRADE_SETTINGS = $(if $(GRADE),flow/$(1)/grade_133.tcl) $(if $(filter on,$(CLOCK_GATING)),flow/$(1)/grade_133_gated.tcl)
+SPARE_LEVEL := $(filter _133_spare,$(GRADE_SUFFIX))
+GRADE_SETTINGS = $(if $(GRADE),flow/$(1)/grade_133.tcl) $(if $(filter on,$(CLOCK_GATING)),flow/$(1)/grade_133_gated.tcl) \
+	$(if $(SPARE_LEVEL),flow/$(1)/grade_133_spare.tcl)
 CLOCK_GATING_SETTINGS = $(if $(filter on,$(CLOCK_GATING)),flow/$(1)/clock_gating.tcl)
 PART_LEVEL := $(PART)$(GRADE_SUFFIX)
 PART_BUILD := $(BUILD)/$(PART_LEVEL)
@@ -118,7 +128,14 @@ $(PART_BUILD)/power.odb: $(PART_BUILD)/scan.odb $(call sum,flow/$(PART)/power.tc
 $(PART_BUILD)/global.odb: $(PART_BUILD)/power.odb $(call sum,$(PLACE_SCRIPTS))
 	INPUT_DB=$< $(call route_stage,flow/common/place.tcl,$(PART_BUILD)/place.log)
 
-$(PART_BUILD)/place.def: $(PART_BUILD)/global.odb $(call sum,$(STITCH_SCRIPTS) flow/$(PART)/scan_chains.tcl)
+# Spare cells, where the level has them, join the placement ahead of the stitch, so their flops go into chains.
+SPARE_SCRIPTS := flow/common/spares.tcl flow/common/supply.tcl
+$(PART_BUILD)/spares.odb: $(PART_BUILD)/global.odb $(call sum,$(SPARE_SCRIPTS))
+	INPUT_DB=$< $(call route_stage,flow/common/spares.tcl,$(PART_BUILD)/spares.log)
+	@grep -E "^spares:" $(PART_BUILD)/spares.log
+
+$(PART_BUILD)/place.def: $(PART_BUILD)/$(if $(SPARE_LEVEL),spares,global).odb \
+		$(call sum,$(STITCH_SCRIPTS) flow/$(PART)/scan_chains.tcl)
 	INPUT_DB=$< $(call route_stage,flow/common/scan_stitch.tcl,$(PART_BUILD)/stitch.log)
 	@grep -E "^(stitch|macros|tns|worst slack)" $(PART_BUILD)/stitch.log
 
@@ -174,6 +191,11 @@ $(PART_VIEWS)/$(PART).%.lib: $(PART_BUILD)/route.odb $(PART_VIEWS)/$(PART).views
 
 $(PART_VIEWS)/$(PART).lef: $(PART_VIEWS)/$(PART).slow.lib
 	@test -s $@ || { echo "views: the slow session wrote no abstract"; exit 1; }
+
+# Spare groups marked on the routed layout
+$(PART_BUILD)/spares.png: $(PART_BUILD)/final.gds $(call sum,scripts/spare_picture.py)
+	klayout -zz -r scripts/spare_picture.py -rd gds=$< -rd def=$(PART_BUILD)/final.def -rd out=$@ \
+		> $(PART_BUILD)/spare_picture.log 2>&1 || { tail -20 $(PART_BUILD)/spare_picture.log; exit 1; }
 
 route-part: $(PART_BUILD)/final.def $(PART_BUILD)/final.png
 gds-part: $(PART_BUILD)/final.gds $(PART_BUILD)/final.v

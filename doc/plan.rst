@@ -963,6 +963,222 @@ markers there. The partition's abstract of release 1.3 joins every piece of
 the exact edge band that touches a pin, or a piece already joined, to that
 pin.
 
+Spare cells
+-----------
+
+Release 1.4 adds spare cells to both levels of the 133 MHz grade, so that a
+logic fix found after the base layers are made can be made in the metal and
+via layers alone. The function, RTL, tests, outline, pins and clock gates are
+those of release 1.3. ``make GRADE=133`` builds release 1.4 into its own
+folders (``*_133_spare``), ``make GRADE=133 SPARE_CELLS=off`` builds release
+1.3 and ``make GRADE=133 CLOCK_GATING=off`` builds release 1.2, which has
+neither clock gates nor spares.
+
+Mix
+~~~
+
+A spare is a cell that no function uses, with its inputs on tie cells, so a
+metal change can cut an input free and connect it. Spares come in gate groups
+and flop groups. The 1.1 change needed three two-input gates on the APB
+decode, and a fix in a pulse-former or sequencer state machine needs flops,
+multiplexers and two-input gates, so a gate group holds:
+
+==================== ===== =================================================
+cell                 count use
+==================== ===== =================================================
+``sg13g2_inv_1``     2     inversion, or a pair as a buffer
+``sg13g2_nand2_1``   2     two-input terms
+``sg13g2_nor2_1``    2     two-input terms
+``sg13g2_a21oi_1``   1     AND-OR-invert, a decode term with its enable
+``sg13g2_xor2_1``    1     compare and parity
+``sg13g2_mux2_1``    1     a state register's hold or select
+``sg13g2_buf_8``     1     a long net
+``sg13g2_tielo``     3     ties, at most 8 inputs each (19 inputs)
+==================== ===== =================================================
+
+A flop group holds four scan flops with reset (``sg13g2_sdfrbpq_1``, the flop
+of every register in the design) behind one spare clock gate
+(``sg13g2_slgcp_1``), and a tie cell for their five functional inputs.
+
+Distance to a spare
+~~~~~~~~~~~~~~~~~~~
+
+A fix puts a spare into a net, so the net's old driver drives a wire out to
+the spare and the spare drives a wire back. We budget 0.5 ns at the slow
+corner for both wires together. The weakest spare type is ``sg13g2_xor2_1``,
+whose delay grows by about 9.1 ps for each fF of load at the slow corner, and
+the wire adds 0.173 fF/um (the kit's wire values), so 1.57 ps/um. The weakest
+drivers of the design, the kit's ``_1`` cells, cost about as much, so a spare
+at distance d costs about 3.1 ps/um times d, and the wires' own RC adds under
+10 ps. We plan for 150 um, 0.47 ns: every point of a standard-cell row must lie
+within 150 um of the nearest spare of each gate type.
+
+With a gate or two of the fix itself (about 0.2 ns each at the slow corner), a
+fix then fits a path with 0.9 ns of slack. Most endpoints have that. In the
+sign-off runs of release 1.4, 219 of the partition's 9,894 setup endpoints
+have less (182 of them in the log-sum-exp array, whose recursion loop is the
+design's own timing limit), and 108 of the top's 7,868 (the FIFO read and the
+merge's output stage). A partition's port paths are judged against flat
+timing, which the partition's own budgets do not show. A fix on such a path
+must take the group's ``buf_8`` onto the long wire (about 0.1 ps/um), or it
+needs a base-layer change. The rule covers the rest.
+
+Flops are needed less often and only a few per fix. A spare flop starts new
+paths, whose logic is the fix's own, and its D input can be driven through the
+``buf_8`` of the nearest gate group. Its output drives 0.93 ps/um
+(``sdfrbpq_1``), and with a budget of 0.4 ns we allow 400 um: every row point
+must lie within 400 um of a spare flop and a spare clock gate.
+
+Distances are measured along paths a wire can take: steps along x and y that
+never cross an SRAM (or, at the top, a partition), because the SRAMs block
+Metal1 to Metal4 and have all their pins on one edge. In the partition the
+bank-select channel between the emission banks (52 um of rows by 795 um) is
+open only at its west end, so a group beside the channel's mouth is about
+790 um away from its east end by wire. The channel gets groups of its own. The channel has 52.7 um of rows between
+its two placement halos (y = 138.9 to 191.6 um).
+
+Places
+~~~~~~
+
+The spare stage finds the places from the floorplan. It lays a grid of 4 um
+over the rows' extent, marks the points inside a macro blocked, and measures
+distances along the free points. A group may stand where its footprint
+(20 x 8 um for a gate group, 40 x 8 um for a flop group) is on rows and clear
+of the keep-outs:
+
+* a strip of 15 um along each SRAM's pin edge, where the router reaches the
+  macro's pins (in the partition the two sides of the bank-select channel
+  and the top of the checkpoint store, at the top the bottom of the FIFO
+  macros);
+* the partition's pin band, 15 um along its north edge, and at the top the
+  15 um of band above each partition's pins.
+
+Groups start on a staggered lattice whose diamonds of the distance tile the
+rows. Each seed moves to the nearest allowed point, and while a row point is
+left beyond the distance, a group goes to the allowed point nearest to it.
+A group's cells stand in two rows over its footprint and legalization moves
+them a little, so places are chosen inside the distance by half the
+footprint's width, the grid step and 10 um (24 um for gate groups, 34 um for
+flop groups). Rows hold only logic, so no group stands in an area of macros
+alone. The flop groups are placed in the same way with their own distance, on
+the level's main clock. The top has one more flop group on ``pclk``, beside
+the centre of its ``pclk`` registers, for a fix on the APB side.
+
+========================== ================ ================ ==================
+figure                     partition        top              source
+========================== ================ ================ ==================
+gate groups                61               45               spare stage
+flop groups                12               11 + 1 (``pclk``) spare stage
+spare cells                865              657              routed DEF
+share of the level's cells 2.5%, 1.9%       4.2%, 2.8%       routed DEF
+and cell area
+cell area, 1.3 and 1.4     582,285 and      316,609 and      routed DEF
+                           589,849 um2      330,471 um2
+utilization of the rows,   54.5% and 55.7%  \-               placed DEF
+placed, 1.3 and 1.4
+utilization of the rows,   57.0% and 57.7%  58.6% and 61.1%  routed DEF
+routed, 1.3 and 1.4
+========================== ================ ================ ==================
+
+The cells and areas count every cell but fill. The groups are about twice
+what the area alone needs (a diamond of 126 um covers 32,000 um2), because
+the rows' edges, the macro stack and the channel each need groups of their
+own.
+
+Connections
+~~~~~~~~~~~
+
+Every functional input of a spare is tied low: the inputs of every gate, the
+enable (``GATE``) of the spare clock gate and the D input of every spare flop.
+Each tie cell drives at most 8 inputs of its own group, the fan-out limit.
+Gate outputs are left open. The tie cells, their nets and the spare gates are
+``dont_touch``, so no stage sizes, buffers or removes them.
+
+The spare clock gate's clock comes from the tree like any gate's (``clk``, or
+``pclk`` for the top's APB group),
+its test enable is ``scan_en`` and its enable is tied low, so in functional
+mode its four flops see no clock edge and draw only leakage. In shift mode
+the gate is open and the flops shift with their chain. Each spare flop's
+``SCE`` is ``scan_en``, and its reset goes to the level's reset net (the
+output of ``u_reset_sync`` in the partition, of ``u_core_reset_sync`` at the
+top and of ``u_apb_reset_sync`` for the ``pclk`` group, taken from the
+nearest register on it), so the flop is known after
+reset. The existing checks keep their rules: the clock gate check sees a gate
+clocked from ``clk`` with its test enable on ``scan_en`` and four flops on its
+net, the floorplan check finds every scan flop on a chain, and the scan shift
+simulation shifts through the spare flops.
+
+The spare scheme costs power only at the spare clock gates, whose clock pin
+toggles in every cycle. At the typical corner the gate's clock pin takes
+0.0146 pJ a cycle inside the cell (1.95 uW at 133.3 MHz), and its 5 fF pin
+and a few um of leaf wire take about 1.3 uW, so we estimate 3.3 uW a flop
+group: 40 uW a partition and 39 uW at the top (the ``pclk`` gate at 50 MHz
+takes about 1.2 uW), 199 uW for the block, against the 0.78 mW, 0.15 mW and
+3.6 mW left below the 1.3 goals. A flop on a tree leaf instead would take
+5.7 uW each, 23 uW a group, and a flop with its clock tied fails the clock
+gate check and would have to meet the tree's skew after a fix. The spare
+gates draw leakage only.
+
+The flow
+~~~~~~~~
+
+The spare stage runs after global placement and before the scan stitch, on
+the placed netlist. Spare instances are named ``spare_gNN_<cell>_<k>``,
+``spare_gNN_tie_<k>``, ``spare_fNN_gate``, ``spare_fNN_flop_<k>`` and
+``spare_fNN_tie_0``, with the gated net ``spare_fNN_clock``. The stages
+after it treat them so:
+
+* The chain-order scripts take every scan flop, the spare flops too, by
+  place. The stitch connects their scan inputs, and finds their ``SCE`` on
+  ``scan_en``.
+* The spare gates and ties are placed, legalized and then fixed in the spare
+  stage. The spare flops and spare clock gates stay free until the clock tree
+  is built, because the tree builder stops at a held register. The clock
+  stage then fixes them and makes them ``dont_touch`` before its repairs.
+* The clock stage buffers a bare gated net as it does for any gate, so a
+  spare clock gate's net can get a ``buf_4`` behind the gate.
+
+``make check-spares`` reads the routed DEF of both levels and lists the spares
+by type. It fails unless every spare is placed and fixed, every functional
+input is on a tie net with at most 8 loads, every open output is unloaded, the
+clock, scan and reset pins are as above, every group holds its whole mix, no
+spare stands on a keep-out, and every row point lies within the distance of
+each type, measured round the macros.
+
+A metal-only change
+~~~~~~~~~~~~~~~~~~~
+
+A later fix changes only the metal and via layers (Metal1 to TopMetal2 and
+their vias). The cells, their places and the filler cells stay as they are;
+the layouts have no metal fill shapes. The change starts from the routed
+database: it cuts the spare's inputs off their tie net and connects them,
+moves the old driver or loads onto the spare's pins, destroys the wiring of
+every net it touched, and routes those nets again in the metal layers. A tie
+cell left without a load stays in place. No antenna diode can be added, so
+the router's antenna check must pass on the rerouted nets, or the change must
+be routed again with the long wire on a higher layer. The sign-off
+configuration of such a change holds ``base_layers`` in its ``[frozen]``
+table. A change to a partition's port path is also timed flat at the top.
+The stage (``flow/common/metal_eco.tcl``) takes the change as a script of its
+own; the trial of this release inserts a spare inverter pair as a buffer into
+a net of the routed partition (``make GRADE=133 metal-eco-part``, see the run
+record). ``make check-spares`` judges the base layouts; after a change the
+used spares are listed by the stage.
+
+The FIFO read at the top
+~~~~~~~~~~~~~~~~~~~~~~~~
+
+In release 1.3 the top's worst setup path was the FIFO read into
+``pulse_tdata`` at +0.164 ns, against +0.529 ns in 1.2. The macros' read takes
+5.47 ns from the clock at the slow corner, and with the gated tree their clock
+pins arrived at 2.27 ns, on a leaf two buffers below the branch of the output
+registers, 96 ps after the capture register's clock. The clock stage of 1.4
+takes the two FIFO clock pins off their leaves and gives each a buffer of its
+own on the tree net that arrives 0.3 ns earlier, net of that buffer's delay.
+The read paths gain that much. The macros' input hold, the largest at the slow
+corner (DR-8), gains too, and their input setup, which had over 4 ns to spare,
+loses it. The leaf buffers left without a load are removed.
+
 Verification
 ============
 

@@ -56,6 +56,77 @@ read_sdc $::env(SDC_FILE)
 set_propagated_clock [all_clocks]
 estimate_parasitics -placement
 
+# Macro clock pins ahead of the tree
+# Where the level's settings name macro clock pins, each moves from its leaf to a buffer of its own on the
+# tree net that arrives clock_early_advance earlier, net of that buffer's delay. Only nets of the leaf's
+# polarity are taken, and the tree cells left without a load are removed.
+if {[info exists clock_early_pins]} {
+    foreach name $clock_early_pins {
+        set iterm [$block findITerm $name]
+        if {$iterm eq "NULL" || [$iterm getNet] eq "NULL"} {
+            puts stderr "clock tree: no clock pin $name"
+            exit 1
+        }
+        set leaf [$iterm getNet]
+        set before [get_property [get_pins $name] arrival_max_rise]
+        set target [expr {$before - $clock_early_advance - $clock_early_buffer_delay}]
+        set net $leaf
+        set inverted 0
+        set tap ""
+        while {$tap eq ""} {
+            set driver [$net getFirstOutput]
+            if {$driver eq "NULL" || ![regexp {^sg13g2_(buf|inv)_} [[[$driver getInst] getMaster] getName]]} {
+                puts stderr "clock tree: no tree net of $name arrives by $target ns"
+                exit 1
+            }
+            set input [[$driver getInst] findITerm A]
+            if {[string match sg13g2_inv_* [[[$driver getInst] getMaster] getName]]} {
+                set inverted [expr {!$inverted}]
+            }
+            set net [$input getNet]
+            set arrival [get_property [get_pins [[$driver getInst] getName]/A] arrival_max_rise]
+            if {!$inverted && $arrival <= $target} {
+                set tap $net
+            }
+        }
+        set pin_box [$iterm getBBox]
+        set buffer_name "[regsub -all {[./]} [[$iterm getInst] getName] _]_clock"
+        $iterm disconnect
+        set early_net [odb::dbNet_create $block $buffer_name]
+        $early_net setSigType CLOCK
+        set buffer [odb::dbInst_create $block [[ord::get_db] findMaster $clock_early_buffer] ${buffer_name}_buffer]
+        [$buffer findITerm A] connect $tap
+        [$buffer findITerm X] connect $early_net
+        $iterm connect $early_net
+        $buffer setLocation [expr {([$pin_box xMin] + [$pin_box xMax]) / 2}] [expr {[$pin_box yMin] - round($clock_early_offset * $dbu)}]
+        $buffer setPlacementStatus PLACED
+        set net $leaf
+        while {[$net getITermCount] == 1 && [$net getBTermCount] == 0} {
+            set driver [$net getFirstOutput]
+            if {$driver eq "NULL"} break
+            set inst [$driver getInst]
+            set input [[$inst findITerm A] getNet]
+            odb::dbInst_destroy $inst
+            odb::dbNet_destroy $net
+            set net $input
+        }
+        puts [format "clock tree: %s moved to %s, arrival %.3f ns before" $name [$tap getName] $before]
+    }
+    detailed_placement
+    estimate_parasitics -placement
+    foreach name $clock_early_pins {
+        puts [format "clock tree: %s arrives at %.3f ns" $name [get_property [get_pins $name] arrival_max_rise]]
+    }
+}
+
+# Spare flops and spare clock gates held
+# They stay free while the tree is built, and are held from here on like the spare gates.
+foreach inst [$block getInsts] {
+    if {![regexp {^spare_f\d+_(gate|flop_\d+)$} [$inst getName]]} continue
+    $inst setPlacementStatus FIRM
+    $inst setDoNotTouch 1
+}
+
 report_clock_skew
 report_clock_latency -clocks clk
 

@@ -65,7 +65,12 @@ $(TOP_BUILD)/power.odb: $(TOP_BUILD)/scan.odb $(call sum,flow/ppc_top/power.tcl 
 $(TOP_BUILD)/global.odb: $(TOP_BUILD)/power.odb $(call sum,$(PLACE_SCRIPTS))
 	$(TOP_ENV) INPUT_DB=$< $(call route_stage,flow/common/place.tcl,$(TOP_BUILD)/place.log)
 
-$(TOP_BUILD)/place.def: $(TOP_BUILD)/global.odb $(call sum,$(STITCH_SCRIPTS) flow/ppc_top/scan_chains.tcl)
+$(TOP_BUILD)/spares.odb: $(TOP_BUILD)/global.odb $(call sum,$(SPARE_SCRIPTS))
+	$(TOP_ENV) INPUT_DB=$< $(call route_stage,flow/common/spares.tcl,$(TOP_BUILD)/spares.log)
+	@grep -E "^spares:" $(TOP_BUILD)/spares.log
+
+$(TOP_BUILD)/place.def: $(TOP_BUILD)/$(if $(SPARE_LEVEL),spares,global).odb \
+		$(call sum,$(STITCH_SCRIPTS) flow/ppc_top/scan_chains.tcl)
 	$(TOP_ENV) INPUT_DB=$< $(call route_stage,flow/common/scan_stitch.tcl,$(TOP_BUILD)/stitch.log)
 	@grep -E "^(stitch|macros|tns|worst slack)" $(TOP_BUILD)/stitch.log
 
@@ -116,6 +121,14 @@ $(TOP_BUILD)/final.gds: $(TOP_BUILD)/final.def $(PART_BUILD)/final.gds $(call su
 		-rd layouts="$(STDCELL_GDS) $(SRAM_GDS) $(PART_BUILD)/final.gds" \
 		> $(TOP_BUILD)/gds.log 2>&1 || { tail -20 $(TOP_BUILD)/gds.log; exit 1; }
 	@grep "^gds:" $(TOP_BUILD)/gds.log
+
+# Spare groups of the top's own logic marked on the routed layout; the partitions' groups show in the partition's
+$(TOP_BUILD)/spares.png: $(TOP_BUILD)/final.gds $(call sum,scripts/spare_picture.py)
+	klayout -zz -r scripts/spare_picture.py -rd gds=$< -rd def=$(TOP_BUILD)/final.def -rd out=$@ \
+		> $(TOP_BUILD)/spare_picture.log 2>&1 || { tail -20 $(TOP_BUILD)/spare_picture.log; exit 1; }
+
+.PHONY: spare-pictures
+spare-pictures: $(PART_BUILD)/spares.png $(TOP_BUILD)/spares.png
 
 route-top: $(TOP_BUILD)/final.def $(TOP_BUILD)/final.png
 gds-top: $(TOP_BUILD)/final.gds $(TOP_BUILD)/final.v

@@ -1,0 +1,90 @@
+{
+ "top": "ppc_part",
+ "files": [
+  "rtl/ppc_clock_gate.sv",
+  "rtl/ppc_reset_sync.sv",
+  "rtl/ppc_sram_256x64.sv",
+  "rtl/ppc_sram_64x64.sv",
+  "rtl/ppc_part_config.sv",
+  "rtl/ppc_chunk_input.sv",
+  "rtl/ppc_emission_lane.sv",
+  "rtl/ppc_emission.sv",
+  "rtl/ppc_lse_correction.sv",
+  "rtl/ppc_lse_array.sv",
+  "rtl/ppc_sequencer.sv",
+  "rtl/ppc_sram_if.sv",
+  "rtl/ppc_posterior.sv",
+  "rtl/ppc_pulse_former.sv",
+  "rtl/ppc_record_queue.sv",
+  "rtl/ppc_core.sv",
+  "rtl/ppc_part.sv"
+ ],
+ "inc": [],
+ "clocks": [
+  {
+   "port": "clk",
+   "period_ns": 7.5,
+   "target_ns": 7.5
+  }
+ ],
+ "reset": {
+  "port": "rst_n",
+  "active": "low",
+  "sync": false
+ },
+ "bench": {
+  "top": "ppc_tb",
+  "files": [
+   "build/ppc_top_eco/src/rtl/ppc_sync.sv",
+   "build/ppc_top_eco/src/rtl/ppc_chunk_router.sv",
+   "build/ppc_top_eco/src/rtl/ppc_chunk_requests.sv",
+   "build/ppc_top_eco/src/rtl/ppc_record_skid.sv",
+   "build/ppc_top_eco/src/rtl/ppc_pulse_merge.sv",
+   "build/ppc_top_eco/src/rtl/ppc_apb_regs.sv",
+   "build/ppc_top_eco/src/rtl/ppc_core_regs.sv",
+   "build/ppc_top_eco/src/rtl/ppc_top.sv",
+   "build/ppc_top_eco/src/tb/ppc_tb.sv"
+  ],
+  "inc": [],
+  "instance": "dut.u_part0",
+  "data": [
+   "tests/cases"
+  ],
+  "seconds": 40,
+  "plusargs": [
+   "+test=workload",
+   "+test=random +seed=1",
+   "+test=slow_beat,interleave",
+   "+test=framing",
+   "+test=core_reset,clock_stop",
+   "+test=apb_reset",
+   "+test=both_resets +seed=3",
+   "+test=crossing",
+   "+test=apb,readonly",
+   "+test=dye256",
+   "+test=saturate,stalls",
+   "+test=disable"
+  ]
+ },
+ "spec": "doc/plan.rst",
+ "model": "model/ppc_model.py",
+ "macros": [
+  "RM_IHPSG13_1P_256x64_c2_bm_bist",
+  "RM_IHPSG13_1P_64x64_c2_bm_bist"
+ ],
+ "platform": "ihp-sg13g2",
+ "flow": {
+  "config": "Makefile",
+  "sdc": [
+   "constraints/ppc_part.func.sdc"
+  ]
+ },
+ "goal": {
+  "figure": "bench_sustained_cycles_per_kframe",
+  "claimed": null
+ },
+ "lineage": {
+  "kind": "own",
+  "documents": []
+ }
+}

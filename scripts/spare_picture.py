@@ -1,0 +1,49 @@
+# Routed layout with its spare groups marked, drawn by KLayout in batch mode:
+#   klayout -zz -r scripts/spare_picture.py -rd gds=GDS -rd def=DEF -rd out=PNG
+import re
+
+import klayout.db as db
+import klayout.lay as lay
+
+# Spare cells from the DEF's components
+places = {}
+units = 1000
+with open(globals()["def"]) as text:
+    for line in text:
+        if line.startswith("UNITS DISTANCE MICRONS"):
+            units = int(line.split()[3])
+        match = re.match(r"\s*- (spare_([gf])\d+)_\S+ (\S+) .*\( (-?\d+) (-?\d+) \)", line)
+        if match:
+            group, kind, master, x, y = match.groups()
+            places.setdefault((group, kind), []).append((int(x) / units, int(y) / units))
+
+view = lay.LayoutView()
+view.set_config("background-color", "#000000")
+view.set_config("grid-visible", "false")
+view.set_config("text-visible", "false")
+index = view.load_layout(gds, True)
+layout = view.cellview(index).layout()
+top = view.cellview(index).cell
+
+# One marker of 12 um a group: gate groups in yellow, flop groups in red
+marker_layers = {"g": layout.layer(250, 0), "f": layout.layer(251, 0)}
+for (group, kind), points in places.items():
+    x = sum(p[0] for p in points) / len(points)
+    y = sum(p[1] for p in points) / len(points)
+    top.shapes(marker_layers[kind]).insert(db.DBox(x - 6, y - 6, x + 6, y + 6))
+
+view.clear_layers()
+shown = [((189, 4), "#404040", 0), ((126, 0), "#203040", 0), ((10, 0), "#306030", 0), ((30, 0), "#603030", 0),
+         ((250, 0), "#ffff00", 1), ((251, 0), "#ff2020", 1)]
+for (layer, datatype), colour, solid in shown:
+    properties = lay.LayerPropertiesNode()
+    properties.source = f"{layer}/{datatype}@{index + 1}"
+    properties.fill_color = int(colour[1:], 16)
+    properties.frame_color = int(colour[1:], 16)
+    properties.dither_pattern = 0 if solid else 1
+    view.insert_layer(view.end_layers(), properties)
+view.max_hier()
+view.zoom_fit()
+view.save_image(out, 1600, 960)
+print(f"spare_picture: {len([k for k in places if k[1] == 'g'])} gate groups,"
+      f" {len([k for k in places if k[1] == 'f'])} flop groups marked in {out}")
