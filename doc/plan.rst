@@ -1088,36 +1088,40 @@ own.
 Connections
 ~~~~~~~~~~~
 
-Every functional input of a spare is tied low: the inputs of every gate, the
-enable (``GATE``) of the spare clock gate and the D input of every spare flop.
-Each tie cell drives at most 8 inputs of its own group, the fan-out limit.
-Gate outputs are left open. The tie cells, their nets and the spare gates are
-``dont_touch``, so no stage sizes, buffers or removes them.
+Every functional input of a spare gate is tied low, and so is the D input of
+every spare flop. Each tie cell drives at most 8 inputs of its own group, the
+fan-out limit. Gate outputs are left open. The tie cells, their nets and the
+spare gates are ``dont_touch``, so no stage sizes, buffers or removes them.
 
 The spare clock gate's clock comes from the tree like any gate's (``clk``, or
-``pclk`` for the top's APB group),
-its test enable is ``scan_en`` and its enable is tied low, so in functional
-mode its four flops see no clock edge and draw only leakage. In shift mode
-the gate is open and the flops shift with their chain. Each spare flop's
-``SCE`` is ``scan_en``, and its reset goes to the level's reset net (the
-output of ``u_reset_sync`` in the partition, of ``u_core_reset_sync`` at the
-top and of ``u_apb_reset_sync`` for the ``pclk`` group, taken from the
-nearest register on it), so the flop is known after
-reset. The existing checks keep their rules: the clock gate check sees a gate
-clocked from ``clk`` with its test enable on ``scan_en`` and four flops on its
-net, the floorplan check finds every scan flop on a chain, and the scan shift
+``pclk`` for the top's APB group), and its test enable is ``scan_en``. Its
+enable is the Q output of the group's first flop, whose D input is tied low
+and which reset clears, so from reset on the gate is shut and the four flops
+see no clock edge in functional mode. In shift mode the gate is open and the
+flops shift with their chain. A tie on the enable would hold the gate shut as
+well, but the sign-off timer then takes the gate's output as constant even
+with ``scan_en`` high (the first trial layout showed it), so the flops would
+be timed in neither mode and the scan inputs behind them would be left
+unconstrained. A fix that uses the flops moves the enable to its own net. Each
+spare flop's ``SCE`` is ``scan_en``, and its reset goes to the level's reset
+net (the output of ``u_reset_sync`` in the partition, of ``u_core_reset_sync``
+at the top and of ``u_apb_reset_sync`` for the ``pclk`` group, taken from the
+nearest register on it), so the flop is known after reset. The existing
+checks keep their rules: the clock gate check sees a gate clocked from a clock
+port with its test enable on ``scan_en`` and four flops on its net, the
+floorplan check finds every scan flop on a chain, and the scan shift
 simulation shifts through the spare flops.
 
-The spare scheme costs power only at the spare clock gates, whose clock pin
-toggles in every cycle. At the typical corner the gate's clock pin takes
-0.0146 pJ a cycle inside the cell (1.95 uW at 133.3 MHz), and its 5 fF pin
-and a few um of leaf wire take about 1.3 uW, so we estimate 3.3 uW a flop
-group: 40 uW a partition and 39 uW at the top (the ``pclk`` gate at 50 MHz
-takes about 1.2 uW), 199 uW for the block, against the 0.78 mW, 0.15 mW and
-3.6 mW left below the 1.3 goals. A flop on a tree leaf instead would take
-5.7 uW each, 23 uW a group, and a flop with its clock tied fails the clock
-gate check and would have to meet the tree's skew after a fix. The spare
-gates draw leakage only.
+The spare flops draw no clock power in functional mode. The spare clock gates
+do, since their clock pin toggles in every cycle. At the typical corner the
+gate's clock pin takes 0.0146 pJ a cycle inside the cell (1.95 uW at
+133.3 MHz), and its 5 fF pin and a few um of leaf wire take about 1.3 uW, so
+we estimated 3.3 uW a flop group, about 40 uW a level. The tree then has to
+reach a dozen more sinks spread over the level, which the estimate left out:
+in the first whole sign-off run of the partition its buffers drew 0.43 mW
+more than in 1.3, while the spares themselves drew 29 uW. A flop on a tree
+leaf instead would take 5.7 uW each, 23 uW a group, and reach the same places.
+The spare gates draw leakage only.
 
 The flow
 ~~~~~~~~

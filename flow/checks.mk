@@ -9,7 +9,8 @@ CHECK_RTL := $(sort $(filter-out $(TOP_RTL),$(wildcard rtl/*.sv)) $(TOP_SOURCES)
 
 .PHONY: check-scan-part check-reset-part check-reset-top check-skew-part check-current check-current-cases check-ir \
 	check-flat check-floorplan-top check-scan-top check-skew-top check-views-part check-views-top check-views-cases \
-	check-handoff-sdc check-512-cases handoff-timing check-clock-gates check-clock-gates-placed check-clock-gate-cases
+	check-handoff-sdc check-512-cases handoff-timing check-clock-gates check-clock-gates-placed check-clock-gate-cases \
+	check-spares check-spares-placed check-spares-cases
 
 # Scan shift and capture
 check-scan-part: $(PART_BUILD)/place.def
@@ -247,3 +248,55 @@ handoff-timing: $(KIT)/memories.mk
 		grep -h "^handoff_timing: \($(TOP) \|parasitics\|FAIL\)" $$log || { echo "$$session: no result, see $$log"; status=1; }; \
 	done; \
 	exit $$status
+
+# Spare cells of release 1.4: each one held, every group with its whole mix, functional inputs tied and outputs
+# open, the spare flops behind their own gate on the chains and the level's reset, the keep-outs, the reach of
+# every row point to each type round the macros, and the inventory
+SPARE_GATE_MIX := sg13g2_inv_1:2,sg13g2_nand2_1:2,sg13g2_nor2_1:2,sg13g2_a21oi_1:1
+SPARE_GATE_MIX := $(SPARE_GATE_MIX),sg13g2_xor2_1:1,sg13g2_mux2_1:1,sg13g2_buf_8:1
+SPARE_FLOP_MIX := sg13g2_slgcp_1:1,sg13g2_sdfrbpq_1:4
+SPARE_CHECK_PLAN := --clock clk --scan-enable scan_en --gate-mix $(SPARE_GATE_MIX) --flop-mix $(SPARE_FLOP_MIX) \
+	--gate-distance 150 --flop-distance 400 --macro-strip 15 --part-strip 15 --grid 2.0
+SPARE_CHECK_PART_OPTIONS ?= --reset-sync u_reset_sync/ $(SPARE_CHECK_PLAN)
+SPARE_CHECK_TOP_OPTIONS ?= --reset-sync u_core_reset_sync/ --domain pclk:u_apb_reset_sync/ $(SPARE_CHECK_PLAN)
+SPARE_PART_LEFS = $(TECH_LEF) $(STDCELL_LEF) $(SRAM_LEF)
+check_spares_part = python3 scripts/check_spares.py --lef $(SPARE_PART_LEFS) $(SPARE_CHECK_PART_OPTIONS) --def $(1)
+check_spares_top = python3 scripts/check_spares.py --lef $(SPARE_PART_LEFS) $(PART_VIEWS)/$(PART).lef \
+	$(SPARE_CHECK_TOP_OPTIONS) --def $(1)
+
+# Both levels run, so that one report shows them together
+check-spares: $(PART_BUILD)/final.def $(TOP_BUILD)/final.def
+	@status=0; \
+	$(call check_spares_part,$(PART_BUILD)/final.def) || status=1; \
+	$(call check_spares_top,$(TOP_BUILD)/final.def) || status=1; \
+	exit $$status
+
+# Before the clock stage the spare flops and their gates are still free
+check-spares-placed: $(PART_BUILD)/place.def
+	$(call check_spares_part,$(PART_BUILD)/place.def) --placed
+
+# Copies of the partition's DEF with one fault each must fail with their own message, and the DEF itself pass.
+# The copies are as large as the DEF, so each goes once its check has failed as planned. The routed DEF is the
+# default, because the spare flops and their gates are held only from the clock stage on.
+SPARE_CASE_DEF ?= $(PART_BUILD)/final.def
+SPARE_CASES := group_removed:"has no cells, but the gate groups run" input_untied:"not a tie cell" \
+	flop_unfixed:"is PLACED, not FIXED" output_load:"other pin" in_sram_strip:"pin strip of SRAM" \
+	reset_on_tie:"RESET_B traces to" enable_on_tie:"GATE traces to"
+
+check-spares-cases: $(SPARE_CASE_DEF)
+	rm -rf $(CHECKS_DIR)/spare_cases
+	mkdir -p $(CHECKS_DIR)/spare_cases
+	$(call check_spares_part,$(SPARE_CASE_DEF)) > $(CHECKS_DIR)/spare_cases/good.log 2>&1 \
+		|| { cat $(CHECKS_DIR)/spare_cases/good.log; exit 1; }
+	tail -1 $(CHECKS_DIR)/spare_cases/good.log
+	python3 tests/cases/spare_faults.py --def $(SPARE_CASE_DEF) --lef $(SPARE_PART_LEFS) --out $(CHECKS_DIR)/spare_cases
+	@for entry in $(SPARE_CASES); do \
+		name=$${entry%%:*}; text=$${entry#*:}; copy=$(CHECKS_DIR)/spare_cases/$$name; \
+		if $(call check_spares_part,$$copy.def) > $$copy.log 2>&1; then \
+			echo "$$name.def passed the check"; exit 1; \
+		fi; \
+		grep "^FAIL rule" $$copy.log | grep -qF "$$text" || { echo "$$name.def: no FAIL line with '$$text'"; \
+			cat $$copy.log; exit 1; }; \
+		echo "$$name.def fails as planted: $$(grep -m1 -F "$$text" $$copy.log)"; \
+		rm $$copy.def; \
+	done

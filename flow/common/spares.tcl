@@ -149,10 +149,11 @@ proc allowed {column line} {
             }
         }
     }
+    set clearance [expr {round($::spare_keepout_clearance * $::dbu)}]
     foreach box $::keepouts {
         lassign $box kx0 ky0 kx1 ky1
-        if {$x + $::footprint_x > $kx0 && $x - $::footprint_x < $kx1 &&
-            $y + $::footprint_y > $ky0 && $y - $::footprint_y < $ky1} {
+        if {$x + $::footprint_x + $clearance > $kx0 && $x - $::footprint_x - $clearance < $kx1 &&
+            $y + $::footprint_y + $clearance > $ky0 && $y - $::footprint_y - $clearance < $ky1} {
             return 0
         }
     }
@@ -388,8 +389,11 @@ foreach place $gate_places {
 set gate_groups $group
 
 # Flop groups
-# A spare clock gate, clocked from the tree with its enable tied low and its test enable on scan_en, holds
-# its flops' clock still in functional mode. The flops shift with the chains. The groups that meet the
+# A spare clock gate, clocked from the tree with its test enable on scan_en, holds its flops' clock still in
+# functional mode. Its enable is the group's first flop, whose D input is tied low and which reset clears, so
+# the gate stays shut from reset on. A tie on the enable would serve as well in silicon, but the sign-off
+# timer then takes the gate's output as constant even with scan_en high, and leaves the flops unclocked in
+# the shift mode too. The flops shift with the chains. The groups that meet the
 # distance are on the level's main clock. Each further clock domain that the settings name gets one group
 # beside the centre of its registers, on its own clock and reset.
 set_footprint $spare_flop_footprint
@@ -461,7 +465,7 @@ foreach entry $flop_places {
     [$gate findITerm SCE] connect $scan_enable
     [$gate findITerm GCLK] connect $gated
     set cells [list $gate]
-    set inputs [list [$gate findITerm GATE]]
+    set inputs {}
     set x [expr {$x0 + ($place % $columns) * $grid}]
     set y [expr {$y0 + ($place / $columns) * $grid}]
     set reset [nearest_reset $x $y $group_reset]
@@ -473,6 +477,9 @@ foreach entry $flop_places {
         lappend inputs [$flop findITerm D]
         lappend cells $flop
     }
+    set enable [odb::dbNet_create $block "${name}_enable"]
+    [[$block findInst "${name}_flop_0"] findITerm Q] connect $enable
+    [$gate findITerm GATE] connect $enable
     lappend cells {*}[tie_inputs $name $inputs]
     place_group $cells $place
     incr flop_cells [llength $cells]

@@ -24,6 +24,8 @@ set spare_gate_margin 24.0
 set spare_flop_margin 34.0
 set spare_macro_strip 15.0
 set spare_pin_strip 15.0
+# Legalization can move a cell by a row or two, so groups keep this far from the strips
+set spare_keepout_clearance 8.0
 set spare_level_pin_edge north
 set spare_clock clk
 set spare_reset_sync u_reset_sync
