@@ -61,16 +61,17 @@ builds() {
     step synth-top make synth-top
     step top-early signoff_early signoff/ppc_top.toml build/ppc_top/synth/ppc_top.v build/ci-top-early
 
-    # The 133 MHz grade with clock gates: the partition through global placement, the equivalence of its placed
-    # netlist, and the constraints of both levels
+    # The 133 MHz grade with clock gates and spare cells: the partition through global placement with its
+    # spares, the equivalence of its placed netlist, and the constraints of both levels
     step place-part-133 make GRADE=133 place-part
     step check-clock-gates-133 make GRADE=133 check-clock-gates-placed
     step check-clock-gate-cases make GRADE=133 check-clock-gate-cases
+    step check-spares-133 make GRADE=133 check-spares-placed
     step equiv-part-133 make GRADE=133 equiv-part
-    step part-133-early signoff_early signoff/ppc_part_133_gated.toml build/ppc_part_133_gated/place.def \
+    step part-133-early signoff_early signoff/ppc_part_133_spare.toml build/ppc_part_133_spare/place.def \
         build/ci-part-133-early
     step synth-top-133 make GRADE=133 synth-top
-    step top-133-early signoff_early signoff/ppc_top_133_gated.toml build/ppc_top_133_gated/synth/ppc_top.v \
+    step top-133-early signoff_early signoff/ppc_top_133_spare.toml build/ppc_top_133_spare/synth/ppc_top.v \
         build/ci-top-133-early
 }
 

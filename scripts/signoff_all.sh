@@ -75,12 +75,14 @@ grade_116() {
 }
 
 # The 133 MHz grade of the 1.1 design, from the patched sources, with its sign-off, own checks and hand-off,
-# which ends with the 512x64 check. Release 1.2 builds it without clock gates, release 1.3 with them.
+# which ends with the 512x64 check. Release 1.2 builds it without clock gates, release 1.3 with them, and
+# release 1.4 with clock gates and spare cells.
 grade_133() {
     local release=$1 grade level_suffix
     case "$release" in
         1.2) grade=(GRADE=133 CLOCK_GATING=off); level_suffix=_133 ;;
-        1.3) grade=(GRADE=133 CLOCK_GATING=on); level_suffix=_133_gated ;;
+        1.3) grade=(GRADE=133 CLOCK_GATING=on SPARE_CELLS=off); level_suffix=_133_gated ;;
+        1.4) grade=(GRADE=133 CLOCK_GATING=on SPARE_CELLS=on); level_suffix=_133_spare ;;
         *) echo "no release $release of the 133 MHz grade"; failed=$((failed + 1)); failures+=("grade-133"); return ;;
     esac
     step part-133-layout make "${grade[@]}" eco-src gds-part views-part
@@ -92,6 +94,10 @@ grade_133() {
             check-views-top check-clock-gates; do
         step "$check-133" make "${grade[@]}" "$check"
     done
+    if [ "$release" = 1.4 ]; then
+        step check-spares-133 make "${grade[@]}" check-spares
+        step check-spares-cases-133 make "${grade[@]}" check-spares-cases
+    fi
     step handoff-133 make "${grade[@]}" handoff
     step check-handoff-sdc-133 make "${grade[@]}" check-handoff-sdc
     step handoff-timing-133 make "${grade[@]}" handoff-timing
