@@ -12,6 +12,10 @@ plan. It was made after the first trial layouts of the grade and before its
 sign-off runs. Rows 28 to 32 come from the review of the clock gating of
 release 1.3 ("Clock gating"), which also read only the requirements and the
 plan, after a trial of the partition's clock stage and before the layouts.
+Rows 33 to 37 are the cases that the job of release 1.4 ("Spare cells")
+already answered, and rows 38 to 48 come from the review of its plan, which
+read only the requirements and the plan, after the first trial layouts of
+both levels and before their sign-off runs.
 
 .. list-table::
    :header-rows: 1
@@ -321,3 +325,127 @@ plan, after a trial of the partition's clock stage and before the layouts.
        into an inferred enable. The event counters' saving is listed as open.
      - "Clock gating" in the specification, sign-off ``goals``,
        ``gatesim``
+   * - DR-33
+     - A spare scan flop with its clock on a tie fails the clock gate check
+       and cannot meet the skew after a fix. On a tree leaf it costs clock
+       power, and outside the chains the floorplan check and the scan shift
+       simulation fail it as a scan flop on no chain.
+     - serious
+     - Only functional inputs are tied. Spare flops sit behind a spare clock
+       gate clocked from the tree, with its test enable on ``scan_en``, in the
+       chains, reset from the level's reset net.
+     - ``make check-spares``, ``check-clock-gates``, ``check-floorplan``,
+       ``check-scan-part`` and ``check-scan-top`` on both 1.4 levels
+   * - DR-34
+     - Spares added after global placement meet the chain-order scripts, the
+       stitch and the clock stage, which buffers bare register clock nets, and
+       a ``dont_touch`` flop stops the tree builder.
+     - serious
+     - The spare stage runs ahead of the stitch, so the spare flops are
+       chained by place with ``SCE`` on ``scan_en``. Gates and ties are fixed
+       and ``dont_touch`` from the spare stage, flops and spare clock gates
+       from the clock stage once the tree is built.
+     - layouts of both 1.4 levels, ``make check-spares``
+   * - DR-35
+     - The partition's bank-select channel is reached by wire only from its
+       open end, so a group beside it is about 790 um away from its far end
+       while a straight-line distance passes.
+     - serious
+     - Distances are measured along steps that never cross a macro, and the
+       channel gets groups of its own clear of the pin strips.
+     - ``make check-spares`` (rule 8)
+   * - DR-36
+     - A trial checked by ``[frozen]`` alone passes with the old driver left
+       on the net, one inverter instead of two, or a short to a neighbour.
+     - serious
+     - The trial has its own sign-off configuration, started from the routed
+       1.4 partition, and runs the structure, equivalence, routing, antenna,
+       DRC, LVS and slack checks beside ``frozen``.
+     - ``runs/spare_trial_1.rst``
+   * - DR-37
+     - A 100 ps budget on the XOR needs 38 to 150 groups in the top's band, a
+       flop a group on the tree costs more than the top's headroom, one tie a
+       group breaks the fan-out limit, and CI may read a DEF with no spares.
+     - minor
+     - The budget is derived in the plan (0.5 ns for both wires, 150 um),
+       flop groups have their own distance of 400 um, ties follow the fan-out
+       limit, and CI checks the placed partition, which holds the spares.
+     - specification, ``make check-spares-placed`` (CI)
+   * - DR-38
+     - The first budget counted only the spare's output wire. The old driver
+       also drives the wire out to the spare, so a two-gate fix at 150 um
+       needs about 0.9 ns, not 0.65 ns.
+     - serious
+     - The budget covers both wires, 0.5 ns at 150 um, and a fix fits a path
+       with 0.9 ns of slack. The endpoints with less are counted in the plan
+       (219 in the partition, 108 at the top) and listed as open.
+     - specification, "Distance to a spare"; sign-off ``slack``
+   * - DR-39
+     - The partition's port paths have their budgets but only +0.26 ns flat,
+       so a fix that passes the partition's sign-off can fail flat.
+     - serious
+     - A change to a partition's port path is timed flat at the top as well.
+     - ``make check-flat``; specification, "A metal-only change"
+   * - DR-40
+     - Places 15 um inside the distance with cells spread over a 44 um
+       footprint let one type end up to 165 um from a row point.
+     - serious
+     - Footprints of 20 and 40 um, places chosen inside the distance by half
+       the footprint, the grid and 10 um, and the check measures each type
+       from its own cell.
+     - ``make check-spares`` (rule 8)
+   * - DR-41
+     - The 1.1 change was at the top, but only the partition has a
+       metal-only stage and trial.
+     - serious
+     - The stage is common to both levels. The trial is run at the
+       partition, as the job asks; a trial at the top is listed as open.
+     - ``runs/spare_trial_1.rst``
+   * - DR-42
+     - Rerouted nets cross metal fill and break spacing rules.
+     - serious
+     - None needed: the layouts have no metal fill shapes, only filler cells,
+       which stay as they are.
+     - sign-off ``drc`` of the trial
+   * - DR-43
+     - Antenna repair in a metal-only change inserts diodes, a base-layer
+       change.
+     - minor
+     - The stage adds no diode. The router's antenna check must pass on the
+       rerouted nets.
+     - sign-off ``antenna`` and ``frozen`` of the trial
+   * - DR-44
+     - After a change the spare check fails by its own rules on the used
+       spares.
+     - minor
+     - The spare check judges the base layouts. A change lists the spares it
+       used in its own record.
+     - specification, "A metal-only change"
+   * - DR-45
+     - The top's spare flops are all on ``clk``, so a fix on the APB side
+       would need a ``pclk`` flop on the ``clk`` chain and a reset crossing.
+     - minor
+     - One flop group on ``pclk`` beside the APB registers, reset from
+       ``u_apb_reset_sync`` and on the ``pclk`` chain.
+     - ``make check-spares`` (rules 5 and 6), ``check-scan-top``
+   * - DR-46
+     - A fix on the FIFO read at the top (+0.46 ns after the move) does not
+       fit at 150 um.
+     - minor
+     - Listed with the other endpoints under 0.9 ns. Such a fix takes the
+       group's ``buf_8`` onto the long wire, or a base-layer change.
+     - specification, "Distance to a spare"
+   * - DR-47
+     - ``CLOCK_GATING=off`` with the spares on by default could build 1.2 with
+       spares.
+     - minor
+     - ``CLOCK_GATING=off`` builds 1.2 whatever ``SPARE_CELLS`` says, as
+       before, and the plan says so.
+     - byte-for-byte rebuild of 1.2 in the release record
+   * - DR-48
+     - Figures of the plan were placeholders or disagreed (channel height),
+       and the chains grow by the spare flops.
+     - minor
+     - The figures come from the layouts, the channel has 52.7 um of rows,
+       and the integration notes give the new chain lengths.
+     - specification, "Places"; integration notes

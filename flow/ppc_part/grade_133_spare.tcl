@@ -30,3 +30,7 @@ set spare_level_pin_edge north
 set spare_clock clk
 set spare_reset_sync u_reset_sync
 set spare_domains {}
+
+# Timing repair
+# An input whose buffer setup repair took out gets it back after the repairs of the clock and route stages.
+set port_buffer_cell sg13g2_buf_4

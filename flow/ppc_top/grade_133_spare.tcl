@@ -31,10 +31,14 @@ set spare_domains {pclk u_apb_reset_sync}
 
 # Clock tree
 # The FIFO macros' read data ends the top's longest paths, and with the gated tree their clock pins came 96 ps
-# after the output registers'. Taken off the leaves onto a tree net 0.3 ns earlier, the read gains that much,
-# and the hold of the macros' inputs, the largest at the slow corner, gains too.
+# after the output registers'. Each moves to a tree net about 0.3 ns earlier, net of its new buffer, whose delay
+# with the wire to the macro is taken as 0.25 ns (0.15 ns gained only 0.23 ns at bank 0).
 set clock_early_pins {u_pulse_merge.u_fifo_bank0.u_macro/A_CLK u_pulse_merge.u_fifo_bank1.u_macro/A_CLK}
 set clock_early_advance 0.30
-set clock_early_buffer_delay 0.15
+set clock_early_buffer_delay 0.25
 set clock_early_buffer sg13g2_buf_4
 set clock_early_offset 12.0
+
+# Timing repair
+# An input whose buffer setup repair took out gets it back after the repairs of the clock and route stages.
+set port_buffer_cell sg13g2_buf_4
