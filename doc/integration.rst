@@ -172,6 +172,63 @@ the edge, so that the level above routes to the pin as one shape. The scan
 chains, their lengths and the capture scheme are those of release 1.2. A
 register behind a closed gate keeps its value in the capture cycle.
 
+Release 1.4, 133 MHz grade with spare cells
+-------------------------------------------
+
+Release 1.4 is release 1.3 with spare cells in both levels, so that a logic
+fix found after the base layers are made can be made in the metal and via
+layers alone (specification, "Spare cells"). ``make GRADE=133 handoff``
+gathers its views into ``build/handoff-1.4``, ``make GRADE=133
+SPARE_CELLS=off handoff`` builds release 1.3 and ``make GRADE=133
+CLOCK_GATING=off handoff`` release 1.2. The outline, the pins, their edges and
+order, the supply straps, the port budgets and the constraints are those of
+release 1.3.
+
+======================== =============================== ================================
+spares                   partition (each of the four)    top's own logic
+======================== =============================== ================================
+gate groups              61                              45
+flop groups              13 on ``clk``                   11 on ``clk``, 1 on ``pclk``
+``sg13g2_inv_1``         122                             90
+``sg13g2_nand2_1``       122                             90
+``sg13g2_nor2_1``        122                             90
+``sg13g2_a21oi_1``       61                              45
+``sg13g2_xor2_1``        61                              45
+``sg13g2_mux2_1``        61                              45
+``sg13g2_buf_8``         61                              45
+``sg13g2_sdfrbpq_1``     52                              48
+``sg13g2_slgcp_1``       13                              12
+``sg13g2_tielo``         196                             147
+======================== =============================== ================================
+
+Every row point of a level lies within 150 um of each gate type and within
+400 um of a spare flop, measured along paths round the SRAMs and partitions.
+The groups stand on the rows, clear of a 15 um strip along each SRAM's pin
+edge and of the partitions' pin bands. Every spare instance is named
+``spare_gNN_*`` or ``spare_fNN_*``, so the routed DEF of each level gives the
+places, and ``runs/ppc_part_133_spare_spares.png`` and
+``runs/ppc_top_133_spare_spares.png`` mark the groups.
+
+Each input of a spare gate and the D input of each spare flop is on a
+``sg13g2_tielo`` of its own group (nets ``spare_<group>_low_<k>``), with at
+most 8 loads a tie. Gate outputs are open. The four flops of a flop group sit
+behind the group's clock gate, which the tree clocks, with its test enable on
+``scan_en`` and its enable on the group's first flop (net
+``spare_<group>_enable``), which reset clears and whose D input is tied low.
+The spare flops are on the scan chains and on the level's reset net, so they
+shift in test and hold still from reset on in functional mode.
+
+A metal-only change uses them so: cut the spare's inputs off the tie net,
+connect them and the spare's output to the nets of the fix (moving the old
+driver or loads where the fix needs), and route those nets again in Metal1 to
+TopMetal2. To use a flop group's flops, move the clock gate's enable off the
+first flop onto the fix's enable. The cells, their places and the filler cells
+stay as they are. ``make GRADE=133 metal-eco-part`` runs such a change from a
+change script of its own (``runs/spare_trial_1.rst``).
+
+The scan chains grow by the spare flops. Chains 0 to 3 hold 4,840 to 4,844
+flops (1,209 to 1,211 in each partition), chain 4 holds 3,309 and chain 5 67.
+
 Outline and pins
 ================
 

@@ -1,5 +1,5 @@
 # Routed layout with its spare groups marked, drawn by KLayout in batch mode:
-#   klayout -zz -r scripts/spare_picture.py -rd gds=GDS -rd def=DEF -rd out=PNG
+#   klayout -zz -r scripts/spare_picture.py -rd gds=GDS -rd def=DEF -rd out=PNG [-rd box="X0 Y0 X1 Y1" -rd size="W H"]
 import re
 
 import klayout.db as db
@@ -43,7 +43,11 @@ for (layer, datatype), colour, solid in shown:
     properties.dither_pattern = 0 if solid else 1
     view.insert_layer(view.end_layers(), properties)
 view.max_hier()
-view.zoom_fit()
-view.save_image(out, 1600, 960)
+width, height = (int(value) for value in globals().get("size", "1600 960").split())
+if "box" in globals():
+    view.zoom_box(db.DBox(*(float(value) for value in globals()["box"].split())))
+else:
+    view.zoom_fit()
+view.save_image(out, width, height)
 print(f"spare_picture: {len([k for k in places if k[1] == 'g'])} gate groups,"
       f" {len([k for k in places if k[1] == 'f'])} flop groups marked in {out}")

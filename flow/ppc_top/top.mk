@@ -122,9 +122,10 @@ $(TOP_BUILD)/final.gds: $(TOP_BUILD)/final.def $(PART_BUILD)/final.gds $(call su
 		> $(TOP_BUILD)/gds.log 2>&1 || { tail -20 $(TOP_BUILD)/gds.log; exit 1; }
 	@grep "^gds:" $(TOP_BUILD)/gds.log
 
-# Spare groups of the top's own logic marked on the routed layout; the partitions' groups show in the partition's
+# Spare groups of the top's own logic marked on the routed band; the partitions' groups show in the partition's
 $(TOP_BUILD)/spares.png: $(TOP_BUILD)/final.gds $(call sum,scripts/spare_picture.py)
 	klayout -zz -r scripts/spare_picture.py -rd gds=$< -rd def=$(TOP_BUILD)/final.def -rd out=$@ \
+		-rd box="0 1740 3096 2064" -rd size="2000 210" \
 		> $(TOP_BUILD)/spare_picture.log 2>&1 || { tail -20 $(TOP_BUILD)/spare_picture.log; exit 1; }
 
 .PHONY: spare-pictures
