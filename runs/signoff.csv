@@ -41,6 +41,20 @@ ppc_part_133_gated,setup_slack_ns,0.731798
 ppc_part_133_gated,synth_cells,29011
 ppc_part_133_gated,timed_endpoints,25677
 ppc_part_133_gated,wire_length_um,1.54763e+06
+ppc_part_133_spare,bench_sustained_cycles_per_kframe,3000
+ppc_part_133_spare,cell_area_um2,592095
+ppc_part_133_spare,core_area_um2,1.28306e+06
+ppc_part_133_spare,die_area_um2,1.29855e+06
+ppc_part_133_spare,excepted_endpoints,6
+ppc_part_133_spare,exceptions,4
+ppc_part_133_spare,hold_slack_ns,0.059624
+ppc_part_133_spare,max_delays_ns,3
+ppc_part_133_spare,period_ns,7.5
+ppc_part_133_spare,power_mw,35.4979
+ppc_part_133_spare,setup_slack_ns,0.637129
+ppc_part_133_spare,synth_cells,29011
+ppc_part_133_spare,timed_endpoints,25976
+ppc_part_133_spare,wire_length_um,1.55857e+06
 ppc_top,bench_sustained_cycles_per_kframe,3000
 ppc_top,cell_area_um2,344836
 ppc_top,core_area_um2,785432

@@ -131,7 +131,11 @@ report_clock_skew
 report_clock_latency -clocks clk
 
 # Repairs at both corners
-repair_design
+if {[info exists design_repair_options]} {
+    repair_design {*}$design_repair_options
+} else {
+    repair_design
+}
 repair_timing -setup -setup_margin $setup_margin
 repair_timing -hold -hold_margin $hold_margin
 

@@ -31,7 +31,11 @@ report_tns
 
 # Repairs on the routes
 global_route -start_incremental
-repair_design
+if {[info exists design_repair_options]} {
+    repair_design {*}$design_repair_options
+} else {
+    repair_design
+}
 repair_timing -setup -setup_margin $setup_margin
 repair_timing -hold -hold_margin $hold_margin
 

@@ -42,3 +42,6 @@ set clock_early_offset 12.0
 # Timing repair
 # An input whose buffer setup repair took out gets it back after the repairs of the clock and route stages.
 set port_buffer_cell sg13g2_buf_4
+# A buf_1 driving a partition pin of the lower row through the channel met its 300 fF limit on the flow's
+# estimate and reached 321.5 fF once extracted, so the repairs keep 15% below the capacitance limits.
+set design_repair_options {-cap_margin 15}
