@@ -327,3 +327,6 @@ signoff-133:
 
 # Release 1.1, an ECO on the routed top
 include flow/ppc_top_eco/eco.mk
+
+# Metal-only changes on the spares of a routed partition
+include flow/ppc_part/metal_eco.mk
