@@ -46,6 +46,26 @@ proc annotation {} {
     list $missing $partly
 }
 
+# Drivers without parasitics that drive nothing, such as the open outputs of spare cells: an extractor
+# writes no net for them
+proc open_drivers {} {
+    utl::redirectStringBegin
+    report_parasitic_annotation -report_unannotated
+    set text [utl::redirectStringEnd]
+    set open 0
+    foreach line [split $text "\n"] {
+        set name [lindex [string trim $line] 0]
+        if {$name eq "" || [string match Found* $name]} continue
+        set pin [get_pins -quiet $name]
+        if {[llength $pin] != 1} continue
+        set net [get_nets -quiet -of_objects $pin]
+        if {![llength $net] || ![llength [get_pins -quiet -of_objects $net -filter "direction==input"]]} {
+            incr open
+        }
+    }
+    return $open
+}
+
 proc slack_value {value what} {
     if {![string is double -strict $value] || abs($value) > 1e6} {
         error "$what is not a finite number ($value), so nothing was timed"
@@ -145,10 +165,12 @@ if {[catch {
         set left $missing
     }
     lassign [annotation] missing partly
-    note [format "parasitics: %d of %d drivers annotated, %d without and %d in part (%s)" \
-        [expr {$drivers - $missing - $partly}] $drivers $missing $partly [join $annotated ", "]]
-    if {$missing + $partly > 0.01 * $drivers} {
-        fail "[expr {$missing + $partly}] of $drivers drivers lack parasitics"
+    set open [open_drivers]
+    note [format "parasitics: %d of %d drivers annotated, %d without and %d in part (%s), %d of those without\
+        on no net or a net with no load" [expr {$drivers - $missing - $partly}] $drivers $missing $partly \
+        [join $annotated ", "] $open]
+    if {$missing - $open + $partly > 0.01 * $drivers} {
+        fail "[expr {$missing - $open + $partly}] of $drivers drivers that drive a load lack parasitics"
     }
 
     # The first delay calculation reports on the parasitics, such as resistor loops that it solves. Its
