@@ -28,6 +28,26 @@ proc unannotated {} {
     expr {$missing + $partly}
 }
 
+# Drivers without parasitics that drive nothing, such as the open outputs of spare cells, for which an
+# extractor writes no net
+proc open_drivers {} {
+    sta::redirect_string_begin
+    report_parasitic_annotation -report_unannotated
+    set text [sta::redirect_string_end]
+    set open 0
+    foreach line [split $text "\n"] {
+        set name [lindex [string trim $line] 0]
+        if {$name eq "" || [string match Found* $name]} continue
+        set pin [get_pins -quiet $name]
+        if {[llength $pin] != 1} continue
+        set net [get_nets -quiet -of_objects $pin]
+        if {![llength $net] || ![llength [get_pins -quiet -of_objects $net -filter "direction==input"]]} {
+            incr open
+        }
+    }
+    return $open
+}
+
 # Inputs
 set pvt [dict get {slow slow_1p08V_125C typ typ_1p20V_25C fast fast_1p32V_m40C} $corner]
 source $::env(KIT_TCL)
@@ -88,9 +108,10 @@ dict for {path file} $spefs {
     read_spef {*}[expr {$path eq "" ? {} : [list -path $path]}] $file
 }
 set left [unannotated]
-puts "handoff_timing: parasitics on [expr {$drivers - $left}] of $drivers drivers"
-if {$left > 0.01 * $drivers} {
-    fail "$left of $drivers drivers lack parasitics"
+set open [open_drivers]
+puts "handoff_timing: parasitics on [expr {$drivers - $left}] of $drivers drivers, $open of the others drive nothing"
+if {$left - $open > 0.01 * $drivers} {
+    fail "[expr {$left - $open}] of $drivers drivers that drive a load lack parasitics"
 }
 
 # The first delay calculation reports on the parasitics. Its messages come ahead of the constraints, which
