@@ -1015,8 +1015,8 @@ within 150 um of the nearest spare of each gate type.
 
 With a gate or two of the fix itself (about 0.2 ns each at the slow corner), a
 fix then fits a path with 0.9 ns of slack. Most endpoints have that. In the
-sign-off runs of release 1.4, 219 of the partition's 9,894 setup endpoints
-have less (182 of them in the log-sum-exp array, whose recursion loop is the
+sign-off runs of release 1.4, 92 of the partition's 9,983 setup endpoints
+have less (88 of them in the log-sum-exp array, whose recursion loop is the
 design's own timing limit), and 108 of the top's 7,868 (the FIFO read and the
 merge's output stage). A partition's port paths are judged against flat
 timing, which the partition's own budgets do not show. A fix on such a path

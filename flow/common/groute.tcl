@@ -40,26 +40,8 @@ repair_timing -setup -setup_margin $setup_margin
 repair_timing -hold -hold_margin $hold_margin
 
 # Port buffers kept
-# Setup repair can take a port's own buffer out and drive logic from the pin (scan_en into the reset
-# synchronizer's gate), which the sign-off's check of port buffers fails. Where the level's settings name a
-# port buffer, such an input gets one back ahead of its loads.
 if {[info exists port_buffer_cell]} {
-    foreach term [$block getBTerms] {
-        if {[$term getIoType] ne "INPUT" || [$term getSigType] ne "SIGNAL"} continue
-        set net [$term getNet]
-        if {$net eq "NULL"} continue
-        set bare 0
-        foreach iterm [$net getITerms] {
-            if {![regexp {^sg13g2_(buf_|dlygate|antennanp)} [[[$iterm getInst] getMaster] getName]]} {
-                set bare 1
-            }
-        }
-        if {!$bare} continue
-        set name [$net getName]
-        puts "port buffers: $name drives logic, buffered again"
-        insert_buffer -net $name -buffer_cell $port_buffer_cell -buffer_name ${name}_port_buffer \
-            -net_name ${name}_port
-    }
+    keep_port_buffers $port_buffer_cell
 }
 
 detailed_placement

@@ -51,3 +51,24 @@ proc fill_and_check {stage prefix fill_cells} {
     }
     check_grid
 }
+
+# Setup repair can take a port's own buffer out and drive logic from the pin (scan_en into the reset
+# synchronizer's gate), which the sign-off's check of port buffers fails. Each such input gets a buffer back
+# ahead of its loads. Hold delay cells and antenna diodes on the pin are no logic.
+proc keep_port_buffers {buffer_cell} {
+    foreach term [[ord::get_db_block] getBTerms] {
+        if {[$term getIoType] ne "INPUT" || [$term getSigType] ne "SIGNAL"} continue
+        set net [$term getNet]
+        if {$net eq "NULL"} continue
+        set bare 0
+        foreach iterm [$net getITerms] {
+            if {![regexp {^sg13g2_(buf_|dlygate|antennanp)} [[[$iterm getInst] getMaster] getName]]} {
+                set bare 1
+            }
+        }
+        if {!$bare} continue
+        set name [$net getName]
+        puts "port buffers: $name drives logic, buffered again"
+        insert_buffer -net $name -buffer_cell $buffer_cell -buffer_name ${name}_port_buffer -net_name ${name}_port
+    }
+}

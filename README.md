@@ -5,8 +5,8 @@ HMM over 256-frame chunks of one well's two-channel trace and turns the per-fram
 pulse records. Four identical partitions (`ppc_part`) do the calling, and the top (`ppc_top`) routes chunks
 in over AXI4-Stream, merges records out through a FIFO and holds the APB register file. The design is built
 in IHP SG13G2 on the SRAM release without the 512x64 macro, with 14 SRAMs in all, in two speed grades of
-the same outline and pins: 116 MHz (releases 1.0 and 1.1) and 133 MHz (release 1.2, and release 1.3 with
-clock gates).
+the same outline and pins: 116 MHz (releases 1.0 and 1.1) and 133 MHz (release 1.2, release 1.3 with
+clock gates, and release 1.4 with clock gates and spare cells).
 
 ![Routed top: the band with the FIFO macros along the north edge, the four partitions below](runs/ppc_top_routed.png)
 
@@ -15,24 +15,38 @@ The specification is in `doc/plan.rst`, the ports and registers in `doc/interfac
 
 ## Status
 
-Release 1.3 gates the clocks of the 133 MHz grade's enabled registers, with the RTL, function, outline and
-pins of release 1.2 (specification, "Clock gating"). Synthesis turns register enables into the kit's clock
-gate, the scan-swap stage keeps one gate for each enable with its test enable on `scan_en`, and the tree
-builder builds a small tree behind each gate. Registers with an asynchronous reset, registers behind the
-RTL's gates and groups whose enable is high in every cycle of the sustained workload keep their
-multiplexers. The power goals were set from the enable activity measured on the 1.2 workload and the saving
-estimated from it, above the floors of 10% and 15%. `make GRADE=133` builds release 1.3 into
-`build/*_133_gated` and `build/handoff-1.3`, and `make GRADE=133 CLOCK_GATING=off` builds the layouts of
-release 1.2 into `build/*_133` from the same sources, byte for byte as released (32 files). `make` still
-rebuilds the 1.0 partition and top and the 1.1 ECO top byte for byte (40 files).
+Release 1.4 adds spare cells to both levels of the 133 MHz grade, so that a logic fix found after the base
+layers are made can be made in the metal and via layers alone (specification, "Spare cells"). The function,
+RTL, tests, outline, pins and clock gates are those of release 1.3. A spare stage after global placement
+places gate groups (two inverters, two NAND2, two NOR2, an AOI21, an XOR2, a MUX2 and a `buf_8`, with their
+inputs on tie cells) and flop groups (four scan flops with reset behind a spare clock gate), so that every row
+point lies within 150 um of each gate type and 400 um of a spare flop, measured round the macros. The
+spare flops are on the scan chains and the level's reset, and their gate is shut from reset on. At the top
+the clock stage also moves the FIFO macros' clock pins to earlier tree nets, which the top's worst path of
+1.3 (the FIFO read into `pulse_tdata`) needed. `make GRADE=133` builds release 1.4 into `build/*_133_spare`
+and `build/handoff-1.4`, `make GRADE=133 SPARE_CELLS=off` builds release 1.3 and `make GRADE=133
+CLOCK_GATING=off` release 1.2, each byte for byte as released, and `make` still rebuilds the 1.0 partition
+and top and the 1.1 ECO top byte for byte (`runs/release_1_4.rst`).
 
-Release 1.3 is signed off. Its release run was `make signoff` on a fresh clone of commit 8df11f1, with an
-empty build folder and a bare environment: all 60 steps passed in 199 minutes, SIGNOFF PASS at all five
-levels, every power goal met, and every own check passed, the hand-off constraint comparison of each
-release included (`runs/release_1_3.rst`). The figures in the tables below come from that run. It rebuilt
-the 1.0 and 1.1 layouts byte for byte, and the gated layouts equal the development build of
-`runs/clock_gating_1.rst`. A second fresh clone of the same commit rebuilt the 1.2 layouts byte for byte
-with `CLOCK_GATING=off`.
+| spares | partition (each of four) | top's own logic |
+|---|---|---|
+| gate groups, flop groups | 61, 13 | 45, 12 (one on `pclk`) |
+| `inv_1`, `nand2_1`, `nor2_1` | 122 each | 90 each |
+| `a21oi_1`, `xor2_1`, `mux2_1`, `buf_8` | 61 each | 45 each |
+| `sdfrbpq_1`, `slgcp_1` | 52, 13 | 48, 12 |
+| `tielo` | 196 | 147 |
+| share of the level's cells and cell area | 2.5%, 1.9% | 4.2%, 2.8% |
+
+A trial used two spare inverters of the routed partition as a buffer on a net, rerouted in the metal layers
+alone, and passed the sign-off checks `frozen` (`base_layers` held, no cell added, removed, resized or
+moved, 4 nets rerouted), `structure`, `equiv`, `routing`, `antenna`, `drc`, `lvs` and `slack`
+(`runs/spare_trial_1.rst`). The strict antenna deck found nothing on either 1.4 layout
+(`runs/antenna_strict_2.rst`).
+
+STATUS14
+
+Release 1.3 is signed off. Its release run was `make signoff` on a fresh clone of commit 8df11f1: all 60
+steps passed in 199 minutes with SIGNOFF PASS at all five levels (`runs/release_1_3.rst`).
 
     SIGNOFF PASS ppc_part: 30 passed; not applicable: frozen, rebuilt, levels, faults
     SIGNOFF PASS ppc_top: 31 passed; not applicable: frozen, rebuilt, faults
@@ -40,34 +54,32 @@ with `CLOCK_GATING=off`.
     SIGNOFF PASS ppc_part_133_gated: 30 passed; not applicable: frozen, rebuilt, levels, faults
     SIGNOFF PASS ppc_top_133_gated: 31 passed; not applicable: frozen, rebuilt, faults
 
-`make signoff` builds release 1.3 of the grade, and `GRADE_133_RELEASE=1.2 make signoff` builds 1.2.
-
-The hand-off constraints are now written one corner a session, as the sign-off command times them, in one
-file for each mode and corner. In the release run of 1.3 they agreed with the committed constraints within
-2.6 ps for 1.0, 2.5 ps for 1.1 and 5.6 ps for 1.3, against 10 ps allowed (`runs/handoff_corners_1.rst`,
-`runs/release_1_3.rst`). This changes the written constraints of 1.0 and 1.1 too.
+The hand-off constraints are written one corner a session, as the sign-off command times them, in one file
+for each mode and corner. In the release run of 1.3 they agreed with the committed constraints within 2.6 ps
+for 1.0, 2.5 ps for 1.1 and 5.6 ps for 1.3, against 10 ps allowed (`runs/handoff_corners_1.rst`).
 
 Release 1.2 (`runs/release_1_2.rst`, commit c6846ab) gave SIGNOFF PASS at all five levels in its release run.
 
-### 133 MHz grade, releases 1.2 and 1.3
+### 133 MHz grade, releases 1.3 and 1.4
 
-| target | limit | partition 1.2 | partition 1.3 | top 1.2 | top 1.3 | run |
+| target | limit | partition 1.3 | partition 1.4 | top 1.3 | top 1.4 | run |
 |---|---|---|---|---|---|---|
-| power, sustained workload, typical corner, 133.3 MHz | goals of 1.3: 36.2 mW a partition, 157.1 mW the block, 11.9 mW the top's own logic | 48.27 mW | 35.42 mW (-26.6%) | 215.25 mW, own logic 22.08 mW | 153.54 mW (-28.7%), own logic 11.75 mW (-46.8%) | release runs |
-| setup slack, slow corner, 7.5 ns | >= 0 | +0.712 ns | +0.732 ns | +0.529 ns | +0.164 ns (FIFO read to `pulse_tdata`) | release runs |
-| hold slack, fast corner | >= 0 | +0.075 ns | +0.087 ns | +0.110 ns | +0.075 ns | release runs |
-| cells at synthesis | planned sizes 34,000 and 22,000; the check allows 1.5 times | 33,855 | 29,011 | 13,407 | 9,657 | release runs |
-| cell area | | 615,796 um2 | 582,285 um2 | 349,573 um2 | 316,609 um2 | release runs |
-| clock gates | | 3 | 46 (3 of the RTL) | 1 | 29 (1 of the RTL) | synthesis, scan-swap stage |
+| power, sustained workload, typical corner, 133.3 MHz | goals of 1.3: 36.2 mW a partition, 157.1 mW the block, 11.9 mW the top's own logic | 35.42 mW | 35.50 mW | 153.54 mW, own logic 11.75 mW | TOPPOWER | sign-off runs |
+| setup slack, slow corner, 7.5 ns | >= 0 | +0.732 ns | +0.637 ns | +0.164 ns (FIFO read to `pulse_tdata`) | TOPSETUP | sign-off runs |
+| hold slack, fast corner | >= 0 | +0.087 ns | +0.060 ns | +0.075 ns | TOPHOLD | sign-off runs |
+| cells at synthesis | planned sizes 34,000 and 22,000; the check allows 1.5 times | 29,011 | 29,011 | 9,657 | TOPSYNTH | sign-off runs |
+| cells and cell area, routed (no fill) | | 34,105, 582,285 um2 | 34,959, 592,095 um2 | 14,515, 316,609 um2 | TOPAREA | routed DEFs, sign-off runs |
+| rows filled, routed | | 57.0% | 58.0% | 58.6% | TOPUTIL | routed DEFs |
+| spare cells | | none | 871 | none | 657 | `make GRADE=133 check-spares` |
 | throughput, slowest partition | <= 3000 cycles / 1000 frames | 3000 | 3000 | 3000 | 3000 | testbench `test=workload` |
 | outline | the 116 MHz grade's | 1,506.72 x 861.84 um | same | die 3,096.00 x 2,063.88 um | same | floorplans, sign-off goals |
-| static IR drop, 2% + 1% | 3% | 0.083% | 0.069% | 0.088% | 0.070% | release runs |
-| DRC, LVS | clean | clean | clean | clean | clean | release runs |
-| coverage, mutants | 90%; 85% / 70% | pass | pass | pass | pass | release runs |
+| static IR drop, 2% + 1% | 3% | 0.069% | 0.090% | 0.070% | TOPIR | sign-off runs |
+| DRC, LVS | clean | clean | clean | clean | TOPDRC | sign-off runs |
+| coverage, mutants | 90%; 85% / 70% | pass | pass | pass | TOPCOV | sign-off runs |
 | 512x64 views | none | none | none | none | none | `check-512-grade` |
 
-The 1.2 columns are from the release run of 1.2 and the 1.3 columns from the release run of 1.3. In 1.3 the top's worst setup path is the FIFO's read into
-the output register (`runs/clock_gating_1.rst`).
+The 1.3 columns come from the release run of 1.3, the 1.4 columns from the sign-off runs of
+`runs/release_1_4.rst`. Release 1.2 drew 48.27 mW a partition and 215.25 mW for the block.
 
 ### 116 MHz grade, releases 1.0 and 1.1
 
@@ -166,7 +178,7 @@ loads. The hand-off views and their checks are listed in `doc/integration.rst`.
   them, keep their multiplexers and clocks, because synthesis cannot add the reset to an enable it infers.
   Their enables are high in about 1% of the cycles, so gating them would save a few mW more.
 - Release 1.3: the top's worst setup path is the FIFO read into `pulse_tdata`, +0.164 ns, against +0.529 ns
-  for the worst path of the 1.2 top.
+  for the worst path of the 1.2 top. Release 1.4 clocks the FIFO macros earlier (see its table).
 - Release 1.3: the enable activity and the estimate rest on one workload (`test=workload`, seed 1), and the
   power of the sign-off on the same workload.
 - Release 1.3: the partition abstract joins the partition's own wire pieces to their pins by editing the
@@ -174,6 +186,25 @@ loads. The hand-off views and their checks are listed in `doc/integration.rst`.
   the step that frees TopMetal1.
 - Release 1.3: flat timing reads +0.119 ns setup (a partition register to the top's `scan_out[0]`, then
   the FIFO read into `pulse_tdata` at +0.124 ns) and +0.053 ns hold, the thinnest margins of the grade.
+
+- Release 1.4 has not had its release run (`make signoff` on a fresh clone with an empty build folder). Its
+  figures come from the whole sign-off runs and checks of `runs/release_1_4.rst`.
+- Release 1.4: a fix fits the distance rule of the spares only on paths with 0.9 ns of setup slack or more
+  (two wires of 150 um and two gates at the slow corner). 92 of the partition's 9,983 setup endpoints (88 in
+  the log-sum-exp array) and TOPLOW of the top's have less, and a partition's port paths are judged flat.
+- Release 1.4: the spare clock gates' enables come from each group's first flop, not from a tie, because the
+  sign-off command's timer takes a gate with a tied enable as constant even with `scan_en` high and then
+  leaves the spare flops and the scan inputs behind them untimed (`runs/spares_1.rst`). A fix that uses a
+  flop group must move that enable.
+- Release 1.4: the spare clock gates cost clock power in every cycle. The partition's clock class drew
+  0.13 mW more than in 1.3, against an estimate of 40 uW that left the tree's growth out.
+- Release 1.4: the metal-only stage and its trial exist at the partition alone; the trial moved no logic and
+  ran 2 um of new wire (`runs/spare_trial_1.rst`). The group count comes from the stage's own search and is
+  not the least that meets the rule.
+- Release 1.4: the partition's hold margin at the SRAM address pins fell from +0.087 to +0.060 ns (fast
+  corner).
+- Release 1.4: the flat timing and hand-off timing checks now leave out drivers that drive nothing (the
+  spares' open outputs). That exclusion was not tried on a planted fault.
 
 ## Building
 
@@ -185,11 +216,15 @@ which is the project's sign-off: only its SIGNOFF PASS counts as signed off.
 |---|---|
 | `make check` | the test command: model self-test, testbench, mutants and coverage at both levels, lock, design and testbench of the 1.1 ECO top, the partition of each grade through global placement with the floorplan, 512x64 and clock gate checks, equivalence of each placed netlist, early constraint checks at both levels of both grades |
 | `make signoff` | both 116 MHz levels from their sources to GDS, the sign-off command at the partition and then the top, the project's own checks and the hand-off views, then the 1.1 ECO with its sign-off (mutants and coverage of the patched RTL included), own checks and hand-off, then the same for the two levels of the 133 MHz grade's release 1.3, each hand-off ending with the 512x64 check |
-| `make signoff-133` | the 133 MHz grade's part of `make signoff` alone, release 1.3 (`GRADE_133_RELEASE=1.2` for 1.2) |
-| `make GRADE=133 ...` | any layout, view, check or hand-off target below for release 1.3 of the 133 MHz grade, in `build/ppc_part_133_gated`, `build/ppc_top_133_gated`, `build/checks_133_gated` and `build/handoff-1.3` |
+| `make signoff-133` | the 133 MHz grade's part of `make signoff` alone, for the release that `GRADE_133_RELEASE` names (1.2, 1.3 or 1.4) |
+| `make GRADE=133 ...` | any layout, view, check or hand-off target below for release 1.4 of the 133 MHz grade, in `build/ppc_part_133_spare`, `build/ppc_top_133_spare`, `build/checks_133_spare` and `build/handoff-1.4` |
+| `make GRADE=133 SPARE_CELLS=off ...` | the same for release 1.3, in `build/*_133_gated`, `build/checks_133_gated` and `build/handoff-1.3` |
 | `make GRADE=133 CLOCK_GATING=off ...` | the same for release 1.2, in `build/ppc_part_133`, `build/ppc_top_133`, `build/checks_133` and `build/handoff-1.2` |
 | `make GRADE=133 enable-activity` | the enable duty of every clock gate on the sustained workload and the saving estimated against release 1.2, whose sign-off runs must be in `build/signoff` |
 | `make GRADE=133 check-clock-gates`, `check-clock-gates-placed`, `check-clock-gate-cases` | clock gates clocked from a clock port, test enables from `scan_en`, one gate at most ahead of a register, fan-out after the tree; on the routed levels, the placed partition and the hand-written cases |
+| `make GRADE=133 check-spares`, `check-spares-placed`, `check-spares-cases` | the spare cells of both routed levels, of the placed partition, and planted faults in copies of the partition's DEF |
+| `make GRADE=133 metal-eco-part` | a metal-only change on the routed partition's spares, by default the trial of `runs/spare_trial_1.rst` (`METAL_ECO_CHANGE`, `METAL_ECO_NAME` for another) |
+| `make GRADE=133 spare-pictures` | the routed levels with their spare groups marked |
 | `make GRADE=133 check-512-grade` | the 512x64 check of the grade's own build, check and sign-off folders, then of its hand-off folder with every expected file |
 | `make gds-part views-part`, `make gds-top views-top` | each level's flow to GDS (stages `place-`, `route-`, `gds-`) and its abstract and Liberty views |
 | `make handoff` | GDS, LEF, Liberty, netlist, SPEF and written SDC (one file for each mode and corner) of both levels under `build/handoff`, with the partition check of the top's GDS and the 512x64 check of every expected file |
