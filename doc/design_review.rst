@@ -378,7 +378,7 @@ both levels and before their sign-off runs.
      - serious
      - The budget covers both wires, 0.5 ns at 150 um, and a fix fits a path
        with 0.9 ns of slack. The endpoints with less are counted in the plan
-       (219 in the partition, 108 at the top) and listed as open.
+       (92 in the partition, 122 at the top) and listed as open.
      - specification, "Distance to a spare"; sign-off ``slack``
    * - DR-39
      - The partition's port paths have their budgets but only +0.26 ns flat,
@@ -429,8 +429,8 @@ both levels and before their sign-off runs.
        ``u_apb_reset_sync`` and on the ``pclk`` chain.
      - ``make check-spares`` (rules 5 and 6), ``check-scan-top``
    * - DR-46
-     - A fix on the FIFO read at the top (+0.46 ns after the move) does not
-       fit at 150 um.
+     - A fix on the FIFO read at the top (+0.46 ns by the reviewer's
+       estimate of the move, +0.238 ns as laid out) does not fit at 150 um.
      - minor
      - Listed with the other endpoints under 0.9 ns. Such a fix takes the
        group's ``buf_8`` onto the long wire, or a base-layer change.

@@ -1017,7 +1017,7 @@ With a gate or two of the fix itself (about 0.2 ns each at the slow corner), a
 fix then fits a path with 0.9 ns of slack. Most endpoints have that. In the
 sign-off runs of release 1.4, 92 of the partition's 9,983 setup endpoints
 have less (88 of them in the log-sum-exp array, whose recursion loop is the
-design's own timing limit), and 108 of the top's 7,868 (the FIFO read and the
+design's own timing limit), and 122 of the top's 7,957 (the FIFO read and the
 merge's output stage). A partition's port paths are judged against flat
 timing, which the partition's own budgets do not show. A fix on such a path
 must take the group's ``buf_8`` onto the long wire (about 0.1 ps/um), or it
@@ -1064,21 +1064,21 @@ alone. The flop groups are placed in the same way with their own distance, on
 the level's main clock. The top has one more flop group on ``pclk``, beside
 the centre of its ``pclk`` registers, for a fix on the APB side.
 
-========================== ================ ================ ==================
-figure                     partition        top              source
-========================== ================ ================ ==================
-gate groups                61               45               spare stage
-flop groups                12               11 + 1 (``pclk``) spare stage
-spare cells                865              657              routed DEF
-share of the level's cells 2.5%, 1.9%       4.2%, 2.8%       routed DEF
+========================== ================ ==================== ============
+figure                     partition        top                  source
+========================== ================ ==================== ============
+gate groups                61               45                   spare stage
+flop groups                13               12, one on ``pclk``  spare stage
+spare cells                871              657                  routed DEF
+share of the level's cells 2.5%, 2.0%       4.3%, 2.8%           routed DEF
 and cell area
-cell area, 1.3 and 1.4     582,285 and      316,609 and      routed DEF
-                           589,849 um2      330,471 um2
-utilization of the rows,   54.5% and 55.7%  \-               placed DEF
+cell area, 1.3 and 1.4     582,285 and      316,609 and          routed DEF
+                           592,095 um2      328,829 um2
+utilization of the rows,   54.5% and 55.8%  \-                   placed DEF
 placed, 1.3 and 1.4
-utilization of the rows,   57.0% and 57.7%  58.6% and 61.1%  routed DEF
+utilization of the rows,   57.0% and 58.0%  58.6% and 60.8%      routed DEF
 routed, 1.3 and 1.4
-========================== ================ ================ ==================
+========================== ================ ==================== ============
 
 The cells and areas count every cell but fill. The groups are about twice
 what the area alone needs (a diamond of 126 um covers 32,000 um2), because
