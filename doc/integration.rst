@@ -188,7 +188,7 @@ release 1.3.
 spares                   partition (each of the four)    top's own logic
 ======================== =============================== ================================
 gate groups              61                              45
-flop groups              13 on ``clk``                   11 on ``clk``, 1 on ``pclk``
+flop groups              13 on ``clk``                   5 on ``clk``, 1 on ``pclk``
 ``sg13g2_inv_1``         122                             90
 ``sg13g2_nand2_1``       122                             90
 ``sg13g2_nor2_1``        122                             90
@@ -196,13 +196,14 @@ flop groups              13 on ``clk``                   11 on ``clk``, 1 on ``p
 ``sg13g2_xor2_1``        61                              45
 ``sg13g2_mux2_1``        61                              45
 ``sg13g2_buf_8``         61                              45
-``sg13g2_sdfrbpq_1``     52                              48
-``sg13g2_slgcp_1``       13                              12
-``sg13g2_tielo``         196                             147
+``sg13g2_sdfrbpq_1``     52                              24
+``sg13g2_slgcp_1``       13                              6
+``sg13g2_tielo``         196                             141
 ======================== =============================== ================================
 
 Every row point of a level lies within 150 um of each gate type and within
-400 um of a spare flop, measured along paths round the SRAMs and partitions.
+400 um of a spare flop (800 um at the top), measured along paths round the
+SRAMs and partitions.
 The groups stand on the rows, clear of a 15 um strip along each SRAM's pin
 edge and of the partitions' pin bands. Every spare instance is named
 ``spare_gNN_*`` or ``spare_fNN_*``, so the routed DEF of each level gives the
@@ -227,9 +228,10 @@ stay as they are. ``make GRADE=133 metal-eco-part`` runs such a change from a
 change script of its own (``runs/spare_trial_1.rst``).
 
 The scan chains grow by the spare flops. Chains 0 to 3 hold 4,840 to 4,844
-flops (1,209 to 1,211 in each partition), chain 4 holds 3,309 and chain 5 67.
+flops (1,209 to 1,211 in each partition), chain 4 holds 3,285 and chain 5 67.
 
-At the slow corner the partition's registers see ``clk`` 1.201 to 1.559 ns
+The top's figures here are those of its layout before its last settings (``runs/release_1_4.rst``,
+attempt 1). At the slow corner the partition's registers see ``clk`` 1.201 to 1.559 ns
 after its pin (spread 0.358 ns), and the top's 1.748 to 2.213 ns (0.465 ns).
 The top's FIFO macros are clocked from earlier tree nets than in 1.3, at 1.434
 and 1.621 ns, so their read data has more of the cycle (fast corner: 0.627 and

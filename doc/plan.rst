@@ -1027,7 +1027,9 @@ Flops are needed less often and only a few per fix. A spare flop starts new
 paths, whose logic is the fix's own, and its D input can be driven through the
 ``buf_8`` of the nearest gate group. Its output drives 0.93 ps/um
 (``sdfrbpq_1``), and with a budget of 0.4 ns we allow 400 um: every row point
-must lie within 400 um of a spare flop and a spare clock gate.
+must lie within 400 um of a spare flop and a spare clock gate. At the top,
+whose own logic had only 0.15 mW left below its power goal, the flop groups
+stand 800 um apart (0.75 ns on the flop's output), which halves their number.
 
 Distances are measured along paths a wire can take: steps along x and y that
 never cross an SRAM (or, at the top, a partition), because the SRAMs block
@@ -1068,15 +1070,15 @@ the centre of its ``pclk`` registers, for a fix on the APB side.
 figure                     partition        top                  source
 ========================== ================ ==================== ============
 gate groups                61               45                   spare stage
-flop groups                13               12, one on ``pclk``  spare stage
-spare cells                871              657                  routed DEF
-share of the level's cells 2.5%, 2.0%       4.3%, 2.8%           routed DEF
+flop groups                13               6, one on ``pclk``   spare stage
+spare cells                871              621                  routed DEF
+share of the level's cells 2.5%, 2.0%       4.1%, 2.3%           routed DEF
 and cell area
 cell area, 1.3 and 1.4     582,285 and      316,609 and          routed DEF
-                           592,095 um2      328,829 um2
+                           592,095 um2      325,727 um2
 utilization of the rows,   54.5% and 55.8%  \-                   placed DEF
 placed, 1.3 and 1.4
-utilization of the rows,   57.0% and 58.0%  58.6% and 60.8%      routed DEF
+utilization of the rows,   57.0% and 58.0%  58.6% and 60.2%      routed DEF
 routed, 1.3 and 1.4
 ========================== ================ ==================== ============
 

@@ -258,7 +258,7 @@ SPARE_FLOP_MIX := sg13g2_slgcp_1:1,sg13g2_sdfrbpq_1:4
 SPARE_CHECK_PLAN := --clock clk --scan-enable scan_en --gate-mix $(SPARE_GATE_MIX) --flop-mix $(SPARE_FLOP_MIX) \
 	--gate-distance 150 --flop-distance 400 --macro-strip 15 --part-strip 15 --grid 2.0
 SPARE_CHECK_PART_OPTIONS ?= --reset-sync u_reset_sync/ $(SPARE_CHECK_PLAN)
-SPARE_CHECK_TOP_OPTIONS ?= --reset-sync u_core_reset_sync/ --domain pclk:u_apb_reset_sync/ $(SPARE_CHECK_PLAN)
+SPARE_CHECK_TOP_OPTIONS ?= --reset-sync u_core_reset_sync/ --domain pclk:u_apb_reset_sync/ $(SPARE_CHECK_PLAN) --flop-distance 800
 SPARE_PART_LEFS = $(TECH_LEF) $(STDCELL_LEF) $(SRAM_LEF)
 check_spares_part = python3 scripts/check_spares.py --lef $(SPARE_PART_LEFS) $(SPARE_CHECK_PART_OPTIONS) --def $(1)
 check_spares_top = python3 scripts/check_spares.py --lef $(SPARE_PART_LEFS) $(PART_VIEWS)/$(PART).lef \

@@ -7,7 +7,8 @@ corner for hold, in ns; area is standard-cell area. The records below the table 
 runs that decided something. The project's own checks on the signed-off layouts are in
 `own_checks_1.rst`_, and the
 clean rebuild of both levels through ``make signoff`` in `clean_rebuild_1.rst`_. The rebuild after the two
-levels' stage scripts were merged, the top's views and the hand-off checks are in `flow_common_1.rst`_.
+levels' stage scripts were merged, the top's views and the hand-off checks are in `flow_common_1.rst`_. The spare cells of
+release 1.4 are in `spares_1.rst`_, and the strict antenna deck on their layouts in `antenna_strict_2.rst`_.
 
 .. list-table::
    :header-rows: 1
@@ -342,6 +343,46 @@ levels' stage scripts were merged, the top's views and the hand-off checks are i
      - 0
      - 612,150 / 344,836 / 344,848; 582,285 / 316,609
      - `release_1_3.rst`_
+   * - spares, ``make signoff-133`` of 1.4 on a fresh clone of 10585a1
+     - 133 MHz spare partition and top
+     - sign-off; partition failed only ``record``, top stopped after a capacitance miss
+     - +0.637 / -
+     - 0
+     - +0.060 / -
+     - 0
+     - 0
+     - 592,095 / -
+     - `release_1_4.rst`_
+   * - spares, whole sign-off runs of dfda711
+     - 133 MHz spare partition and top (attempt 1)
+     - sign-off; partition SIGNOFF PASS, top failed only ``goals`` (12.155 mW own logic)
+     - +0.637 / +0.238
+     - 0
+     - +0.060 / +0.046
+     - 0
+     - 0
+     - 592,095 / 328,829
+     - `release_1_4.rst`_
+   * - spares, top attempts 2 to 4 (power, slack, electrical, clocks)
+     - 133 MHz spare top
+     - partial sign-off; attempt 4 met 11.9 mW with 11.827 mW
+     - +0.219 (3), +0.065 (4)
+     - 0
+     - +0.101 (3), +0.065 (4)
+     - 0
+     - \-
+     - 325,727 (4)
+     - `release_1_4.rst`_
+   * - spare trial, metal-only change on the routed partition
+     - 133 MHz spare partition
+     - partial sign-off (frozen, structure, equiv, routing, antenna, drc, lvs, slack), all passed
+     - +0.637
+     - 0
+     - +0.060
+     - 0
+     - 0
+     - 592,095
+     - `spare_trial_1.rst`_
 
 .. _partition_floorplan.rst: partition_floorplan.rst
 .. _partition_route.rst: partition_route.rst
@@ -365,3 +406,7 @@ levels' stage scripts were merged, the top's views and the hand-off checks are i
 .. _clock_gating_1.rst: clock_gating_1.rst
 .. _handoff_corners_1.rst: handoff_corners_1.rst
 .. _release_1_3.rst: release_1_3.rst
+.. _release_1_4.rst: release_1_4.rst
+.. _spare_trial_1.rst: spare_trial_1.rst
+.. _spares_1.rst: spares_1.rst
+.. _antenna_strict_2.rst: antenna_strict_2.rst

@@ -13,7 +13,9 @@ set spare_tie sg13g2_tielo
 set spare_tie_pin L_LO
 set spare_tie_fanout 8
 set spare_gate_distance 150.0
-set spare_flop_distance 400.0
+# The top's own logic had 0.15 mW left below its goal, and the spare clock gates with the tree they draw
+# took more, so the band's flop groups stand 800 um apart (0.75 ns of wire on a spare flop's output).
+set spare_flop_distance 800.0
 set spare_grid 4.0
 set spare_gate_footprint {20.0 8.0}
 set spare_flop_footprint {40.0 8.0}
@@ -45,3 +47,7 @@ set port_buffer_cell sg13g2_buf_4
 # A buf_1 driving a partition pin of the lower row through the channel met its 300 fF limit on the flow's
 # estimate and reached 321.5 fF once extracted, so the repairs keep 15% below the capacitance limits.
 set design_repair_options {-cap_margin 15}
+
+# The spares' added sinks led the tree builder to larger leaf buffers, and the top's own logic drew 12.16 mW
+# against its goal of 11.9 mW. buf_4 leaves, as in the partition, keep the clock slew within its limit.
+set clock_leaf_buffer sg13g2_buf_4

@@ -20,7 +20,8 @@ layers are made can be made in the metal and via layers alone (specification, "S
 RTL, tests, outline, pins and clock gates are those of release 1.3. A spare stage after global placement
 places gate groups (two inverters, two NAND2, two NOR2, an AOI21, an XOR2, a MUX2 and a `buf_8`, with their
 inputs on tie cells) and flop groups (four scan flops with reset behind a spare clock gate), so that every row
-point lies within 150 um of each gate type and 400 um of a spare flop, measured round the macros. The
+point lies within 150 um of each gate type and 400 um of a spare flop (800 um at the top), measured round
+the macros. The
 spare flops are on the scan chains and the level's reset, and their gate is shut from reset on. At the top
 the clock stage also moves the FIFO macros' clock pins to earlier tree nets, which the top's worst path of
 1.3 (the FIFO read into `pulse_tdata`) needed. `make GRADE=133` builds release 1.4 into `build/*_133_spare`
@@ -30,12 +31,12 @@ and top and the 1.1 ECO top byte for byte (`runs/release_1_4.rst`).
 
 | spares | partition (each of four) | top's own logic |
 |---|---|---|
-| gate groups, flop groups | 61, 13 | 45, 12 (one on `pclk`) |
+| gate groups, flop groups | 61, 13 | 45, 6 (one on `pclk`) |
 | `inv_1`, `nand2_1`, `nor2_1` | 122 each | 90 each |
 | `a21oi_1`, `xor2_1`, `mux2_1`, `buf_8` | 61 each | 45 each |
-| `sdfrbpq_1`, `slgcp_1` | 52, 13 | 48, 12 |
-| `tielo` | 196 | 147 |
-| share of the level's cells and cell area | 2.5%, 1.9% | 4.2%, 2.8% |
+| `sdfrbpq_1`, `slgcp_1` | 52, 13 | 24, 6 |
+| `tielo` | 196 | 141 |
+| share of the level's cells and cell area | 2.5%, 2.0% | 4.1%, 2.3% |
 
 A trial used two spare inverters of the routed partition as a buffer on a net, rerouted in the metal layers
 alone, and passed the sign-off checks `frozen` (`base_layers` held, no cell added, removed, resized or
@@ -43,7 +44,21 @@ moved, 4 nets rerouted), `structure`, `equiv`, `routing`, `antenna`, `drc`, `lvs
 (`runs/spare_trial_1.rst`). The strict antenna deck found nothing on either 1.4 layout
 (`runs/antenna_strict_2.rst`).
 
-STATUS14
+Release 1.4 is not signed off and not released. The partition gave SIGNOFF PASS in a whole run (30 checks,
+35.50 mW against its goal of 36.2 mW). The top passed every check of its whole run but `goals`: its own
+logic draws 12.16 mW against the goal of 11.9 mW that release 1.3 met with 11.75 mW, while the block
+(154.2 mW) is within its 157.1 mW. The spares themselves draw 23 uW there; the top's clock tree drew 3.65 mW
+against 3.26 mW in 1.3, because the tree builder built it with more `buf_8` leaves around the added sinks.
+Fewer spare flop groups (6 in place of 12) gave 12.07 mW, leaf buffers of `buf_4` 11.94 mW, and both
+together 11.83 mW (block 153.91 mW) with setup +0.065 ns and hold +0.065 ns, in a run of the power, slack,
+electrical and clock checks only. The top's settings are now those of that fourth attempt, whose layout has
+had no whole sign-off run yet. `make signoff` therefore still builds release 1.3 of the grade
+(`GRADE_133_RELEASE=1.4` builds 1.4), and the attempts are in `runs/release_1_4.rst`.
+
+    SIGNOFF PASS ppc_part_133_spare: 30 passed; not applicable: frozen, rebuilt, levels, faults
+    SIGNOFF FAIL ppc_top_133_spare (not signed off): 29 passed; failed: goals; not applicable: frozen, rebuilt, faults, record
+
+The top's columns below are those of this whole run (attempt 1), not of the settings now committed.
 
 Release 1.3 is signed off. Its release run was `make signoff` on a fresh clone of commit 8df11f1: all 60
 steps passed in 199 minutes with SIGNOFF PASS at all five levels (`runs/release_1_3.rst`).
@@ -64,18 +79,18 @@ Release 1.2 (`runs/release_1_2.rst`, commit c6846ab) gave SIGNOFF PASS at all fi
 
 | target | limit | partition 1.3 | partition 1.4 | top 1.3 | top 1.4 | run |
 |---|---|---|---|---|---|---|
-| power, sustained workload, typical corner, 133.3 MHz | goals of 1.3: 36.2 mW a partition, 157.1 mW the block, 11.9 mW the top's own logic | 35.42 mW | 35.50 mW | 153.54 mW, own logic 11.75 mW | TOPPOWER | sign-off runs |
-| setup slack, slow corner, 7.5 ns | >= 0 | +0.732 ns | +0.637 ns | +0.164 ns (FIFO read to `pulse_tdata`) | TOPSETUP | sign-off runs |
-| hold slack, fast corner | >= 0 | +0.087 ns | +0.060 ns | +0.075 ns | TOPHOLD | sign-off runs |
-| cells at synthesis | planned sizes 34,000 and 22,000; the check allows 1.5 times | 29,011 | 29,011 | 9,657 | TOPSYNTH | sign-off runs |
-| cells and cell area, routed (no fill) | | 34,105, 582,285 um2 | 34,959, 592,095 um2 | 14,515, 316,609 um2 | TOPAREA | routed DEFs, sign-off runs |
-| rows filled, routed | | 57.0% | 58.0% | 58.6% | TOPUTIL | routed DEFs |
-| spare cells | | none | 871 | none | 657 | `make GRADE=133 check-spares` |
+| power, sustained workload, typical corner, 133.3 MHz | goals of 1.3: 36.2 mW a partition, 157.1 mW the block, 11.9 mW the top's own logic | 35.42 mW | 35.50 mW | 153.54 mW, own logic 11.75 mW | 154.24 mW, own logic 12.16 mW (goal missed) | sign-off runs |
+| setup slack, slow corner, 7.5 ns | >= 0 | +0.732 ns | +0.637 ns | +0.164 ns (FIFO read to `pulse_tdata`) | +0.238 ns (the same path) | sign-off runs |
+| hold slack, fast corner | >= 0 | +0.087 ns | +0.060 ns | +0.075 ns | +0.046 ns (FIFO write data) | sign-off runs |
+| cells at synthesis | planned sizes 34,000 and 22,000; the check allows 1.5 times | 29,011 | 29,011 | 9,657 | 9,676 | sign-off runs |
+| cells and cell area, routed (no fill) | | 34,105, 582,285 um2 | 34,959, 592,095 um2 | 14,515, 316,609 um2 | 15,177, 328,829 um2 | routed DEFs, sign-off runs |
+| rows filled, routed | | 57.0% | 58.0% | 58.6% | 60.8% | routed DEFs |
+| spare cells | | none | 871 | none | 657 (621 as now set) | `make GRADE=133 check-spares` |
 | throughput, slowest partition | <= 3000 cycles / 1000 frames | 3000 | 3000 | 3000 | 3000 | testbench `test=workload` |
 | outline | the 116 MHz grade's | 1,506.72 x 861.84 um | same | die 3,096.00 x 2,063.88 um | same | floorplans, sign-off goals |
-| static IR drop, 2% + 1% | 3% | 0.069% | 0.090% | 0.070% | TOPIR | sign-off runs |
-| DRC, LVS | clean | clean | clean | clean | TOPDRC | sign-off runs |
-| coverage, mutants | 90%; 85% / 70% | pass | pass | pass | TOPCOV | sign-off runs |
+| static IR drop, 2% + 1% | 3% | 0.069% | 0.090% | 0.070% | 0.065% | sign-off runs |
+| DRC, LVS | clean | clean | clean | clean | clean | sign-off runs |
+| coverage, mutants | 90%; 85% / 70% | pass | pass | pass | pass | sign-off runs |
 | 512x64 views | none | none | none | none | none | `check-512-grade` |
 
 The 1.3 columns come from the release run of 1.3, the 1.4 columns from the sign-off runs of
@@ -187,11 +202,12 @@ loads. The hand-off views and their checks are listed in `doc/integration.rst`.
 - Release 1.3: flat timing reads +0.119 ns setup (a partition register to the top's `scan_out[0]`, then
   the FIFO read into `pulse_tdata` at +0.124 ns) and +0.053 ns hold, the thinnest margins of the grade.
 
-- Release 1.4 has not had its release run (`make signoff` on a fresh clone with an empty build folder). Its
-  figures come from the whole sign-off runs and checks of `runs/release_1_4.rst`.
+- Release 1.4 is not released. Its top missed the own-logic power goal in its whole sign-off run (12.16 mW
+  against 11.9 mW), and the settings that met it in a partial run (11.83 mW, setup only +0.065 ns) have had
+  no whole run; neither level has had a release run (see Status, `runs/release_1_4.rst`).
 - Release 1.4: a fix fits the distance rule of the spares only on paths with 0.9 ns of setup slack or more
   (two wires of 150 um and two gates at the slow corner). 92 of the partition's 9,983 setup endpoints (88 in
-  the log-sum-exp array) and TOPLOW of the top's have less, and a partition's port paths are judged flat.
+  the log-sum-exp array) and 122 of the top's 7,957 have less, and a partition's port paths are judged flat.
 - Release 1.4: the spare clock gates' enables come from each group's first flop, not from a tie, because the
   sign-off command's timer takes a gate with a tied enable as constant even with `scan_en` high and then
   leaves the spare flops and the scan inputs behind them untimed (`runs/spares_1.rst`). A fix that uses a
