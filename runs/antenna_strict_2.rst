@@ -14,7 +14,8 @@ ppc_part_133_spare  ``0535ddfb3a31029215bcc6643f3420f8``      21 min     0
 ppc_top_133_spare   ``18524f42e675616955d20b365512bf27``      29 min     0
 =================== ======================================== ========== ===========
 
-The top's GDS holds the four partitions, so this also covers the nets that cross a partition's edge. An
+The top's GDS is that of attempt 1 in ``release_1_4.rst``; the top of the settings committed after it
+(attempt 4) was not run with this deck. The top's GDS holds the four partitions, so this also covers the nets that cross a partition's edge. An
 earlier top GDS of the same work, before the capacitance margin of the top's repairs, also gave 0 violations
 (32 min).
 
