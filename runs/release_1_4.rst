@@ -121,3 +121,10 @@ capture register's at 2.068 ns, 0.35 ns earlier, and the path is +0.238 ns (``A_
 ``pulse_tdata[51]``), the top's worst. The rest of the gain went to the data wire: bank 0 sits west of
 bank 1, the output registers at the east edge, and a ``buf_1`` from repair drives 166 fF of it with a slew
 of 1.05 ns (0.83 ns). Sizing that buffer, or output registers nearer bank 0, is the next step.
+
+CI
+--
+
+``.ci/run`` on a fresh clone of commit 610865d, in a bare environment: 21 of 21 steps passed in 11 minutes
+56 seconds, the spare partition through placement with ``check-spares-placed``, its equivalence and the
+early sign-off of both spare levels among them.

@@ -230,7 +230,7 @@ which is the project's sign-off: only its SIGNOFF PASS counts as signed off.
 
 | command | what it does |
 |---|---|
-| `make check` | the test command: model self-test, testbench, mutants and coverage at both levels, lock, design and testbench of the 1.1 ECO top, the partition of each grade through global placement with the floorplan, 512x64 and clock gate checks, equivalence of each placed netlist, early constraint checks at both levels of both grades |
+| `make check` | the test command: model self-test, testbench, mutants and coverage at both levels, lock, design and testbench of the 1.1 ECO top, the partition of each grade through global placement with the floorplan, 512x64 and clock gate checks (and the spare check in the 133 MHz grade), equivalence of each placed netlist, early constraint checks at both levels of both grades |
 | `make signoff` | both 116 MHz levels from their sources to GDS, the sign-off command at the partition and then the top, the project's own checks and the hand-off views, then the 1.1 ECO with its sign-off (mutants and coverage of the patched RTL included), own checks and hand-off, then the same for the two levels of the 133 MHz grade's release 1.3, each hand-off ending with the 512x64 check |
 | `make signoff-133` | the 133 MHz grade's part of `make signoff` alone, for the release that `GRADE_133_RELEASE` names (1.2, 1.3 or 1.4) |
 | `make GRADE=133 ...` | any layout, view, check or hand-off target below for release 1.4 of the 133 MHz grade, in `build/ppc_part_133_spare`, `build/ppc_top_133_spare`, `build/checks_133_spare` and `build/handoff-1.4` |
