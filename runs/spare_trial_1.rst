@@ -61,8 +61,18 @@ lvs          11 of 11 passed
 slack        42 of 42 passed         setup +0.637 ns, hold +0.060 ns (fast), as in the 1.4 base
 ============ ======================= =============================================================
 
-The verdict of such a run is SIGNOFF PARTIAL, because the other checks were left out. The bench,
-coverage, mutants and power were not run on the trial, whose function and cells are those of the base.
+A whole run of the same configuration followed (``-j 4``, 44 minutes, beside the top's whole run for part of
+the time). Every check passed but ``record``, because ``runs/signoff.csv`` has no row for the trial yet:
+
+    SIGNOFF FAIL ppc_part_133_spare_trial (not signed off): 30 passed; failed: record; not applicable: rebuilt, levels, faults
+
+Its power was 35.498 mW and its worst slacks those of the base. A run with ``--record`` and its rows in
+``runs/signoff.csv`` are still to do.
+
+On the way, a plain incremental route moved a neighbour's wire. The stage now makes every other net special
+while the detailed router runs and puts the wires back afterwards, and it frees a held net only where the
+router's markers name it, logging it (none on this base; one on an earlier build of the base, where the
+bound of 4 nets would have needed 5).
 
 What the trial does not show
 ----------------------------
