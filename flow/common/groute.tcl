@@ -23,6 +23,15 @@ foreach {layer adjustment} $route_adjustments {
 }
 global_route -congestion_report_file $::env(RESULTS_DIR)/congestion.rpt -verbose
 
+# Wire values of the level's own where its settings give them, for each corner of the session
+if {[info exists route_wire_capacitance]} {
+    foreach corner $flow_corners {
+        dict for {layer capacitance} [dict get $route_wire_capacitance $corner] {
+            set_layer_rc -layer $layer -corner $corner -resistance [dict get $route_wire_resistance $layer] \
+                -capacitance $capacitance
+        }
+    }
+}
 estimate_parasitics -global_routing
 puts "global route, before repair"
 report_worst_slack -max

@@ -42,6 +42,10 @@ set clock_early_buffer sg13g2_buf_4
 set clock_early_offset 12.0
 
 # Timing repair
+# The top's paths of attempt 4 met by +0.065 ns in sign-off and missed by 0.035 ns in the flat timing with the
+# kit's Liberty, on long wires of the band that the flow priced too light (see the wire estimates below). With
+# those corrected, a margin of 0.30 ns kept +0.36 ns at sign-off for 0.01 mW less than a margin of 0.15 ns.
+set setup_margin 0.30
 # An input whose buffer setup repair took out gets it back after the repairs of the clock and route stages.
 set port_buffer_cell sg13g2_buf_4
 # A buf_1 driving a partition pin of the lower row through the channel met its 300 fF limit on the flow's
@@ -51,3 +55,13 @@ set design_repair_options {-cap_margin 15}
 # The spares' added sinks led the tree builder to larger leaf buffers, and the top's own logic drew 12.16 mW
 # against its goal of 11.9 mW. buf_4 leaves, as in the partition, keep the clock slew within its limit.
 set clock_leaf_buffer sg13g2_buf_4
+
+# Wire estimates on the global route
+# The platform's values price Metal5 at 0.086 fF/um. Fitted to the sign-off extraction of a routed top of this
+# level by scripts/fit_wire_capacitance.py (1,600 nets longer than 300 um, capacitance against the length on
+# each layer), Metal5 is 0.143 fF/um at the slow corner and Metal3 0.208 fF/um; the sign-off's fast corner
+# takes 0.88/1.12 of these. The long nets of the band and the channels run on Metal5, so the repairs at global
+# route saw them up to a third too light. The global-route stage sets these; the tree is built on the
+# platform's values, which kept its power as before.
+set route_wire_capacitance {slow {Metal3 2.08e-4 Metal5 1.43e-4} fast {Metal3 1.63e-4 Metal5 1.12e-4}}
+set route_wire_resistance {Metal3 1.54329e-3 Metal5 6.84051e-4}
