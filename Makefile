@@ -314,9 +314,9 @@ handoff: $(PART_BUILD)/final.gds $(TOP_BUILD)/final.gds views-part views-top $(H
 
 # Every level to GDS, the sign-off command at each, and the project's own checks
 .PHONY: signoff-133
-# The 133 MHz grade's release in make signoff: 1.3 from its SIGNOFF PASS with the power goals met, 1.2 with
-# GRADE_133_RELEASE=1.2
-GRADE_133_RELEASE ?= 1.3
+# The 133 MHz grade's release in make signoff: 1.4, since both its levels gave SIGNOFF PASS with the power goals
+# of 1.3 met and the spare check passing; 1.3 with GRADE_133_RELEASE=1.3 and 1.2 with GRADE_133_RELEASE=1.2
+GRADE_133_RELEASE ?= 1.4
 
 signoff:
 	GRADE_133_RELEASE=$(GRADE_133_RELEASE) bash scripts/signoff_all.sh

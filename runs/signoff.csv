@@ -98,6 +98,21 @@ ppc_top_133_gated,synth_cells,9657
 ppc_top_133_gated,timed_endpoints,20884
 ppc_top_133_gated,top_logic_power_mw,11.7468
 ppc_top_133_gated,wire_length_um,1.68553e+06
+ppc_top_133_spare,bench_sustained_cycles_per_kframe,3000
+ppc_top_133_spare,cell_area_um2,329555
+ppc_top_133_spare,core_area_um2,785432
+ppc_top_133_spare,die_area_um2,6.38977e+06
+ppc_top_133_spare,excepted_endpoints,2609
+ppc_top_133_spare,exceptions,13
+ppc_top_133_spare,hold_slack_ns,0.068987
+ppc_top_133_spare,max_delays_ns,47.5
+ppc_top_133_spare,period_ns,7.5
+ppc_top_133_spare,power_mw,153.903
+ppc_top_133_spare,setup_slack_ns,0.360946
+ppc_top_133_spare,synth_cells,9676
+ppc_top_133_spare,timed_endpoints,21022
+ppc_top_133_spare,top_logic_power_mw,11.8181
+ppc_top_133_spare,wire_length_um,1.71495e+06
 ppc_top_eco,bench_sustained_cycles_per_kframe,3000
 ppc_top_eco,cell_area_um2,344848
 ppc_top_eco,core_area_um2,785432

@@ -106,8 +106,8 @@ grade_133() {
     step check-512-133 make "${grade[@]}" check-512-grade
 }
 
-# The grade's release that make signoff builds, 1.3 since it signed off with its goals met
-release_133=${GRADE_133_RELEASE:-1.3}
+# The grade's release that make signoff builds, 1.4 since both its levels signed off with the goals met
+release_133=${GRADE_133_RELEASE:-1.4}
 
 if [ "$only" = 133 ]; then
     grade_133 "$release_133"
