@@ -430,7 +430,8 @@ both levels and before their sign-off runs.
      - ``make check-spares`` (rules 5 and 6), ``check-scan-top``
    * - DR-46
      - A fix on the FIFO read at the top (+0.46 ns by the reviewer's
-       estimate of the move, +0.238 ns as laid out) does not fit at 150 um.
+       estimate of the move; +0.361 ns in the signed-off layout, +0.238 ns in the
+       first) does not fit at 150 um.
      - minor
      - Listed with the other endpoints under 0.9 ns. Such a fix takes the
        group's ``buf_8`` onto the long wire, or a base-layer change.

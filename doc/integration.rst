@@ -230,14 +230,13 @@ change script of its own (``runs/spare_trial_1.rst``).
 The scan chains grow by the spare flops. Chains 0 to 3 hold 4,840 to 4,844
 flops (1,209 to 1,211 in each partition), chain 4 holds 3,285 and chain 5 67.
 
-The top's figures here are those of its layout before its last settings (``runs/release_1_4.rst``,
-attempt 1). At the slow corner the partition's registers see ``clk`` 1.201 to 1.559 ns
-after its pin (spread 0.358 ns), and the top's 1.748 to 2.213 ns (0.465 ns).
-The top's FIFO macros are clocked from earlier tree nets than in 1.3, at 1.434
-and 1.621 ns, so their read data has more of the cycle (fast corner: 0.627 and
-0.714 ns against 0.759 to 0.973 ns at the registers). These figures come from
-``make GRADE=133 check-skew-part`` and ``check-skew-top`` on the layouts of
-``runs/release_1_4.rst``.
+At the slow corner the partition's registers see ``clk`` 1.201 to 1.559 ns
+after its pin (spread 0.358 ns), and the top's 2.023 to 2.439 ns (0.416 ns).
+The top's FIFO macros are clocked from earlier tree nets than in 1.3, at 1.604
+and 1.833 ns, so their read data has more of the cycle (fast corner: 0.696 and
+0.805 ns against 0.877 to 1.063 ns at the registers). These figures come from
+``make GRADE=133 check-skew-part`` and ``check-skew-top`` on the layouts of the
+whole sign-off runs in ``runs/release_1_4.rst``.
 
 Outline and pins
 ================

@@ -1017,8 +1017,8 @@ With a gate or two of the fix itself (about 0.2 ns each at the slow corner), a
 fix then fits a path with 0.9 ns of slack. Most endpoints have that. In the
 sign-off runs of release 1.4, 92 of the partition's 9,983 setup endpoints
 have less (88 of them in the log-sum-exp array, whose recursion loop is the
-design's own timing limit), and 122 of the top's 7,957 (the FIFO read and the
-merge's output stage). A partition's port paths are judged against flat
+design's own timing limit), and 96 of the top's 7,927 (82 of them the FIFO
+read into ``pulse_tdata`` and ``spare_data``, the rest in the merge). A partition's port paths are judged against flat
 timing, which the partition's own budgets do not show. A fix on such a path
 must take the group's ``buf_8`` onto the long wire (about 0.1 ps/um), or it
 needs a base-layer change. The rule covers the rest.
@@ -1075,10 +1075,10 @@ spare cells                871              621                  routed DEF
 share of the level's cells 2.5%, 2.0%       4.1%, 2.3%           routed DEF
 and cell area
 cell area, 1.3 and 1.4     582,285 and      316,609 and          routed DEF
-                           592,095 um2      325,727 um2
+                           592,095 um2      329,555 um2
 utilization of the rows,   54.5% and 55.8%  \-                   placed DEF
 placed, 1.3 and 1.4
-utilization of the rows,   57.0% and 58.0%  58.6% and 60.2%      routed DEF
+utilization of the rows,   57.0% and 58.0%  58.6% and 61.0%      routed DEF
 routed, 1.3 and 1.4
 ========================== ================ ==================== ============
 
@@ -1184,6 +1184,14 @@ own on the tree net that arrives 0.3 ns earlier, net of that buffer's delay.
 The read paths gain that much. The macros' input hold, the largest at the slow
 corner (DR-8), gains too, and their input setup, which had over 4 ns to spare,
 loses it. The leaf buffers left without a load are removed.
+
+The read data then runs up to 1,270 um from a macro's pin to its multiplexer
+and register. The flow's repairs at global route price that wire with the
+platform's values, which put Metal5 at 0.086 fF/um; fitted to the sign-off
+extraction of the routed top, it is 0.143 fF/um, and Metal3 0.208 fF/um
+against 0.183. The top's global-route stage of 1.4 uses the fitted values and
+a setup margin of 0.30 ns, and its worst path, the FIFO read, met by +0.361 ns
+in its sign-off run.
 
 Verification
 ============

@@ -373,6 +373,36 @@ release 1.4 are in `spares_1.rst`_, and the strict antenna deck on their layouts
      - \-
      - 325,727 (4)
      - `release_1_4.rst`_
+   * - spares, whole sign-off of the top of attempt 4 (d11ecc9)
+     - 133 MHz spare top
+     - sign-off, SIGNOFF PASS (11.827 mW own logic); the flat timing check failed (-0.035 ns setup)
+     - +0.065
+     - 0
+     - +0.065
+     - 0
+     - 0
+     - 325,727
+     - `release_1_4.rst`_
+   * - spares, top attempts 5 to 10 (power, slack, electrical, clocks, parasitics)
+     - 133 MHz spare top
+     - partial sign-off; 6 failed ``electrical``, 7 and 8 missed 11.9 mW, 10 met it with 11.818 mW
+     - +0.121 (5) to +0.458 (8), +0.361 (10)
+     - 0
+     - +0.042 (7) to +0.109 (6), +0.069 (10)
+     - \-
+     - \-
+     - \-
+     - `release_1_4.rst`_
+   * - spares, whole sign-off of the top of attempt 10 (bbfddce)
+     - 133 MHz spare top
+     - sign-off, SIGNOFF PASS (11.818 mW own logic, block 153.90 mW); flat +0.262 / +0.033
+     - +0.361
+     - 0
+     - +0.069
+     - 0
+     - 0
+     - 329,555
+     - `release_1_4.rst`_
    * - spare trial, metal-only change on the routed partition
      - 133 MHz spare partition
      - partial sign-off (frozen, structure, equiv, routing, antenna, drc, lvs, slack), all passed

@@ -12,10 +12,12 @@ level               GDS (MD5)                                run time   violatio
 =================== ======================================== ========== ===========
 ppc_part_133_spare  ``0535ddfb3a31029215bcc6643f3420f8``      21 min     0
 ppc_top_133_spare   ``18524f42e675616955d20b365512bf27``      29 min     0
+ppc_top_133_spare   ``6efbb22e16dc2dc7f6942a675c2b1bf1``      27 min     0
 =================== ======================================== ========== ===========
 
-The top's GDS is that of attempt 1 in ``release_1_4.rst``; the top of the settings committed after it
-(attempt 4) was not run with this deck. The top's GDS holds the four partitions, so this also covers the nets that cross a partition's edge. An
+The first top row is the GDS of attempt 1 in ``release_1_4.rst``, the second that of attempt 10, the
+settings of the whole sign-off run there (commit bbfddce); attempt 4 was started with this deck and stopped
+once attempt 10 replaced it. The top's GDS holds the four partitions, so this also covers the nets that cross a partition's edge. An
 earlier top GDS of the same work, before the capacitance margin of the top's repairs, also gave 0 violations
 (32 min).
 

@@ -44,21 +44,23 @@ moved, 4 nets rerouted), `structure`, `equiv`, `routing`, `antenna`, `drc`, `lvs
 (`runs/spare_trial_1.rst`). The strict antenna deck found nothing on either 1.4 layout
 (`runs/antenna_strict_2.rst`).
 
-Release 1.4 is not signed off and not released. The partition gave SIGNOFF PASS in a whole run (30 checks,
-35.50 mW against its goal of 36.2 mW). The top passed every check of its whole run but `goals`: its own
-logic draws 12.16 mW against the goal of 11.9 mW that release 1.3 met with 11.75 mW, while the block
-(154.2 mW) is within its 157.1 mW. The spares themselves draw 23 uW there; the top's clock tree drew 3.65 mW
-against 3.26 mW in 1.3, because the tree builder built it with more `buf_8` leaves around the added sinks.
-Fewer spare flop groups (6 in place of 12) gave 12.07 mW, leaf buffers of `buf_4` 11.94 mW, and both
-together 11.83 mW (block 153.91 mW) with setup +0.065 ns and hold +0.065 ns, in a run of the power, slack,
-electrical and clock checks only. The top's settings are now those of that fourth attempt, whose layout has
-had no whole sign-off run yet. `make signoff` therefore still builds release 1.3 of the grade
-(`GRADE_133_RELEASE=1.4` builds 1.4), and the attempts are in `runs/release_1_4.rst`.
+Both levels of release 1.4 gave SIGNOFF PASS in whole sign-off runs with the power goals of 1.3 met: the
+partition with 35.50 mW against its goal of 36.2 mW, and the top (commit bbfddce) with 11.82 mW for its own
+logic against 11.9 mW and 153.90 mW for the block against 157.1 mW. The spare check and the project's own
+checks pass on both layouts, and `make signoff` now builds release 1.4 of the grade (`GRADE_133_RELEASE=1.3`
+builds 1.3). The release run, `make signoff` on a fresh clone with an empty build folder, has not been made
+yet, so 1.4 is not released; 1.3 is the grade's last release.
 
     SIGNOFF PASS ppc_part_133_spare: 30 passed; not applicable: frozen, rebuilt, levels, faults
-    SIGNOFF FAIL ppc_top_133_spare (not signed off): 29 passed; failed: goals; not applicable: frozen, rebuilt, faults, record
+    SIGNOFF PASS ppc_top_133_spare: 30 passed; not applicable: frozen, rebuilt, faults, record
 
-The top's columns below are those of this whole run (attempt 1), not of the settings now committed.
+The top took ten attempts (`runs/release_1_4.rst`). With the spares its clock tree drew more, and its own
+logic 12.16 mW; fewer spare flop groups and `buf_4` tree leaves brought that to 11.83 mW, but that layout's
+top-level paths met by only +0.065 ns and the flat timing missed by 0.035 ns. The cause was the flow's wire
+estimate: the platform prices Metal5 at 0.086 fF/um, and a fit to the sign-off extraction gives 0.143 fF/um,
+so the repairs at global route saw the band's long Metal5 nets up to a third too light. With the fitted
+values at global route and a setup margin of 0.30 ns, the top meets by +0.361 ns at sign-off and +0.262 ns
+flat. The top's worst path is still the FIFO read into `pulse_tdata`, now +0.361 ns against +0.164 ns in 1.3.
 
 Release 1.3 is signed off. Its release run was `make signoff` on a fresh clone of commit 8df11f1: all 60
 steps passed in 199 minutes with SIGNOFF PASS at all five levels (`runs/release_1_3.rst`).
@@ -79,22 +81,23 @@ Release 1.2 (`runs/release_1_2.rst`, commit c6846ab) gave SIGNOFF PASS at all fi
 
 | target | limit | partition 1.3 | partition 1.4 | top 1.3 | top 1.4 | run |
 |---|---|---|---|---|---|---|
-| power, sustained workload, typical corner, 133.3 MHz | goals of 1.3: 36.2 mW a partition, 157.1 mW the block, 11.9 mW the top's own logic | 35.42 mW | 35.50 mW | 153.54 mW, own logic 11.75 mW | 154.24 mW, own logic 12.16 mW (goal missed) | sign-off runs |
-| setup slack, slow corner, 7.5 ns | >= 0 | +0.732 ns | +0.637 ns | +0.164 ns (FIFO read to `pulse_tdata`) | +0.238 ns (the same path) | sign-off runs |
-| hold slack, fast corner | >= 0 | +0.087 ns | +0.060 ns | +0.075 ns | +0.046 ns (FIFO write data) | sign-off runs |
+| power, sustained workload, typical corner, 133.3 MHz | goals of 1.3: 36.2 mW a partition, 157.1 mW the block, 11.9 mW the top's own logic | 35.42 mW | 35.50 mW | 153.54 mW, own logic 11.75 mW | 153.90 mW, own logic 11.82 mW | sign-off runs |
+| setup slack, slow corner, 7.5 ns | >= 0 | +0.732 ns | +0.637 ns | +0.164 ns (FIFO read to `pulse_tdata`) | +0.361 ns (the same path) | sign-off runs |
+| hold slack, fast corner | >= 0 | +0.087 ns | +0.060 ns | +0.075 ns | +0.069 ns (FIFO write data) | sign-off runs |
 | cells at synthesis | planned sizes 34,000 and 22,000; the check allows 1.5 times | 29,011 | 29,011 | 9,657 | 9,676 | sign-off runs |
-| cells and cell area, routed (no fill) | | 34,105, 582,285 um2 | 34,959, 592,095 um2 | 14,515, 316,609 um2 | 15,177, 328,829 um2 | routed DEFs, sign-off runs |
-| rows filled, routed | | 57.0% | 58.0% | 58.6% | 60.8% | routed DEFs |
-| spare cells | | none | 871 | none | 657 (621 as now set) | `make GRADE=133 check-spares` |
+| cells and cell area, routed (no fill) | | 34,105, 582,285 um2 | 34,959, 592,095 um2 | 14,515, 316,609 um2 | 15,065, 329,555 um2 | routed DEFs, sign-off runs |
+| rows filled, routed | | 57.0% | 58.0% | 58.6% | 61.0% | routed DEFs |
+| spare cells | | none | 871 | none | 621 | `make GRADE=133 check-spares` |
 | throughput, slowest partition | <= 3000 cycles / 1000 frames | 3000 | 3000 | 3000 | 3000 | testbench `test=workload` |
 | outline | the 116 MHz grade's | 1,506.72 x 861.84 um | same | die 3,096.00 x 2,063.88 um | same | floorplans, sign-off goals |
-| static IR drop, 2% + 1% | 3% | 0.069% | 0.090% | 0.070% | 0.065% | sign-off runs |
+| static IR drop, 2% + 1% | 3% | 0.069% | 0.090% | 0.070% | 0.067% | sign-off runs |
 | DRC, LVS | clean | clean | clean | clean | clean | sign-off runs |
 | coverage, mutants | 90%; 85% / 70% | pass | pass | pass | pass | sign-off runs |
+| flat timing, setup and hold | >= 0 | | | +0.119 ns, +0.053 ns | +0.262 ns, +0.033 ns | `check-flat` |
 | 512x64 views | none | none | none | none | none | `check-512-grade` |
 
-The 1.3 columns come from the release run of 1.3, the 1.4 columns from the sign-off runs of
-`runs/release_1_4.rst`. Release 1.2 drew 48.27 mW a partition and 215.25 mW for the block.
+The 1.3 columns come from the release run of 1.3, the 1.4 columns from the whole sign-off runs and own
+checks of `runs/release_1_4.rst` (partition at commit dfda711, top at commit bbfddce). Release 1.2 drew 48.27 mW a partition and 215.25 mW for the block.
 
 ### 116 MHz grade, releases 1.0 and 1.1
 
@@ -202,9 +205,12 @@ loads. The hand-off views and their checks are listed in `doc/integration.rst`.
 - Release 1.3: flat timing reads +0.119 ns setup (a partition register to the top's `scan_out[0]`, then
   the FIFO read into `pulse_tdata` at +0.124 ns) and +0.053 ns hold, the thinnest margins of the grade.
 
-- Release 1.4 is not released. Its top missed the own-logic power goal in its whole sign-off run (12.16 mW
-  against 11.9 mW), and the settings that met it in a partial run (11.83 mW, setup only +0.065 ns) have had
-  no whole run; neither level has had a release run (see Status, `runs/release_1_4.rst`).
+- Release 1.4 is not released: both levels signed off in whole runs, but the release run has not been made
+  (see Status, `runs/release_1_4.rst`).
+- Release 1.4: the top's own logic draws 11.82 mW against its goal of 11.9 mW, a margin of 0.7%. Attempts
+  that moved the tree or sized more cells drew 11.89 to 12.04 mW.
+- Release 1.4: the fitted wire values serve the top's global-route repairs alone. The partition, the clock
+  tree and the releases before 1.4 keep the platform's values, which price Metal5 40% light.
 - Release 1.4: a fix fits the distance rule of the spares only on paths with 0.9 ns of setup slack or more
   (two wires of 150 um and two gates at the slow corner). 92 of the partition's 9,983 setup endpoints (88 in
   the log-sum-exp array) and 122 of the top's 7,957 have less, and a partition's port paths are judged flat.
@@ -231,7 +237,7 @@ which is the project's sign-off: only its SIGNOFF PASS counts as signed off.
 | command | what it does |
 |---|---|
 | `make check` | the test command: model self-test, testbench, mutants and coverage at both levels, lock, design and testbench of the 1.1 ECO top, the partition of each grade through global placement with the floorplan, 512x64 and clock gate checks (and the spare check in the 133 MHz grade), equivalence of each placed netlist, early constraint checks at both levels of both grades |
-| `make signoff` | both 116 MHz levels from their sources to GDS, the sign-off command at the partition and then the top, the project's own checks and the hand-off views, then the 1.1 ECO with its sign-off (mutants and coverage of the patched RTL included), own checks and hand-off, then the same for the two levels of the 133 MHz grade's release 1.3, each hand-off ending with the 512x64 check |
+| `make signoff` | both 116 MHz levels from their sources to GDS, the sign-off command at the partition and then the top, the project's own checks and the hand-off views, then the 1.1 ECO with its sign-off (mutants and coverage of the patched RTL included), own checks and hand-off, then the same for the two levels of the 133 MHz grade's release 1.4 (1.3 with `GRADE_133_RELEASE=1.3`), each hand-off ending with the 512x64 check |
 | `make signoff-133` | the 133 MHz grade's part of `make signoff` alone, for the release that `GRADE_133_RELEASE` names (1.2, 1.3 or 1.4) |
 | `make GRADE=133 ...` | any layout, view, check or hand-off target below for release 1.4 of the 133 MHz grade, in `build/ppc_part_133_spare`, `build/ppc_top_133_spare`, `build/checks_133_spare` and `build/handoff-1.4` |
 | `make GRADE=133 SPARE_CELLS=off ...` | the same for release 1.3, in `build/*_133_gated`, `build/checks_133_gated` and `build/handoff-1.3` |
