@@ -403,6 +403,16 @@ release 1.4 are in `spares_1.rst`_, and the strict antenna deck on their layouts
      - 0
      - 329,555
      - `release_1_4.rst`_
+   * - spares, ``make signoff-133`` of 1.4 on a fresh clone of f9d3303
+     - 133 MHz spare partition and top
+     - sign-off, both SIGNOFF PASS, 25 of 25 steps
+     - +0.637 / +0.361
+     - 0
+     - +0.060 / +0.069
+     - 0
+     - 0
+     - 592,095 / 329,555
+     - `release_1_4.rst`_
    * - spare trial, metal-only change on the routed partition
      - 133 MHz spare partition
      - partial sign-off (frozen, structure, equiv, routing, antenna, drc, lvs, slack), all passed

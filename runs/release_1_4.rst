@@ -10,6 +10,23 @@ clone with an empty build folder, has not been made yet.
 ``make signoff-133`` on a fresh clone
 -------------------------------------
 
+A fresh clone of commit f9d3303, the commit that made 1.4 the grade's release in ``make signoff``, ran
+``make signoff-133`` in a bare environment (``env -i`` with an empty HOME, an empty build folder). All 25
+steps passed in 89 minutes:
+
+    SIGNOFF PASS ppc_part_133_spare: 30 passed; not applicable: frozen, rebuilt, levels, faults
+    SIGNOFF PASS ppc_top_133_spare: 31 passed; not applicable: frozen, rebuilt, faults
+
+Its ``final.def``, ``final.gds``, ``final.v`` and views of both levels are byte for byte those of the
+development build of the whole runs below. Of its own steps: ``check-flat-133`` +0.262 ns setup and +0.033 ns
+hold; ``check-spares-133`` and ``check-spares-cases-133`` pass; ``check-handoff-sdc-133`` gives ``18 of 24
+worst slacks equal, largest difference 0.0082 ns, 0.0100 ns allowed``; ``handoff-timing-views-133`` +0.3609
+ns setup at the slow corner, as the sign-off, and ``handoff-timing-133``, with the partitions' netlists and
+SPEF, +0.3315 ns on the same FIFO path; ``check-512-133`` finds 30 of 30 files in ``build/handoff-1.4`` and
+no 512x64 view. Commits after f9d3303 change only records and documents.
+
+The earlier run below, on commit 10585a1, came before the top's last settings.
+
 A fresh clone of commit 10585a1 ran ``make signoff-133 GRADE_133_RELEASE=1.4`` in a bare environment
 (``env -i`` with an empty HOME). Its layouts of both levels are byte for byte those of the development build
 (``final.def``, ``final.gds``, ``final.v`` and the partition's views compared). The partition's sign-off
@@ -165,12 +182,13 @@ Its rows are in ``runs/signoff.csv``. The own checks on that layout, each with `
 Earlier releases rebuilt
 ------------------------
 
-With the scripts of this release, ``make`` rebuilt the 1.0 partition and top and the 1.1 ECO top byte for
-byte (40 files against the release run of 1.1), ``make GRADE=133 SPARE_CELLS=off`` rebuilt release 1.3 (32
-files against the release run of 1.3), and ``make GRADE=133 CLOCK_GATING=off`` rebuilt release 1.2 (32
-files against its development build of ``runs/grade_133_1.rst``), all on one fresh clone of commit 10585a1.
-The clock and route stages changed after that commit only in code that the levels of those releases do not
-reach.
+A fresh clone of commit 93b57bf, with the global-route stage of attempt 10, rebuilt in a bare environment:
+with ``make``, the 1.0 partition and top and the 1.1 ECO top (40 files, equal byte for byte to the release run
+of 1.1); with ``make GRADE=133 SPARE_CELLS=off``, release 1.3 (32 files, equal to the release run of 1.3);
+with ``make GRADE=133 CLOCK_GATING=off``, release 1.2 (32 files, equal to its development build of
+``runs/grade_133_1.rst``). The files are each level's stage databases from floorplan to route, ``final.def``,
+``final.gds``, ``final.v`` and the views of each corner. The three rebuilds took 14 minutes together. An earlier fresh clone, of commit 10585a1, had shown the same with the
+scripts of that commit.
 
 Before and after
 ----------------
@@ -219,6 +237,6 @@ pin driving 179 fF takes 0.50 ns.
 CI
 --
 
-``.ci/run`` on a fresh clone of commit 610865d, in a bare environment: 21 of 21 steps passed in 11 minutes
-56 seconds, the spare partition through placement with ``check-spares-placed``, its equivalence and the
+``.ci/run`` on a fresh clone of commit 93b57bf, with an empty HOME and no kit or flow variables set: 21 of 21
+steps passed in 12 minutes 19 seconds. On commit 610865d it had passed 21 of 21 in 11 minutes 56 seconds, the spare partition through placement with ``check-spares-placed``, its equivalence and the
 early sign-off of both spare levels among them.

@@ -48,13 +48,15 @@ Both levels of release 1.4 gave SIGNOFF PASS in whole sign-off runs with the pow
 partition with 35.50 mW against its goal of 36.2 mW, and the top (commit bbfddce) with 11.82 mW for its own
 logic against 11.9 mW and 153.90 mW for the block against 157.1 mW. The spare check and the project's own
 checks pass on both layouts, and `make signoff` now builds release 1.4 of the grade (`GRADE_133_RELEASE=1.3`
-builds 1.3). The release run, `make signoff` on a fresh clone with an empty build folder, has not been made
-yet, so 1.4 is not released; 1.3 is the grade's last release.
+builds 1.3). `make signoff-133` on a fresh clone of commit f9d3303 passed all 25 steps in 89 minutes, with
+SIGNOFF PASS at both levels and layouts equal byte for byte to the development build. The release run, `make
+signoff` on a fresh clone with an empty build folder, has not been made yet, so 1.4 is not released; 1.3 is
+the grade's last release.
 
     SIGNOFF PASS ppc_part_133_spare: 30 passed; not applicable: frozen, rebuilt, levels, faults
-    SIGNOFF PASS ppc_top_133_spare: 30 passed; not applicable: frozen, rebuilt, faults, record
+    SIGNOFF PASS ppc_top_133_spare: 31 passed; not applicable: frozen, rebuilt, faults
 
-The top took ten attempts (`runs/release_1_4.rst`). With the spares its clock tree drew more, and its own
+These are the verdicts of that fresh clone. The top took ten attempts (`runs/release_1_4.rst`). With the spares its clock tree drew more, and its own
 logic 12.16 mW; fewer spare flop groups and `buf_4` tree leaves brought that to 11.83 mW, but that layout's
 top-level paths met by only +0.065 ns and the flat timing missed by 0.035 ns. The cause was the flow's wire
 estimate: the platform prices Metal5 at 0.086 fF/um, and a fit to the sign-off extraction gives 0.143 fF/um,
