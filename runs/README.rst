@@ -415,7 +415,8 @@ release 1.4 are in `spares_1.rst`_, and the strict antenna deck on their layouts
      - `release_1_4.rst`_
    * - spare trial, metal-only change on the routed partition
      - 133 MHz spare partition
-     - partial sign-off (frozen, structure, equiv, routing, antenna, drc, lvs, slack), all passed
+     - partial sign-off (frozen, structure, equiv, routing, antenna, drc, lvs, slack), all passed; then whole
+       runs, 30 passed and only ``record`` failed, and with ``--record`` SIGNOFF PASS
      - +0.637
      - 0
      - +0.060

@@ -55,6 +55,20 @@ ppc_part_133_spare,setup_slack_ns,0.637129
 ppc_part_133_spare,synth_cells,29011
 ppc_part_133_spare,timed_endpoints,25976
 ppc_part_133_spare,wire_length_um,1.55857e+06
+ppc_part_133_spare_trial,bench_sustained_cycles_per_kframe,3000
+ppc_part_133_spare_trial,cell_area_um2,592095
+ppc_part_133_spare_trial,core_area_um2,1.28306e+06
+ppc_part_133_spare_trial,die_area_um2,1.29855e+06
+ppc_part_133_spare_trial,excepted_endpoints,6
+ppc_part_133_spare_trial,exceptions,4
+ppc_part_133_spare_trial,hold_slack_ns,0.059624
+ppc_part_133_spare_trial,max_delays_ns,3
+ppc_part_133_spare_trial,period_ns,7.5
+ppc_part_133_spare_trial,power_mw,35.4979
+ppc_part_133_spare_trial,setup_slack_ns,0.637129
+ppc_part_133_spare_trial,synth_cells,29011
+ppc_part_133_spare_trial,timed_endpoints,25976
+ppc_part_133_spare_trial,wire_length_um,1.55857e+06
 ppc_top,bench_sustained_cycles_per_kframe,3000
 ppc_top,cell_area_um2,344836
 ppc_top,core_area_um2,785432

@@ -66,8 +66,14 @@ the time). Every check passed but ``record``, because ``runs/signoff.csv`` has n
 
     SIGNOFF FAIL ppc_part_133_spare_trial (not signed off): 30 passed; failed: record; not applicable: rebuilt, levels, faults
 
-Its power was 35.498 mW and its worst slacks those of the base. A run with ``--record`` and its rows in
-``runs/signoff.csv`` are still to do.
+Its power was 35.498 mW and its worst slacks those of the base. A second whole run, with ``--record``
+(``-j 8``, 30 minutes, alone on the machine, commit 5b3e01f), passed every check and wrote the trial's 14 rows
+of ``runs/signoff.csv``:
+
+    SIGNOFF PASS ppc_part_133_spare_trial: 30 passed; not applicable: rebuilt, levels, faults, record
+
+with the same figures: 35.498 mW, setup +0.637 ns, hold +0.060 ns. Its ``record`` check compares against those
+rows from the next run on.
 
 On the way, a plain incremental route moved a neighbour's wire. The stage now makes every other net special
 while the detailed router runs and puts the wires back afterwards, and it frees a held net only where the

@@ -41,7 +41,7 @@ and top and the 1.1 ECO top byte for byte (`runs/release_1_4.rst`).
 A trial used two spare inverters of the routed partition as a buffer on a net, rerouted in the metal layers
 alone, and passed the sign-off checks `frozen` (`base_layers` held, no cell added, removed, resized or
 moved, 4 nets rerouted), `structure`, `equiv`, `routing`, `antenna`, `drc`, `lvs` and `slack`
-(`runs/spare_trial_1.rst`). The strict antenna deck found nothing on either 1.4 layout
+(`runs/spare_trial_1.rst`), and its whole sign-off run gave SIGNOFF PASS. The strict antenna deck found nothing on either 1.4 layout
 (`runs/antenna_strict_2.rst`).
 
 Both levels of release 1.4 gave SIGNOFF PASS in whole sign-off runs with the power goals of 1.3 met: the
@@ -215,7 +215,7 @@ loads. The hand-off views and their checks are listed in `doc/integration.rst`.
   tree and the releases before 1.4 keep the platform's values, which price Metal5 40% light.
 - Release 1.4: a fix fits the distance rule of the spares only on paths with 0.9 ns of setup slack or more
   (two wires of 150 um and two gates at the slow corner). 92 of the partition's 9,983 setup endpoints (88 in
-  the log-sum-exp array) and 122 of the top's 7,957 have less, and a partition's port paths are judged flat.
+  the log-sum-exp array) and 96 of the top's 7,927 have less, and a partition's port paths are judged flat.
 - Release 1.4: the spare clock gates' enables come from each group's first flop, not from a tie, because the
   sign-off command's timer takes a gate with a tied enable as constant even with `scan_en` high and then
   leaves the spare flops and the scan inputs behind them untimed (`runs/spares_1.rst`). A fix that uses a
