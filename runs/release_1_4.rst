@@ -5,7 +5,11 @@ Release 1.4 is release 1.3 with spare cells in both levels (specification, "Spar
 ``runs/spares_1.rst``). This record holds the runs that decide the release so far: ``make signoff-133`` of
 1.4 on fresh clones, the whole sign-off runs of both levels, the top's ten attempts, the byte-for-byte
 rebuilds of the earlier releases, and the own checks. The release run itself, ``make signoff`` on a fresh
-clone with an empty build folder, has not been made yet.
+clone with an empty build folder, has not been completed: one was started on a fresh clone of commit 52b72d1
+at 04:16 UTC, late in this work, and when this record was written, 2 hours 20 minutes in, it had passed its
+first 38 steps with no failure (the 116 MHz partition, top and ECO top with SIGNOFF PASS each, their own
+checks and hand-offs) and was in the 133 MHz partition's sign-off. A run that does not end counts for
+nothing, so the release run is still to be made, started early in a session.
 
 ``make signoff-133`` on a fresh clone
 -------------------------------------
