@@ -413,6 +413,16 @@ release 1.4 are in `spares_1.rst`_, and the strict antenna deck on their layouts
      - 0
      - 592,095 / 329,555
      - `release_1_4.rst`_
+   * - release 1.4 run, ``make signoff`` on a fresh clone of 52b72d1
+     - 116 MHz partition, 1.0 top, ECO top; 133 MHz spare partition and top
+     - sign-off, all five SIGNOFF PASS, 62 of 62 steps
+     - +0.851 / +0.442 / +0.442; +0.637 / +0.361
+     - 0
+     - +0.047 / +0.074 / +0.074; +0.060 / +0.069
+     - 0
+     - 0
+     - 612,150 / 344,836 / 344,848; 592,095 / 329,555
+     - `release_1_4.rst`_
    * - spare trial, metal-only change on the routed partition
      - 133 MHz spare partition
      - partial sign-off (frozen, structure, equiv, routing, antenna, drc, lvs, slack), all passed; then whole

@@ -2,14 +2,97 @@ Release 1.4 of the 133 MHz grade: spare cells
 =============================================
 
 Release 1.4 is release 1.3 with spare cells in both levels (specification, "Spare cells";
-``runs/spares_1.rst``). This record holds the runs that decide the release so far: ``make signoff-133`` of
-1.4 on fresh clones, the whole sign-off runs of both levels, the top's ten attempts, the byte-for-byte
-rebuilds of the earlier releases, and the own checks. The release run itself, ``make signoff`` on a fresh
-clone with an empty build folder, has not been completed: one was started on a fresh clone of commit 52b72d1
-at 04:16 UTC, late in this work, and when this record was written, 2 hours 20 minutes in, it had passed its
-first 38 steps with no failure (the 116 MHz partition, top and ECO top with SIGNOFF PASS each, their own
-checks and hand-offs) and was in the 133 MHz partition's sign-off. A run that does not end counts for
-nothing, so the release run is still to be made, started early in a session.
+``runs/spares_1.rst``). This record holds the release run, ``make signoff-133`` of 1.4 on fresh
+clones, the whole sign-off runs of both levels, the top's ten attempts, the byte-for-byte rebuilds of the
+earlier releases, and the own checks.
+
+Release run
+-----------
+
+``make signoff`` on a fresh clone of commit 52b72d1, with an empty build folder, in a bare environment
+(``env -i`` with PATH, an empty HOME, PDK_ROOT, FLOW_HOME and TMPDIR). It started at 04:16 UTC, was the only
+sign-off on the machine, and took 214 minutes. All 62 steps passed:
+
+    PASS part-layout (133 s)
+    PASS part-signoff (1980 s)
+    PASS top-layout (85 s)
+    PASS top-signoff (1852 s)
+    PASS check-512 (4 s)
+    PASS check-floorplan (3 s)
+    PASS check-floorplan-top (10 s)
+    PASS check-scan-part (7 s)
+    PASS check-scan-top (19 s)
+    PASS check-reset-part (3 s)
+    PASS check-reset-top (4 s)
+    PASS check-skew-part (10 s)
+    PASS check-skew-top (8 s)
+    PASS check-flat (42 s)
+    PASS check-current (22 s)
+    PASS check-ir (0 s)
+    PASS check-views-part (3 s)
+    PASS check-views-top (19 s)
+    PASS check-views-cases (3 s)
+    PASS handoff (31 s)
+    PASS check-512-cases (3 s)
+    PASS check-handoff-sdc (744 s)
+    PASS handoff-timing (511 s)
+    PASS handoff-timing-views (53 s)
+    PASS eco-layout (77 s)
+    PASS eco-signoff (2045 s)
+    PASS check-flat-eco (25 s)
+    PASS check-floorplan-eco (7 s)
+    PASS check-scan-eco (11 s)
+    PASS check-reset-eco (3 s)
+    PASS check-skew-eco (9 s)
+    PASS check-current-eco (7 s)
+    PASS check-ir-eco (1 s)
+    PASS handoff-eco (13 s)
+    PASS check-handoff-sdc-eco (515 s)
+    PASS handoff-timing-eco (44 s)
+    PASS check-512-eco (0 s)
+    PASS part-133-layout (81 s)
+    PASS part-133-signoff (1877 s)
+    PASS top-133-layout (112 s)
+    PASS top-133-signoff (1517 s)
+    PASS check-floorplan-133 (2 s)
+    PASS check-floorplan-top-133 (6 s)
+    PASS check-scan-part-133 (5 s)
+    PASS check-scan-top-133 (17 s)
+    PASS check-reset-part-133 (2 s)
+    PASS check-reset-top-133 (4 s)
+    PASS check-skew-part-133 (6 s)
+    PASS check-skew-top-133 (7 s)
+    PASS check-flat-133 (28 s)
+    PASS check-current-133 (15 s)
+    PASS check-ir-133 (0 s)
+    PASS check-views-part-133 (2 s)
+    PASS check-views-top-133 (3 s)
+    PASS check-clock-gates-133 (14 s)
+    PASS check-spares-133 (9 s)
+    PASS check-spares-cases-133 (42 s)
+    PASS handoff-133 (17 s)
+    PASS check-handoff-sdc-133 (403 s)
+    PASS handoff-timing-133 (341 s)
+    PASS handoff-timing-views-133 (33 s)
+    PASS check-512-133 (1 s)
+
+    62 passed, 0 failed
+
+The verdicts:
+
+    SIGNOFF PASS ppc_part: 30 passed; not applicable: frozen, rebuilt, levels, faults
+    SIGNOFF PASS ppc_top: 31 passed; not applicable: frozen, rebuilt, faults
+    SIGNOFF PASS ppc_top_eco: 33 passed; not applicable: rebuilt
+    SIGNOFF PASS ppc_part_133_spare: 30 passed; not applicable: frozen, rebuilt, levels, faults
+    SIGNOFF PASS ppc_top_133_spare: 31 passed; not applicable: frozen, rebuilt, faults
+
+The power goals of 1.3 are met: 35.498 mW a partition (goal 36.2 mW), 153.903 mW the block (157.1 mW) and
+11.818 mW the top's own logic (11.9 mW). Setup +0.637 ns and +0.361 ns, hold +0.060 ns and +0.069 ns, the
+figures of the whole runs below. The release run's 40 files of 1.0 and 1.1 are equal byte for byte to the
+release run of 1.1, and its ``final.def``, ``final.gds``, ``final.v`` and views of both 1.4 levels (14 files)
+to the development build. ``check-flat-133`` gave +0.262 ns setup, ``check-spares-133`` passed, and
+``check-512-133`` found 30 of 30 files in ``build/handoff-1.4`` and no 512x64 view. Commits after 52b72d1
+change only this record and the README.
 
 ``make signoff-133`` on a fresh clone
 -------------------------------------

@@ -44,19 +44,21 @@ moved, 4 nets rerouted), `structure`, `equiv`, `routing`, `antenna`, `drc`, `lvs
 (`runs/spare_trial_1.rst`), and its whole sign-off run gave SIGNOFF PASS. The strict antenna deck found nothing on either 1.4 layout
 (`runs/antenna_strict_2.rst`).
 
-Both levels of release 1.4 gave SIGNOFF PASS in whole sign-off runs with the power goals of 1.3 met: the
-partition with 35.50 mW against its goal of 36.2 mW, and the top (commit bbfddce) with 11.82 mW for its own
-logic against 11.9 mW and 153.90 mW for the block against 157.1 mW. The spare check and the project's own
-checks pass on both layouts, and `make signoff` now builds release 1.4 of the grade (`GRADE_133_RELEASE=1.3`
-builds 1.3). `make signoff-133` on a fresh clone of commit f9d3303 passed all 25 steps in 89 minutes, with
-SIGNOFF PASS at both levels and layouts equal byte for byte to the development build. The release run, `make
-signoff` on a fresh clone with an empty build folder, has not been made yet, so 1.4 is not released; 1.3 is
-the grade's last release.
+Release 1.4 is signed off. Its release run was `make signoff` on a fresh clone of commit 52b72d1 with an
+empty build folder: all 62 steps passed in 214 minutes with SIGNOFF PASS at all five levels, the power goals
+of 1.3 met (a partition 35.50 mW against 36.2 mW, the block 153.90 mW against 157.1 mW, the top's own logic
+11.82 mW against 11.9 mW), the spare check and every own check passing (`runs/release_1_4.rst`). `make
+signoff` builds release 1.4 of the grade (`GRADE_133_RELEASE=1.3` builds 1.3). The figures below come from
+the whole sign-off runs of the partition (commit dfda711) and the top (commit bbfddce), whose layouts the
+release run rebuilt byte for byte.
 
+    SIGNOFF PASS ppc_part: 30 passed; not applicable: frozen, rebuilt, levels, faults
+    SIGNOFF PASS ppc_top: 31 passed; not applicable: frozen, rebuilt, faults
+    SIGNOFF PASS ppc_top_eco: 33 passed; not applicable: rebuilt
     SIGNOFF PASS ppc_part_133_spare: 30 passed; not applicable: frozen, rebuilt, levels, faults
     SIGNOFF PASS ppc_top_133_spare: 31 passed; not applicable: frozen, rebuilt, faults
 
-These are the verdicts of that fresh clone. The top took ten attempts (`runs/release_1_4.rst`). With the spares its clock tree drew more, and its own
+The top took ten attempts (`runs/release_1_4.rst`). With the spares its clock tree drew more, and its own
 logic 12.16 mW; fewer spare flop groups and `buf_4` tree leaves brought that to 11.83 mW, but that layout's
 top-level paths met by only +0.065 ns and the flat timing missed by 0.035 ns. The cause was the flow's wire
 estimate: the platform prices Metal5 at 0.086 fF/um, and a fit to the sign-off extraction gives 0.143 fF/um,
@@ -207,8 +209,6 @@ loads. The hand-off views and their checks are listed in `doc/integration.rst`.
 - Release 1.3: flat timing reads +0.119 ns setup (a partition register to the top's `scan_out[0]`, then
   the FIFO read into `pulse_tdata` at +0.124 ns) and +0.053 ns hold, the thinnest margins of the grade.
 
-- Release 1.4 is not released: both levels signed off in whole runs, but the release run has not been made
-  (see Status, `runs/release_1_4.rst`).
 - Release 1.4: the top's own logic draws 11.82 mW against its goal of 11.9 mW, a margin of 0.7%. Attempts
   that moved the tree or sized more cells drew 11.89 to 12.04 mW.
 - Release 1.4: the fitted wire values serve the top's global-route repairs alone. The partition, the clock
