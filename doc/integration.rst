@@ -354,11 +354,12 @@ has these duties:
   void.
 
 A partition keeps at most two requests open, so the upstream never holds more
-than eight. At full rate a partition takes 133 beats every 768 cycles (about
-one beat in 5.8 cycles), and the upstream must deliver at least that to keep it
-at one frame every three cycles. The testbench covers one beat for a partition
-every 4 cycles. A chunk whose frame 0 arrives late costs up to 48 cycles, which
-the chunk FIFO of each partition normally hides.
+than eight. At full rate a partition takes 133 beats every 768 cycles, about
+one beat in 5.8 cycles. That average is the least a partition needs to keep one
+frame every three cycles, and the rate holds when its frame beats come at most
+5 cycles apart and its header beats at most 9 apart. The testbench covers one
+beat for a partition every 4 cycles. A chunk whose frame 0 arrives late costs
+up to 48 cycles, which the chunk FIFO of each partition normally hides.
 
 Pulse sink
 ==========
@@ -366,9 +367,10 @@ Pulse sink
 The pulse stream sits on the east edge, timed with 3.45 ns outside the block.
 ``pulse_tid`` gives the partition, and ``pulse_tlast`` marks the last record of
 a chunk within that partition's records, so a sink that rebuilds chunks must
-do it per ``pulse_tid``. Records of different partitions interleave in any
-order. The block can send a record every cycle. ``pulse_tready`` may be held
-low for any time without loss. A 512-record FIFO absorbs it first, and then
+do it per ``pulse_tid``. Records of different partitions interleave as the
+top's round-robin merge takes them, which depends on when each partition's
+records are ready. The block can send a record every cycle. ``pulse_tready``
+may be held low for any time without loss. A 512-record FIFO absorbs it first, and then
 the partitions and in turn the chunk stream stop.
 
 APB
@@ -377,8 +379,8 @@ APB
 The APB ports sit on the north edge, next to the clocks, timed with 10 ns of
 the 20 ns ``pclk`` cycle outside the block. The slave decodes ``apb_paddr[11:2]``
 and uses 0x000 to 0x174. It takes a transfer in its setup phase, ignores
-``apb_penable``, and completes it several ``pclk`` cycles later with
-``apb_pready``. Accesses during a core reset, and for about 4 ``pclk`` cycles
+``apb_penable``, and completes it with ``apb_pready`` within 8 ``pclk`` cycles
+of the setup phase. Accesses during a core reset, and for about 4 ``pclk`` cycles
 after either reset, complete at once with ``apb_pslverr``.
 
 Software brings the block up as follows:

@@ -62,8 +62,10 @@ starting at partition 0 after a core reset.
 
 A partition keeps at most two chunks requested and unfinished. While it is
 enabled it requests a chunk whenever fewer than two of its requests are still
-waiting for the ``chunk_tlast`` beat that ends them. Disabling a partition stops
-new requests only. Chunks that were requested before are still accepted and
+waiting for the ``chunk_tlast`` beat that ends them. The request reaches
+``creq`` within 10 cycles of the ``chunk_tlast`` beat's transfer, unless that
+beat waits for a credit or ``creq`` is busy. Disabling a partition stops new
+requests only. Chunks that were requested before are still accepted and
 called.
 
 The upstream must answer every ``creq`` transfer with exactly one chunk for
@@ -154,7 +156,9 @@ whether the chunk was good or not. The partition recovers as follows.
      - calls the chunk from its first 128 frame beats and drops the rest up to ``chunk_tlast``
      - long, once per chunk
 
-Each flag sets its bit in ``ERROR`` and adds one to the partition's counter.
+A chunk that is both unmarked and ends within its header counts as unmarked
+only. Each flag sets its bit in ``ERROR`` and adds one to the partition's
+counter.
 
 Pulse stream and record format
 ==============================
@@ -169,7 +173,9 @@ record a cycle from these into a FIFO of 512 records, and a two-entry prefetch
 drives the stream, which can send a record every cycle. A partition sends at
 most one record every 5 cycles. When ``pulse_tready`` stays low the FIFO
 fills, the partitions run out of record credits, their recursions wait, and
-in the end the chunk stream stops too. No record is lost.
+in the end the chunk stream stops too. No record is lost. While
+``pulse_tready`` is low the top holds up to 531 records: 512 in the FIFO, 4 in
+each skid FIFO, 2 in the prefetch and 1 in the write stage.
 
 ====== ======== ===============================================================
 bits   field    content
@@ -199,8 +205,9 @@ Records are ordered as follows. For one ``pulse_tid``, chunks come out in the
 order they were requested, and the records of a chunk come out by descending
 lowest frame, the last one carrying eoc. For example, pulses at frames 200 to
 209 and 17 to 20 of a chunk give the record for frame 200 first and the one
-for frame 17, with eoc, second. Between different ``pulse_tid`` values the
-order is free.
+for frame 17, with eoc, second. The order between ``pulse_tid`` values follows
+the round-robin merge, so it depends on when each partition's records are
+ready.
 
 APB registers
 =============
@@ -213,7 +220,8 @@ transfer crosses into the ``clk`` domain and back, so ``apb_pready`` comes
 several ``pclk`` cycles later. The slave handles one transfer at a time. It
 takes the next one only after the acknowledge of the previous one has dropped,
 so a transfer that follows at once waits a few ``pclk`` cycles with
-``apb_pready`` low.
+``apb_pready`` low. A normal transfer completes within 8 ``pclk`` cycles of its
+setup phase, also when it follows another at once.
 
 =================== ============ ======== ==========================================================
 offset              name         access   content
@@ -233,11 +241,15 @@ offset              name         access   content
 0x114 + 0x20p       DROPPED(p)   ro       unrequested beats dropped
 =================== ============ ======== ==========================================================
 
-Here m, k = 0..4 and p = 0..3. Counters are 32 bits and wrap. A partition is
+Here m, k = 0..4 and p = 0..3. Bits outside these fields read 0, and writes
+ignore them. ``TRANS`` and ``INIT`` read sign-extended, as the table gives.
+Counters are 32 bits and wrap. A partition is
 idle when it is disabled, has no request outstanding, its chunk input is empty,
 none of its recursions holds a well and no record is waiting to leave it. A
 disabled partition whose request the upstream has not yet answered is
-therefore not idle.
+therefore not idle. Once a partition is disabled and has called every chunk it
+requested, ``STATUS`` shows it idle at most 3 ``clk`` cycles after its last
+record leaves it (``pls_valid`` of the partition).
 
 ``STATUS[4]`` is 1 when every enable is 0 and every partition is idle. It reads
 0 for 7 ``clk`` cycles after every write to ``CTRL``, even one that changes
@@ -351,8 +363,7 @@ When requests meet
    * - several partitions waiting to request
      - ``creq`` serves them round-robin, partition 0 first after a core reset
    * - records from several partitions
-     - merged round-robin, partition 0 first after a core reset, the order
-       between ``pulse_tid`` values is free
+     - merged round-robin, partition 0 first after a core reset
    * - partition without record credit, or with fewer than 3 free record queue entries
      - its recursions wait and no record is lost
    * - frame 0 of a chunk reaches the core after a segment boundary

@@ -333,11 +333,13 @@ The partition requests chunks as given in the "Olandbridge-PPC interface",
 "Chunk requests", and recovers from framing errors as given in its section
 "Framing errors".
 
-This holds while the upstream keeps up with the partition's own pace of one
-beat in about 5.8 cycles. When four partitions share the stream, the header
-beats of the next chunk can come later than the frame beats. The testbench's
-``interleave`` run sends frame beats every 4 to 5 cycles and measured the
-rate against the spacing of the header beats:
+This holds while the upstream keeps pace with the partition. One beat in
+about 5.8 cycles on average is the least a partition needs, and the rate holds
+when its frame beats come at most 5 cycles apart and its header beats at most
+9 apart. When four partitions share the stream, the header beats of the next
+chunk can come later than the frame beats. The testbench's ``interleave`` run
+sends frame beats every 4 to 5 cycles and measured the rate against the
+spacing of the header beats:
 
 ============================ ============== ==============
 header beat spacing (cycles) 8 credits      7 credits
@@ -349,11 +351,12 @@ every cycle (``workload``)   3000           3000
 10                           3188           3188
 ============================ ============== ==============
 
-Figures are cycles per 1000 frames. So the eighth credit lets the header
-beats come up to 9 cycles apart instead of 7, and no credit count keeps the
-rate when every
-beat comes at random 4 to 6 cycles apart (3075 to 3137 with 8 credits), because
-the frame beats then arrive slower than the forward takes them.
+Spacing is counted between one partition's header beats as they transfer on
+the port. Figures are cycles per 1000 frames. So the eighth credit lets the
+header beats come up to 9 cycles apart instead of 7, and no credit count keeps
+the rate when every beat comes at random 4 to 6 cycles apart (3075 to 3137 with
+8 credits), because the frame beats then arrive slower than the forward takes
+them.
 
 Top
 ===
