@@ -118,10 +118,13 @@ proc is_load {iterm} {
     return [expr {[$iterm getIoType] ne "OUTPUT" && [[$iterm getMTerm] getSigType] ni {POWER GROUND}}]
 }
 
+# A net can be released more than once, so a destroyed one is passed over.
 set removed {}
 set removed_masters {}
+set destroyed {}
 while {[llength $released]} {
     set released [lassign $released net]
+    if {[dict exists $destroyed $net]} continue
     if {[llength [$net getBTerms]]} continue
     set driver NULL
     set loads 0
@@ -149,6 +152,7 @@ while {[llength $released]} {
         odb::dbWire_destroy [$net getWire]
     }
     set touched_nets [lsearch -all -inline -not -exact $touched_nets $net]
+    dict set destroyed $net 1
     odb::dbNet_destroy $net
 }
 foreach net [lsort -unique $released] {
