@@ -49,7 +49,33 @@ proc source_net {kind args} {
             set net [$block findNet [lindex $args 0]]
         }
         port {
-            set net [[$block findBTerm [lindex $args 0]] getNet]
+            # An input port drives logic only through its port buffer. A new load joins that buffer's output, or
+            # where hold repair made the buffer a delay cell, a buffer of its own on the port, which keeps the
+            # delay cell off the new paths.
+            set port [lindex $args 0]
+            set net [[$block findBTerm $port] getNet]
+            set port_cell NULL
+            foreach iterm [$net getITerms] {
+                if {[regexp {^sg13g2_(buf_|dlygate)} [[[$iterm getInst] getMaster] getName]]} {
+                    set port_cell [$iterm getInst]
+                    break
+                }
+            }
+            if {$port_cell ne "NULL" && [string match sg13g2_buf_* [[$port_cell getMaster] getName]]} {
+                set net [[$port_cell findITerm X] getNet]
+            } elseif {$port_cell ne "NULL"} {
+                set buffer_name "eco_port_[regsub -all {[^A-Za-z0-9]} $port _]"
+                set buffer [$block findInst $buffer_name]
+                if {$buffer eq "NULL"} {
+                    set buffer [odb::dbInst_create $block [[ord::get_db] findMaster $::eco_port_buffer] $buffer_name]
+                    [$buffer findITerm A] connect $net
+                    set output [odb::dbNet_create $block ${buffer_name}_net]
+                    [$buffer findITerm X] connect $output
+                    lappend ::added $buffer_name
+                    lappend ::touched_nets $net $output
+                }
+                set net [[$buffer findITerm X] getNet]
+            }
         }
         new {
             set net [$block findNet [lindex $args 0]]
@@ -65,6 +91,7 @@ proc source_net {kind args} {
 }
 
 # New cells and nets
+set eco_port_buffer sg13g2_buf_2
 set added {}
 set touched_nets {}
 foreach gate $eco_gates {
@@ -157,6 +184,69 @@ while {[llength $released]} {
 }
 foreach net [lsort -unique $released] {
     lappend touched_nets $net
+}
+
+# Fan-out of the nets that the new cones join
+# The kit's Liberty allows 8 loads a pin. A net that the new gates take past that keeps its own loads, and the
+# new gates move behind a buffer of their own on it. Where the net's own loads leave no room for that buffer,
+# they move behind a copy of the net's driver, which takes its inputs from the driver's nets.
+set eco_max_fanout 8
+set fanout_cells 0
+proc load_count {net} {
+    set count [llength [$net getBTerms]]
+    foreach iterm [$net getITerms] {
+        if {[$iterm getIoType] ne "OUTPUT" && [[$iterm getMTerm] getSigType] ni {POWER GROUND}} {
+            incr count
+        }
+    }
+    return $count
+}
+foreach net [lsort -unique $touched_nets] {
+    set new_loads {}
+    set driver NULL
+    foreach iterm [$net getITerms] {
+        if {[[$iterm getMTerm] getSigType] in {POWER GROUND}} continue
+        if {[$iterm getIoType] eq "OUTPUT"} {
+            set driver $iterm
+        } elseif {[[$iterm getInst] getName] in $added} {
+            lappend new_loads $iterm
+        }
+    }
+    set count [load_count $net]
+    if {$count <= $eco_max_fanout || ![llength $new_loads]} continue
+    set cell_name eco_fanout_$fanout_cells
+    incr fanout_cells
+    set output [odb::dbNet_create $block ${cell_name}_net]
+    if {$count - [llength $new_loads] + 1 <= $eco_max_fanout} {
+        set cell [odb::dbInst_create $block [[ord::get_db] findMaster $eco_port_buffer] $cell_name]
+        [$cell findITerm A] connect $net
+        [$cell findITerm X] connect $output
+        set how "behind $cell_name"
+    } elseif {$driver ne "NULL" && ![regexp {_(s?df|dl[lh]|s?lgcp)} [[[$driver getInst] getMaster] getName]]} {
+        set original [$driver getInst]
+        set cell [odb::dbInst_create $block [$original getMaster] $cell_name]
+        foreach iterm [$original getITerms] {
+            if {[$iterm getNet] eq "NULL" || [[$iterm getMTerm] getSigType] in {POWER GROUND}} continue
+            if {[$iterm getIoType] eq "OUTPUT"} continue
+            set input_net [$iterm getNet]
+            [$cell findITerm [[$iterm getMTerm] getName]] connect $input_net
+            if {[load_count $input_net] > $eco_max_fanout} {
+                stop "[$input_net getName] passes $eco_max_fanout loads with the copy of [$original getName]"
+            }
+            lappend touched_nets $input_net
+        }
+        [$cell findITerm [[$driver getMTerm] getName]] connect $output
+        set how "on $cell_name, a copy of [$original getName]"
+    } else {
+        stop "[$net getName] has [expr {$count - [llength $new_loads]}] loads of its own and a register driver"
+    }
+    foreach iterm $new_loads {
+        $iterm disconnect
+        $iterm connect $output
+    }
+    lappend added $cell_name
+    lappend touched_nets $output
+    puts "eco: [$net getName] had $count loads, [llength $new_loads] new ones $how"
 }
 
 # Places of the new cells
