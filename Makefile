@@ -330,3 +330,6 @@ include flow/ppc_top_eco/eco.mk
 
 # Metal-only changes on the spares of a routed partition
 include flow/ppc_part/metal_eco.mk
+
+# Release 1.5, the chunk router's port decision as an ECO on each grade's released top
+include flow/ppc_top_router/router.mk

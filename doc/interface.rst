@@ -91,10 +91,14 @@ the slice. The slice still takes one more beat behind it, and then
 when eight beats have gone to one partition and none of its credits has come
 back, the ninth beat for it waits at the head and the tenth is taken behind it.
 
-A partition's outstanding count is the number of ``creq`` transfers for it
-less the number of ``chunk_tlast`` beats passed to it. A beat for a partition
-whose outstanding count is zero is accepted, dropped and counted (``ERROR``
-bit 12 + p and ``DROPPED(p)``). It uses no credit.
+Each beat is judged in the cycle it transfers on the port. A partition's
+outstanding count in that cycle is the number of its ``creq`` transfers before
+that cycle less the number of ``chunk_tlast`` beats taken for it before this
+beat and not dropped. A beat for a partition whose outstanding count is zero is
+accepted, dropped and counted (``ERROR`` bit 12 + p and ``DROPPED(p)``). It
+takes no place in the slice and uses no credit, and the outcome does not depend
+on what waits in the slice. Releases 1.0 to 1.4 judge a beat when it reaches
+the head of the slice instead.
 
 Chunk format
 ============
@@ -357,9 +361,10 @@ When requests meet
    * - beat for a partition without credit
      - waits at the head of the input, one more beat is taken behind it, then
        ``chunk_tready`` stays low
-   * - beat for a partition with no outstanding request, including a first beat
-       sent in the cycle of its own ``creq`` transfer
-     - accepted and dropped, ``ERROR`` bit and ``DROPPED(p)`` counted, no credit used
+   * - beat for a partition with no outstanding request when it transfers,
+       including a first beat sent in the cycle of its own ``creq`` transfer
+     - accepted and dropped, ``ERROR`` bit and ``DROPPED(p)`` counted, no credit used,
+       whatever waits in the input slice
    * - several partitions waiting to request
      - ``creq`` serves them round-robin, partition 0 first after a core reset
    * - records from several partitions

@@ -698,8 +698,12 @@ grade       ``clk``    well-frames/s a        levels
                        partition
 =========== ========== ====================== =====================================
 116 MHz     8.62 ns    38.7M                  ``ppc_part``, ``ppc_top`` (1.0),
-                                              ``ppc_top_eco`` (1.1)
+                                              ``ppc_top_eco`` (1.1),
+                                              ``ppc_top_router`` (1.5)
 133 MHz     7.5 ns     44.4M                  ``ppc_part_133``, ``ppc_top_133``
+                                              (1.2), ``*_133_gated`` (1.3),
+                                              ``*_133_spare`` (1.4),
+                                              ``ppc_top_133_router`` (1.5)
 =========== ========== ====================== =====================================
 
 Both rates are one well-frame per three cycles, so the throughput limit of
@@ -1195,6 +1199,61 @@ extraction of the routed top, it is 0.143 fF/um, and Metal3 0.208 fF/um
 against 0.183. The top's global-route stage of 1.4 uses the fitted values and
 a setup margin of 0.30 ns, and its worst path, the FIFO read, met by +0.361 ns
 in its sign-off run.
+
+Chunk decision at the port
+==========================
+
+Release 1.5 judges each chunk beat in the cycle it transfers on the port, as
+the interface gives under "Chunk stream". Releases 1.0 to 1.4 judged it when it
+reached the head of the router's slice, so a beat that waited behind another
+partition's beat was judged against requests that came after it.
+
+The router keeps the outstanding count that it had before: a partition's
+``creq`` transfers, each counted in the cycle ``request_sent`` reports it, less
+the ``chunk_tlast`` beats passed to the partition. The port's count in a cycle
+is that count, less the ``chunk_tlast`` beats of the partition that are held in
+the slice's two entries, plus one for a request that ``request_sent`` reports
+in the same cycle. A beat whose partition has a port count above zero goes into
+the slice. Any other beat is dropped at once and reported on ``beat_dropped``,
+and its data may be written into a free entry, which stays invalid.
+
+The head still checks the outstanding count before it passes a beat on, and
+that check always passes. A beat was taken with a port count above zero.
+Until it reaches the head, requests only add to the count, and the
+``chunk_tlast`` beats passed on are those taken before it, so its partition's
+outstanding count at the head is at least the port count it was taken with.
+An RTL assertion checks this in every simulation. Keeping the check leaves the
+enables of the slice, the boundary registers and the credits as they were, so
+the change reaches the next state of seven registers: ``head_valid``,
+``skid_valid``, ``chunk_tready`` and the four ``beat_dropped``.
+
+Both released tops take the change as a functional ECO on their routed
+databases, and the partitions are unchanged:
+
+=============== ======================== ===================== ===============
+grade           starting database        changed registers     cells added,
+                                                               removed
+=============== ======================== ===================== ===============
+116 MHz         ``ppc_top`` (1.0)        the seven, and the    54, 11
+                                         error register of 1.1
+133 MHz         ``ppc_top_133_spare``    the seven             56, 7
+                (1.4)
+=============== ======================== ===================== ===============
+
+The 116 MHz top takes the 1.1 change and this one in one stage, since the
+patched copy of the RTL holds both. The 133 MHz top keeps its spares as they
+are. Its spare groups hold nine logic gates each, and the change needs about
+50 gates next to the router, which new cells in the rows around it give with
+shorter wires. The ECO stage is the one of release 1.1
+(``flow/ppc_top_eco/patch.tcl``): it copies the cones of the changed registers
+from the patched top's synthesis, removes the gates that lose their last load,
+places only the new cells with every other cell locked, and routes the changed
+nets again. A new load on an input port joins the port's buffer, or a buffer
+of its own where hold repair made the port's buffer a delay cell, which kept
+0.78 ns of delay off the new paths of the 133 MHz top. A net that the new
+gates would take past 8 loads keeps its own loads and gives the new ones a
+buffer, or a copy of its driver where its own loads leave no room. At the
+133 MHz top that made 4 of the 56 cells.
 
 Verification
 ============

@@ -46,6 +46,7 @@ signoff_early() {
 # once. The function checks read only sources and run beside it.
 builds() {
     step eco-src make eco-src
+    step router-src make router-src
     touch "$results/.sources"
 
     # Partition through global placement, with the flow's own checks
@@ -73,19 +74,35 @@ builds() {
     step synth-top-133 make GRADE=133 synth-top
     step top-133-early signoff_early signoff/ppc_top_133_spare.toml build/ppc_top_133_spare/synth/ppc_top.v \
         build/ci-top-133-early
+
+    # Release 1.5 of both grades: the patched tops' constraints
+    step synth-router make synth-router
+    step router-early signoff_early signoff/ppc_top_router.toml build/ppc_top_router/synth/ppc_top.v \
+        build/ci-router-early
+    step synth-router-133 make GRADE=133 synth-router
+    step router-133-early signoff_early signoff/ppc_top_133_router.toml build/ppc_top_133_router/synth/ppc_top.v \
+        build/ci-router-133-early
 }
 
-# Release 1.1 on its patched copy: lock, design and bench. Its mutants and coverage run in make signoff,
-# because with them this run would pass its time.
+# Releases 1.1 and 1.5 on their patched copies: lock, design and bench, the 1.5 bench at the period of each
+# grade. Their mutants and coverage run in make signoff, because with them this run would pass its time.
+patched_function() {
+    local sources=$1 name=$2 config=$3
+    if grep -q "^PASS" "$results/$sources"; then
+        step "$name" signoff_only "$config" lock,design,bench "build/ci-$name"
+    else
+        echo "FAIL $name (no patched sources)" | tee "$results/$name"
+    fi
+}
+
 eco_function() {
     while [ ! -e "$results/.sources" ]; do
         sleep 5
     done
-    if grep -q "^PASS" "$results/eco-src"; then
-        step eco-function signoff_only signoff/ppc_top_eco.toml lock,design,bench build/ci-eco-function
-    else
-        echo "FAIL eco-function (no patched sources)" | tee "$results/eco-function"
-    fi
+    patched_function eco-src eco-function signoff/ppc_top_eco.toml
+    patched_function router-src router-function signoff/ppc_top_router.toml &
+    patched_function router-src router-133-function signoff/ppc_top_133_router.toml &
+    wait
 }
 
 # The memory set first, which every make lane reads

@@ -1,6 +1,6 @@
 #!/usr/bin/env bash
-# Every level from its sources to GDS, the release 1.1 ECO and the 133 MHz grade, the sign-off command at each
-# level, and the project's own checks. With the argument 133 it runs the 133 MHz grade's steps alone.
+# Every level from its sources to GDS, the ECOs of releases 1.1 and 1.5 and the 133 MHz grade, the sign-off
+# command at each level, and the project's own checks. With the argument 133 it runs the 133 MHz grade's steps alone.
 # GRADE_133_RELEASE picks the grade's release.
 set -uo pipefail
 cd "$(dirname "$0")/.."
@@ -72,6 +72,32 @@ grade_116() {
     step handoff-timing-eco make handoff-timing-eco HANDOFF_TIMING_PARTS=liberty \
         HANDOFF_TIMING_LIBS="$FLOW_HOME/platforms/ihp-sg13g2/lib"
     step check-512-eco make check-512-eco
+
+    # Release 1.5: the router's port decision and the 1.1 change as one ECO on the routed 1.0 top, with its
+    # sign-off, own checks and hand-off
+    router_release
+}
+
+# Release 1.5 of the grade that make's arguments name: the ECO on the grade's released top, its sign-off, the
+# own checks on its layout and its hand-off, which ends with the 512x64 check
+router_release() {
+    local grade=("$@") suffix=${1:+-133} level=ppc_top_router
+    [ $# -gt 0 ] && level=ppc_top_133_router
+    step "router-layout$suffix" make "${grade[@]}" gds-router views-router
+    step "router-signoff$suffix" level "signoff/$level.toml" "$level"
+    for check in check-flat-router check-floorplan-router check-scan-router check-reset-router check-skew-router \
+            check-current-router check-ir-router check-views-router; do
+        step "$check$suffix" make "${grade[@]}" "$check"
+    done
+    if [ $# -gt 0 ]; then
+        step "check-clock-gates-router$suffix" make "${grade[@]}" check-clock-gates-router
+        step "check-spares-router$suffix" make "${grade[@]}" check-spares-router
+    fi
+    step "handoff-router$suffix" make "${grade[@]}" handoff-router
+    step "check-handoff-sdc-router$suffix" make "${grade[@]}" check-handoff-sdc-router
+    step "handoff-timing-router$suffix" make "${grade[@]}" handoff-timing-router HANDOFF_TIMING_PARTS=liberty \
+        HANDOFF_TIMING_LIBS="$FLOW_HOME/platforms/ihp-sg13g2/lib"
+    step "check-512-router$suffix" make "${grade[@]}" check-512-router
 }
 
 # The 133 MHz grade of the 1.1 design, from the patched sources, with its sign-off, own checks and hand-off,
@@ -104,6 +130,9 @@ grade_133() {
     step handoff-timing-views-133 make "${grade[@]}" handoff-timing HANDOFF_TIMING_PARTS=liberty \
         HANDOFF_TIMING_LIBS="$FLOW_HOME/platforms/ihp-sg13g2/lib"
     step check-512-133 make "${grade[@]}" check-512-grade
+    if [ "$release" = 1.4 ]; then
+        router_release "${grade[@]}"
+    fi
 }
 
 # The grade's release that make signoff builds, 1.4 since both its levels signed off with the goals met
