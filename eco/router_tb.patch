@@ -112,10 +112,21 @@
    // Starts a case on the partitions it feeds, with at most `most` chunks each
    task automatic run_case(input string name, input int most);
      load_case(name);
-@@ -1008,6 +1072,150 @@
+@@ -1008,6 +1072,260 @@
      check_counters();
    endtask
  
++  // Enables p, and q if q >= 0, with creq_ready low, and returns once p's first request is on creq
++  task automatic enable_held(input int p, input int q);
++    requests_held = 1'b1;
++    set_enables(4'(1 << p) | (q >= 0 ? 4'(1 << q) : 4'h0));
++    next_slot();
++    for (int i = 0; creq_valid !== 1'b1 || creq_dest !== 2'(p); i++) begin
++      if (i > 100) finish_fail($sformatf("partition %0d offers no request", p));
++      next_slot();
++    end
++  endtask
++
 +  // From a core reset, partition p enabled with its first request held on creq. With q >= 0, q
 +  // streams at full rate until the slice is full, and the task returns in a cycle where the beat of
 +  // q at the head waits for a credit and the place behind it is free.
@@ -131,14 +142,7 @@
 +      wait (in_chunk[q] && beat_in_chunk[q] >= 12);
 +    end
 +
-+    // Enable p with creq_ready low
-+    requests_held = 1'b1;
-+    set_enables(4'(1 << p) | (q >= 0 ? 4'(1 << q) : 4'h0));
-+    next_slot();
-+    for (int i = 0; creq_valid !== 1'b1 || creq_dest !== 2'(p); i++) begin
-+      if (i > 100) finish_fail($sformatf("partition %0d offers no request", p));
-+      next_slot();
-+    end
++    enable_held(p, q);
 +
 +    // Take over the stream, and fill the slice with beats of q
 +    direct_drive = 1'b1;
@@ -239,6 +243,104 @@
 +    stray_finish();
 +  endtask
 +
++  // From a core reset, partition p has exactly one request taken and its second held on creq, and
++  // all beats of its chunk but chunk_tlast have been sent at full rate. With q >= 0, q holds both of
++  // its requests and has not been sent a beat yet.
++  task automatic held_setup(input int p, input int q);
++    pulse_rst_n();
++    wait_core_ready();
++    configure();
++    if (q >= 0) begin
++      chunk_limit[q] = started[q];
++      set_enables(4'(1 << q));
++      wait (requests[q] == 2);
++    end
++    enable_held(p, q);
++    direct_drive = 1'b1;
++    take_held_request(p);
++    chunk_limit[p] = started[p] + 1;
++    if (q >= 0) chunk_limit[q] = started[q] + 2;
++    do begin
++      present_next_beat(p);
++      wait_taken();
++    end while (!last_memory[beat_next[p]][0]);
++  endtask
++
++  // Beats of q at full rate, past its 8 credits and the two places of the slice, then until one of
++  // them waits at the head with the place behind it free
++  task automatic block_head(input int q);
++    int sent;
++    sent = 0;
++    do begin
++      present_next_beat(q);
++      wait_taken();
++      sent++;
++    end while (sent < 10 || chunk_tready === 1'b1);
++    while (chunk_tready !== 1'b1) next_slot();
++  endtask
++
++  // The chunk_tlast beat of p must close the port behind it, which shows that the beat ahead of it
++  // still waits for a credit. Returns in the cycle after the transfer.
++  task automatic send_held_last(input int p, input string ahead);
++    present_next_beat(p);
++    wait_taken();
++    if (chunk_tready !== 1'b0) report_error($sformatf("chunk_tlast beat of partition %0d was not held behind %s", p, ahead));
++  endtask
++
++  // The only request of p is ended by a chunk_tlast beat that waits in the slice, behind a beat of q
++  // without credit when `blocked` is set and behind p's own beat otherwise. One more beat of p, offered
++  // at once, goes in when the port opens again and must be dropped. The port reopens in the cycle after
++  // the head moves on, so the chunk_tlast beat is then at the head. Behind p's own beat it has no credit
++  // either, and the next beat of q must close the port to show that it is still there.
++  task automatic stray_after_held_last(input int p, input int q, input bit blocked, input bit last);
++    longint stray_cycle;
++    held_setup(p, q);
++    if (blocked) block_head(q);
++    send_held_last(p, blocked ? "the waiting beat of another partition" : "its own waiting beat");
++    offer_beat(p, STRAY_BEAT, last);
++    stray_count[p]++;
++    stray_cycle = beat_taken_cycle;
++    if (chunk_tready !== 1'b1) report_error($sformatf("beat of partition %0d behind its held chunk_tlast beat took a place in the slice", p));
++    if (!blocked) begin
++      present_next_beat(q);
++      wait_taken();
++      if (beat_taken_cycle != stray_cycle + 1) begin
++        report_error($sformatf("beat of partition %0d %0d cycles after the dropped beat, planned 1", q, beat_taken_cycle - stray_cycle));
++      end
++      if (chunk_tready !== 1'b0) report_error($sformatf("chunk_tlast beat of partition %0d left the slice before the beat of partition %0d", p, q));
++    end
++    chunk_limit[p] = started[p];
++    stray_finish();
++  endtask
++
++  // As above, but p's next request transfers while the chunk_tlast beat is held, and the next beat is
++  // beat 0 of a good chunk, which must be called. Behind a beat of q the request goes while the port is
++  // closed and beat 0 at the reopening. Behind p's own beat the request goes at the reopening and beat 0
++  // in the next cycle, the first it may, where it must close the port behind the chunk_tlast beat.
++  task automatic request_under_held_last(input int p, input int q, input bit blocked);
++    longint last_cycle;
++    held_setup(p, q);
++    if (blocked) block_head(q);
++    send_held_last(p, blocked ? "the waiting beat of another partition" : "its own waiting beat");
++    last_cycle = beat_taken_cycle;
++    if (!blocked) while (chunk_tready !== 1'b1) next_slot();
++    take_held_request(p);
++    if (blocked && request_cycle[p] != last_cycle + 1) begin
++      report_error($sformatf("request of partition %0d %0d cycles after its chunk_tlast beat, planned 1", p, request_cycle[p] - last_cycle));
++    end
++    chunk_limit[p] = started[p] + 1;
++    present_next_beat(p);
++    wait_taken();
++    if (!blocked && beat_taken_cycle != request_cycle[p] + 1) begin
++      report_error($sformatf("beat 0 of partition %0d %0d cycles after its request, planned 1", p, beat_taken_cycle - request_cycle[p]));
++    end
++    if (!blocked && chunk_tready !== 1'b0) begin
++      report_error($sformatf("chunk_tready high after beat 0 of partition %0d, which should wait behind the chunk_tlast beat", p));
++    end
++    chunk_limit[p] = started[p];
++    stray_finish();
++  endtask
++
 +  // Unrequested beats judged at the port, whether or not a beat of another partition waits at the
 +  // head of the slice
 +  task automatic test_stray();
@@ -258,12 +360,20 @@
 +    // First beat in the cycle of its own request
 +    first_beat_with_request(2, -1);
 +    first_beat_with_request(3, 1);
++
++    // A chunk_tlast beat still in the slice ends the only request
++    stray_after_held_last(2, 0, 1'b0, 1'b0);
++    stray_after_held_last(1, 3, 1'b1, 1'b1);
++
++    // A request sent meanwhile makes the next beat the first of a chunk
++    request_under_held_last(3, -1, 1'b0);
++    request_under_held_last(0, 2, 1'b1);
 +  endtask
 +
    task automatic test_core_reset();
      logic [31:0] rdata;
      bit error;
-@@ -1700,6 +1908,7 @@
+@@ -1700,6 +2018,7 @@
      answer_all = 1'b0;
      random_timing = 1'b0;
      requests_held = 1'b0;
@@ -271,7 +381,7 @@
      sink_stall_until = 0;
      creq_logged = 0;
      longest_block = 0;
-@@ -1712,6 +1921,7 @@
+@@ -1712,6 +2031,7 @@
        "random": test_random();
        "slow_beat": test_slow_beat();
        "framing": test_framing();
