@@ -325,6 +325,11 @@ signoff:
 signoff-133:
 	GRADE_133_RELEASE=$(GRADE_133_RELEASE) bash scripts/signoff_all.sh 133
 
+# Release 1.5 of both grades: the partitions, the released tops' layouts and the ECO levels with their sign-off
+.PHONY: signoff-1.5
+signoff-1.5:
+	bash scripts/signoff_all.sh 1.5
+
 # Release 1.1, an ECO on the routed top
 include flow/ppc_top_eco/eco.mk
 

@@ -112,6 +112,21 @@ ppc_top_133_gated,synth_cells,9657
 ppc_top_133_gated,timed_endpoints,20884
 ppc_top_133_gated,top_logic_power_mw,11.7468
 ppc_top_133_gated,wire_length_um,1.68553e+06
+ppc_top_133_router,bench_sustained_cycles_per_kframe,3000
+ppc_top_133_router,cell_area_um2,330058
+ppc_top_133_router,core_area_um2,785432
+ppc_top_133_router,die_area_um2,6.38977e+06
+ppc_top_133_router,excepted_endpoints,2609
+ppc_top_133_router,exceptions,13
+ppc_top_133_router,hold_slack_ns,0.068987
+ppc_top_133_router,max_delays_ns,47.5
+ppc_top_133_router,period_ns,7.5
+ppc_top_133_router,power_mw,153.91
+ppc_top_133_router,setup_slack_ns,0.360946
+ppc_top_133_router,synth_cells,9700
+ppc_top_133_router,timed_endpoints,21022
+ppc_top_133_router,top_logic_power_mw,11.8253
+ppc_top_133_router,wire_length_um,1.71997e+06
 ppc_top_133_spare,bench_sustained_cycles_per_kframe,3000
 ppc_top_133_spare,cell_area_um2,329555
 ppc_top_133_spare,core_area_um2,785432
@@ -141,3 +156,17 @@ ppc_top_eco,setup_slack_ns,0.441685
 ppc_top_eco,synth_cells,13388
 ppc_top_eco,timed_endpoints,19376
 ppc_top_eco,wire_length_um,1.72737e+06
+ppc_top_router,bench_sustained_cycles_per_kframe,3000
+ppc_top_router,cell_area_um2,345300
+ppc_top_router,core_area_um2,785432
+ppc_top_router,die_area_um2,6.38977e+06
+ppc_top_router,excepted_endpoints,2478
+ppc_top_router,exceptions,12
+ppc_top_router,hold_slack_ns,0.07388
+ppc_top_router,max_delays_ns,8.62
+ppc_top_router,period_ns,8.62
+ppc_top_router,power_mw,188.663
+ppc_top_router,setup_slack_ns,0.44096
+ppc_top_router,synth_cells,13411
+ppc_top_router,timed_endpoints,19376
+ppc_top_router,wire_length_um,1.73193e+06

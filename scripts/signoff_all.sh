@@ -1,7 +1,8 @@
 #!/usr/bin/env bash
 # Every level from its sources to GDS, the ECOs of releases 1.1 and 1.5 and the 133 MHz grade, the sign-off
-# command at each level, and the project's own checks. With the argument 133 it runs the 133 MHz grade's steps alone.
-# GRADE_133_RELEASE picks the grade's release.
+# command at each level, and the project's own checks. With the argument 133 it runs the 133 MHz grade's steps alone,
+# and with 1.5 the steps of release 1.5 in both grades: each partition and its sign-off, the released top's layout,
+# and the ECO with its sign-off, own checks and hand-off. GRADE_133_RELEASE picks the grade's release.
 set -uo pipefail
 cd "$(dirname "$0")/.."
 only=${1:-}
@@ -140,6 +141,16 @@ release_133=${GRADE_133_RELEASE:-1.4}
 
 if [ "$only" = 133 ]; then
     grade_133 "$release_133"
+elif [ "$only" = 1.5 ]; then
+    step part-layout make gds-part views-part
+    step part-signoff level signoff/ppc_part.toml ppc_part
+    step top-layout make gds-top
+    router_release
+    grade=(GRADE=133 CLOCK_GATING=on SPARE_CELLS=on)
+    step part-133-layout make "${grade[@]}" eco-src gds-part views-part
+    step part-133-signoff level signoff/ppc_part_133_spare.toml ppc_part_133_spare
+    step top-133-layout make "${grade[@]}" gds-top views-top
+    router_release "${grade[@]}"
 else
     grade_116
     grade_133 "$release_133"
