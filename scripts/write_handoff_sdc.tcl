@@ -60,6 +60,47 @@ set file [open $out]
 set text [read $file]
 close $file
 regsub -all { -library \S+} $text {} text
+
+# Reference pins of the sign-off run
+# Where HANDOFF_REFERENCE_RUN names a sign-off run, each clock's port budgets count from the register that run
+# took as nearest the mean arrival at this corner, read from its effective constraints. This timer reads the
+# kit's Liberty and can find another register a few ps away, which moves a port path's slack by as much.
+if {[info exists ::env(HANDOFF_REFERENCE_RUN)]} {
+    set effective $::env(HANDOFF_REFERENCE_RUN)/timing/$::env(HANDOFF_MODE)/[dict get $corner_libraries $corner]/effective.sdc
+    if {![file isfile $effective]} {
+        fail "no effective constraints $effective"
+    }
+    set file [open $effective]
+    set references {}
+    foreach line [split [read $file] \n] {
+        if {![regexp {\-clock \[get_clocks \{(\S+)\}\].*-reference_pin \[get_pins \{([^\}]+)\}\]} $line -> clock pin]} continue
+        if {[dict exists $references $clock] && [dict get $references $clock] ne $pin} {
+            fail "$effective has two reference pins for $clock"
+        }
+        dict set references $clock $pin
+    }
+    close $file
+    if {![dict size $references]} {
+        fail "$effective has no reference pin"
+    }
+    set lines {}
+    set moved 0
+    foreach line [split $text \n] {
+        if {[regexp {\-clock \[get_clocks \{(\S+)\}\].*-reference_pin \[get_pins \{([^\}]+)\}\]} $line -> clock pin]} {
+            if {![dict exists $references $clock]} {
+                fail "$effective has no reference pin for $clock"
+            }
+            set reference [dict get $references $clock]
+            if {$reference ne $pin} {
+                set line [string map [list "-reference_pin \[get_pins {$pin}\]" "-reference_pin \[get_pins {$reference}\]"] $line]
+                incr moved
+            }
+        }
+        lappend lines $line
+    }
+    set text [join $lines \n]
+    puts "handoff_sdc: budgets count from the sign-off run's reference pins ($moved lines moved): $references"
+}
 set file [open $out w]
 puts -nonewline $file $text
 close $file

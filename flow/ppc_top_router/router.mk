@@ -160,13 +160,16 @@ check-spares-router: $(ROUTER_BUILD)/final.def
 # Hand-off of release 1.5
 # The partition's files are those of the grade's released partition. The top's come from the ECO database, its
 # sign-off run and its views, and the constraints are written on the ECO database with that run's parasitics,
-# one session for each corner.
+# one session for each corner. Their port budgets count from the reference registers of that run, since the
+# router's new port paths are the 133 MHz top's worst at the fast corner and another register 10.3 ps later
+# moved them by as much.
 ROUTER_HANDOFF_SDC := $(addprefix $(PART_BUILD)/handoff/,$(call handoff_sdc_names,$(PART))) \
 	$(addprefix $(ROUTER_BUILD)/handoff/,$(call handoff_sdc_names,$(TOP)))
 
 $(ROUTER_BUILD)/handoff/$(TOP).%.sdc: $(ROUTER_BUILD)/eco.odb $(call HANDOFF_SDC_INPUTS,$(TOP),$(ROUTER_SIGNOFF))
 	@mkdir -p $(@D)
-	$(call write_handoff_sdc,$(TOP),$<,$(ROUTER_SIGNOFF),$(TOP_ENV) $(GRADE_SIGNOFF_ENV))
+	$(call write_handoff_sdc,$(TOP),$<,$(ROUTER_SIGNOFF),$(TOP_ENV) $(GRADE_SIGNOFF_ENV) \
+		HANDOFF_REFERENCE_RUN=$(ROUTER_SIGNOFF) HANDOFF_MODE=$(basename $*))
 	@grep "^handoff_sdc:" $(@D)/$*.log
 
 handoff-router: $(PART_BUILD)/final.gds $(ROUTER_BUILD)/final.gds views-part views-router $(ROUTER_HANDOFF_SDC)
