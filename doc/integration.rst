@@ -238,6 +238,38 @@ and 1.833 ns, so their read data has more of the cycle (fast corner: 0.696 and
 ``make GRADE=133 check-skew-part`` and ``check-skew-top`` on the layouts of the
 whole sign-off runs in ``runs/release_1_4.rst``.
 
+Release 1.5
+-----------
+
+Release 1.5 judges each chunk beat in the cycle it transfers on the port
+(interface, "Chunk stream"). An upstream that keeps its duties sees no
+difference. One that sends a beat before the request that asks for it, or in
+the cycle of that request, now gets the documented outcome whatever waits in
+the router's slice, and such a beat no longer takes a place in the slice.
+Both grades take the change as an ECO on their released top:
+
+=============================== ==================================================================
+view                            change
+=============================== ==================================================================
+``ppc_part.*``                  none, the grade's released files
+``ppc_top.lef``                 116 MHz: none, equal byte for byte to 1.1's. 133 MHz: equal to
+                                1.4's but for the antenna figures of ``chunk_tdest[0]`` and
+                                ``[1]``, whose nets gained a buffer
+``ppc_top.<corner>.lib``        same pins and 443 arcs. Read around one block instance, its setup
+                                and hold at the pins lie within 1 ps of the released top's views
+``ppc_top.gds``, ``.v``,        54 cells added and 11 removed beside the router and the register
+``.spef``                       file (116 MHz, the 1.1 change included), 56 added and 7 removed
+                                beside the router (133 MHz), with the nets that they touch
+                                rerouted; every other cell in place
+``ppc_top.<mode>.<corner>.sdc`` written again on the ECO database. The port budgets count from the
+                                reference registers of the level's sign-off run
+=============================== ==================================================================
+
+``make handoff-router`` gathers the 116 MHz views into ``build/handoff-1.5``
+and ``make GRADE=133 handoff-router`` the 133 MHz ones into
+``build/handoff-1.5-133``, under the same file names as before. The figures
+come from the release run of 1.5 (``runs/router_eco_1.rst``).
+
 Outline and pins
 ================
 

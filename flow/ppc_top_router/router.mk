@@ -89,8 +89,8 @@ $(ROUTER_BUILD)/final.gds: $(ROUTER_BUILD)/final.def $(PART_BUILD)/final.gds $(c
 	@grep "^gds:" $(ROUTER_BUILD)/gds.log
 
 # The west end of the band, where the router sits, with the new cells marked
-$(ROUTER_BUILD)/eco.png: $(ROUTER_BUILD)/final.gds $(call sum,scripts/eco_picture.py)
-	klayout -zz -r scripts/eco_picture.py -rd gds=$< -rd def=$(ROUTER_BUILD)/final.def -rd out=$@ \
+$(ROUTER_BUILD)/eco.png: $(ROUTER_BUILD)/final.gds $(call sum,scripts/spare_picture.py)
+	klayout -zz -r scripts/spare_picture.py -rd gds=$< -rd def=$(ROUTER_BUILD)/final.def -rd out=$@ -rd eco=1 \
 		-rd box="0 1740 1000 2064" -rd size="1600 520" > $(ROUTER_BUILD)/eco_picture.log 2>&1 \
 		|| { tail -20 $(ROUTER_BUILD)/eco_picture.log; exit 1; }
 
