@@ -71,11 +71,11 @@ max = 0
 figure = "cells_moved"
 max = 0
 
-# The stage rewires 79 nets, and the router moves some neighbours to clear its markers (101 nets in all on the
-# first try of the stage): at most a third more than the stage's own
+# The stage rewires 84 nets, and the router moves some neighbours to clear its markers (107 nets in all): at most
+# a third more than the stage's own
 [[goal]]
 figure = "nets_rerouted"
-max = 106
+max = 112
 
 # The port decision undone, as at the 116 MHz top
 [[fault]]

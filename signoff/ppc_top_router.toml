@@ -34,8 +34,8 @@ max = 0
 figure = "cells_moved"
 max = 0
 
-# The stage rewires 90 nets, and the router moves some neighbours to clear its markers (113 nets in all on the
-# first try of the stage): at most a third more than the stage's own
+# The stage rewires 90 nets, and the router moves some neighbours to clear its markers (113 nets in all): at most
+# a third more than the stage's own
 [[goal]]
 figure = "nets_rerouted"
 max = 120
