@@ -268,7 +268,7 @@ view                            change
 ``make handoff-router`` gathers the 116 MHz views into ``build/handoff-1.5``
 and ``make GRADE=133 handoff-router`` the 133 MHz ones into
 ``build/handoff-1.5-133``, under the same file names as before. The figures
-come from the release run of 1.5 (``runs/router_eco_1.rst``).
+come from the release run of 1.5 (``runs/release_1_5.rst``).
 
 Outline and pins
 ================

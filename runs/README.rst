@@ -434,6 +434,37 @@ release 1.4 are in `spares_1.rst`_, and the strict antenna deck on their layouts
      - 0
      - 592,095
      - `spare_trial_1.rst`_
+   * - release 1.5, router ECO on the 1.0 top, first whole sign-off with ``--record``
+     - 116 MHz ECO top
+     - sign-off, 31 passed, ``faults`` failed (the held ``chunk_tlast`` fault passed the first bench)
+     - +0.441
+     - 0
+     - +0.074
+     - 0
+     - 0
+     - 345,300
+     - `router_eco_1.rst`_
+   * - release 1.5, router ECO on the 1.4 top, first whole sign-off with ``--record``
+     - 133 MHz ECO top
+     - sign-off, SIGNOFF PASS (32 checks, own logic 11.825 mW)
+     - +0.361
+     - 0
+     - +0.069
+     - 0
+     - 0
+     - 330,060
+     - `router_eco_1.rst`_
+   * - release 1.5 run, ``make signoff-1.5`` on a fresh clone of cea3dfd, the 133 MHz ECO top's sign-off
+       again on d439e0d
+     - 116 MHz partition and ECO top; 133 MHz spare partition and ECO top
+     - sign-off, 35 of 36 steps (the 133 MHz ECO top's goal bound not committed), then all four SIGNOFF PASS
+     - +0.851 / +0.441; +0.637 / +0.361
+     - 0
+     - +0.047 / +0.074; +0.060 / +0.069
+     - 0
+     - 0
+     - 612,150 / 345,300; 592,095 / 330,060
+     - `release_1_5.rst`_
 
 .. _partition_floorplan.rst: partition_floorplan.rst
 .. _partition_route.rst: partition_route.rst
@@ -461,3 +492,5 @@ release 1.4 are in `spares_1.rst`_, and the strict antenna deck on their layouts
 .. _spare_trial_1.rst: spare_trial_1.rst
 .. _spares_1.rst: spares_1.rst
 .. _antenna_strict_2.rst: antenna_strict_2.rst
+.. _router_eco_1.rst: router_eco_1.rst
+.. _release_1_5.rst: release_1_5.rst
