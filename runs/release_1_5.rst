@@ -97,12 +97,33 @@ hand-off constraints against committed   2.4 ps                     7.0 ps
 The partitions gave the figures of their releases: 116 MHz setup +0.85144 ns, hold +0.046746 ns, 42.207 mW;
 133 MHz setup +0.63713 ns, hold +0.059624 ns, 35.498 mW.
 
-Not run
--------
+The released tops
+-----------------
 
 ``make signoff-1.5`` runs neither the 1.0, 1.1 and 1.4 tops' sign-offs nor their own checks and
-hand-offs, which ``make signoff`` does. Their sources and scripts are unchanged, but for the ECO stage,
-after whose changes the 1.1 top rebuilt byte for byte in the development build.
+hand-offs, which ``make signoff`` does. Their sources and scripts are unchanged, but for the ECO stage, after
+whose changes the 1.1 top rebuilt byte for byte, also in the clone. After the release run their sign-offs
+were run in the same clone, one at a time, with the 1.1 ECO built there first (``make gds-eco
+views-eco``)::
+
+    SIGNOFF PASS ppc_top: 31 passed; not applicable: frozen, rebuilt, faults                (16 minutes)
+    SIGNOFF PASS ppc_top_eco: 33 passed; not applicable: rebuilt                            (19 minutes)
+    SIGNOFF PASS ppc_top_133_spare: 31 passed; not applicable: frozen, rebuilt, faults      (16 minutes)
+
+Their figures equal those of release 1.4's record: setup +0.44175, +0.44168 and +0.36095 ns, hold +0.07388,
++0.07388 and +0.068987 ns, power 188.66, 188.66 and 153.90 mW (own logic of the 133 MHz top 11.818 mW).
+Their own checks then ran in the clone as ``make signoff`` runs them (floorplans, scan shift, reset, skew,
+flat timing, current, drop, views and view cases, clock gates, spares and spare cases, hand-offs of 1.0,
+1.1 and 1.4 with the 512x64 checks, constraint comparisons and hand-off timing). All 50 passed. The written
+constraints agreed with the committed ones within 2.6 ps (1.0), 2.5 ps (1.1) and 8.2 ps (1.4), against
+10 ps allowed.
+
+Strict antenna deck
+-------------------
+
+The kit's antenna deck, edited at run time to credit a diode only through the layers that join it, as in
+``antenna_strict_2.rst``, found 0 violations on each 1.5 top's GDS from the release run (116 MHz in 16
+minutes, 133 MHz, with the partitions, in 17).
 
 CI
 --

@@ -52,9 +52,11 @@ committed (d439e0d), that level's sign-off, run again in the clone on the same b
 
 `lock` had nothing to judge in the first two runs, because the clone had no copy of the locked limits
 beside it. `signoff lock` passes in the working tree and in CI. Release 1.5 is signed off at those four levels, and every
-own check on both ECO layouts passed. The 1.0, 1.1 and 1.4 tops are built from unchanged sources and
-scripts, but for the ECO stage, whose changes leave the 1.1 top byte for byte as before; `make signoff-1.5`
-does not sign them off again, and `make signoff` does.
+own check on both ECO layouts passed. `make signoff-1.5` does not sign off the 1.0, 1.1 and 1.4 tops, whose
+sources and scripts are unchanged but for the ECO stage, after whose changes the 1.1 top rebuilt byte for
+byte. Their sign-offs were run again in the same clone after the release run, and all three passed with the
+figures of their releases (`ppc_top` 31 checks, `ppc_top_eco` 33, `ppc_top_133_spare` 31). Their 50 own checks
+and hand-offs passed there too (`runs/release_1_5.rst`).
 
 Release 1.4 adds spare cells to both levels of the 133 MHz grade, so that a logic fix found after the base
 layers are made can be made in the metal and via layers alone (specification, "Spare cells"). The function,
